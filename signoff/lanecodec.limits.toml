@@ -87,3 +87,8 @@ max = 7
 [[goal]]
 figure = "bench_rd_latency_cycles"
 max = 12
+
+# the outline frozen at RTL freeze: 473.904 x 94.77 um at 5:1, as the 52% and 54% utilization give it
+[[goal]]
+figure = "die_area_um2"
+max = 44912

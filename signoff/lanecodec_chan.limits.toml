@@ -35,3 +35,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# the partition outline frozen at RTL freeze: 78.624 x 68.85 um, as the 54% utilization gives it
+[[goal]]
+figure = "die_area_um2"
+max = 5414
