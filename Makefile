@@ -69,7 +69,6 @@ help:
 	@echo "make picture-LEVEL          picture of the placed layout, 3_place.png"
 	@echo "make paths-LEVEL            worst paths of the placed layout, reports/paths_*.rpt"
 	@echo "make abstract-lanecodec_chan  the partition's LEF and timing models for the top"
-	@echo "make sram-trial             routing trial of one data SRAM's pin access"
 	@echo "make check-place-LEVEL      constraints, macros and supplies of the placed layout"
 	@echo "make check-floorplan-LEVEL  floorplan and scan targets of the placed layout"
 	@echo "make test-floorplan-cases   the floorplan check fails on bad settings and moved blocks"
@@ -269,12 +268,6 @@ ci: unit function xcheck scan-shift ci-chan ci-top test-floorplan-cases
 ci-chan: check-place-lanecodec_chan check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
   signoff-early-lanecodec_chan
 ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec
-
-# pin access of the upright data SRAM of channel 0, by a routing trial of its nets
-TRIAL_SRAM ?= u_replay0.u_data_ram.u_ram
-sram-trial: $(BUILD)/lanecodec/3_place.odb flow/sram_trial.tcl
-	$(call layout,flow/sram_trial.tcl,$(BUILD)/lanecodec/logs/sram_trial.log,$(call level_env,lanecodec) SRAM=$(TRIAL_SRAM))
-	@grep -h 'trial:' $(BUILD)/lanecodec/logs/sram_trial.log
 
 # worst paths of a placed level
 paths-%: $(BUILD)/%/3_place.odb flow/paths.tcl

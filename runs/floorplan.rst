@@ -38,7 +38,8 @@ The die is 473.904 x 94.77 um (5.0006:1). The gaps in the row are 3.6 um
 partitions themselves now stand 38.9 um apart, with an SRAM column between
 each pair. A trial route of one data SRAM's 521 nets ended with no violations
 (114, 8, 4, 2, 2 and 0 over the router's iterations). Clock trees and routing
-were not run here.
+were not run here. The trial's script was a study and has since been taken
+out of the flow; it stands in the history up to commit 15d7dcb.
 
 The placed layouts of commit 038c0ac are in ``lanecodec_placed.png`` (the top,
 with the four partitions and the SRAM columns) and
