@@ -12,9 +12,18 @@ SRAM_LIBERTY = $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
 MEASURE_LEFS = $(KIT_LEFS) $(lanecodec_MACRO_LEFS)
 
 # limits
-# In shift, scan_clk reaches every flop through the dfi_clk trunk, so it
-# takes dfi_clk's limits over all of them.
-CLOCK_LIMITS ?= dfi_clk:595:100 rx_clk*:350:80 scan_clk:595:100
+# A clock limit holds for the flops that its clock reaches in func, in each
+# mode listed. In shift the dfi_clk flops take scan_clk down the same tree.
+CLOCK_LIMITS ?= dfi_clk:func,shift:595:100 rx_clk*:func:350:80
+
+# The rx_cap flops take scan_clk in shift from a branch that runs well ahead
+# of the trunk, so that the PHY inputs need no hold buffers in shift. Their
+# lead and scan_clk's skew over every flop are shown without a limit, and
+# flat shift timing judges them.
+CLOCK_FIGURES ?= scan_clk:shift
+CLOCK_LEADS ?= u_rx_cap*:rx_clk*:dfi_clk:shift
+CLOCK_FIGURE_REASON ?= No limit: the rx_cap branch runs ahead by design in shift, and flat shift timing at SS, TT and FF judges it.
+
 HOLD_LIMIT_lanecodec_chan ?= 8
 HOLD_LIMIT_lanecodec ?= 10
 SLVT_LIMIT ?= 35
@@ -38,7 +47,7 @@ measure_stage = $(or $(MEASURE_STAGE_$(1)),$(call latest_stage,$(1)))
 
 flat-timing clock-tree: override THREADS = $(MEASURE_THREADS)
 measure-view-%: override THREADS = $(MEASURE_THREADS)
-flat-timing clock-tree cell-shares channels: export PYTHONDONTWRITEBYTECODE = 1
+flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels: export PYTHONDONTWRITEBYTECODE = 1
 
 # netlist and parasitics of one level
 # The other levels' databases are read, never made from here: a view is
@@ -69,24 +78,38 @@ define measure_report
 mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1).txt; exit $$status
 endef
 
-.PHONY: flat-timing clock-tree cell-shares channels measure test-measure-cases
+.PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels measure test-measure-cases
+
+# a report on the records in FOLDER, without new sessions
+# $(call flat_timing_report,FOLDER)
+flat_timing_report = $(call measure_report,flat_timing,$(PYTHON) scripts/flat_report.py --records $(1) \
+  --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) --json $(MEASURE)/flat_timing.json)
+# $(call clock_tree_report,FOLDER)
+clock_tree_report = $(call measure_report,clock_tree,$(PYTHON) scripts/clock_report.py --records $(1) \
+  --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) $(foreach limit,$(CLOCK_LIMITS),--limit '$(limit)') \
+  $(foreach figure,$(CLOCK_FIGURES),--figure '$(figure)') $(foreach lead,$(CLOCK_LEADS),--lead '$(lead)') \
+  --reason '$(CLOCK_FIGURE_REASON)' --json $(MEASURE)/clock_tree.json)
 
 # setup and hold, flat, at every corner and mode
 flat-timing: $(MEASURE_VIEWS)
 	@rm -f $(MEASURE)/flat/timing_*.tsv
 	@$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call layout,scripts/flat_timing.tcl,$(MEASURE)/logs/flat_timing_$(corner).log,$(call flat_env,$(corner),flat));)
-	@$(call measure_report,flat_timing,$(PYTHON) scripts/flat_report.py --records $(MEASURE)/flat \
-	  --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) --json $(MEASURE)/flat_timing.json)
+	@$(call flat_timing_report,$(MEASURE)/flat)
 
 # insertion delay, skew and clock slew, flat, at every corner and mode
 clock-tree: $(MEASURE_VIEWS)
 	@rm -f $(MEASURE)/clock/clock_*.tsv
 	@$(foreach corner,$(MEASURE_CORNERS),\
 	  $(call layout,scripts/clock_tree.tcl,$(MEASURE)/logs/clock_tree_$(corner).log,$(call flat_env,$(corner),clock));)
-	@$(call measure_report,clock_tree,$(PYTHON) scripts/clock_report.py --records $(MEASURE)/clock \
-	  --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) $(foreach limit,$(CLOCK_LIMITS),--limit '$(limit)') \
-	  --json $(MEASURE)/clock_tree.json)
+	@$(call clock_tree_report,$(MEASURE)/clock)
+
+# the reports alone, on records kept elsewhere (the cases use them)
+RECORDS ?= $(MEASURE)
+flat-timing-report:
+	@$(call flat_timing_report,$(RECORDS))
+clock-tree-report:
+	@$(call clock_tree_report,$(RECORDS))
 
 # hold and delay cells, SLVT cells and utilization of each level
 cell-shares:

@@ -19,6 +19,28 @@ def read_records(path):
     return records[:-1]
 
 
+HEADER_FIELDS = {"corner": 2, "propagated": 2, "unannotated": 2, "copies": 2, "view": 4, "link_note": 2, "sdc_note": 3}
+
+
+def shown(line):
+    return " | ".join(line)[:160]
+
+
+def check_fields(records, fields):
+    """Every line must be of a known kind and have its number of fields."""
+    known = {**HEADER_FIELDS, **fields}
+    for line in records:
+        if len(line) != known.get(line[0], -1):
+            raise Missing(f"unparsed record line: {shown(line)}")
+
+
+def number(text, line):
+    try:
+        return float(text)
+    except ValueError:
+        raise Missing(f"unparsed number {text!r} in: {shown(line)}") from None
+
+
 def header(records):
     """The session's header lines: corner, clocks, parasitics, views and notes."""
     found = {"views": [], "sdc_notes": [], "link_notes": []}

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Each measure_* case runs the make command of its command.txt, which must
-# fail and print its expected.txt.
+# fail and print its expected.txt. A case may also hold bad constraints for
+# a flat session, or the records of one for a *-report target to read.
 # Usage: measure_cases.sh WORK_DIR
 set -u
 
