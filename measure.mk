@@ -83,14 +83,16 @@ endef
 # a report on the records in FOLDER, without new sessions
 # $(call flat_timing_report,FOLDER)
 flat_timing_report = $(call measure_report,flat_timing,$(PYTHON) scripts/flat_report.py --records $(1) \
-  --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) --json $(MEASURE)/flat_timing.json)
+  --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) --hold-group-corners $(HOLD_GROUP_CORNERS) \
+  --json $(MEASURE)/flat_timing.json)
 # $(call clock_tree_report,FOLDER)
 clock_tree_report = $(call measure_report,clock_tree,$(PYTHON) scripts/clock_report.py --records $(1) \
   --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) $(foreach limit,$(CLOCK_LIMITS),--limit '$(limit)') \
   $(foreach figure,$(CLOCK_FIGURES),--figure '$(figure)') $(foreach lead,$(CLOCK_LEADS),--lead '$(lead)') \
   --reason '$(CLOCK_FIGURE_REASON)' --json $(MEASURE)/clock_tree.json)
 
-# setup and hold, flat, at every corner and mode
+# setup and hold, flat, at every corner and mode, and hold by path group at FF
+HOLD_GROUP_CORNERS ?= ff
 flat-timing: $(MEASURE_VIEWS)
 	@rm -f $(MEASURE)/flat/timing_*.tsv
 	@$(foreach corner,$(MEASURE_CORNERS),\

@@ -6,7 +6,10 @@ import os
 import sys
 from collections import defaultdict
 
-from flat_tables import Missing, header, ps, read_records, table, write_json
+from flat_tables import Missing, check_fields, header, number, ps, read_records, table, write_json
+
+TIMING_FIELDS = {"summary": 5, "failing": 10, "boundary": 11, "hold_group_defined": 4, "hold_group": 11,
+                 "hold_group_none": 3}
 
 
 def scene_figures(records, scene):
@@ -22,10 +25,9 @@ def scene_figures(records, scene):
             continue
         check = fields[2]
         if kind == "summary":
-            found[check] = {"wns_ps": float(fields[3]), "tns_ps": float(fields[4])}
+            found[check] = {"wns_ps": number(fields[3], fields), "tns_ps": number(fields[4], fields)}
             continue
-        path = {"slack_ps": float(fields[3]), "launch": fields[4], "capture": fields[5],
-                "from_level": fields[6], "to_level": fields[7], "from": fields[8], "to": fields[9]}
+        path = record_path(fields)
         if direction:
             path["direction"] = direction
         (failing if kind == "failing" else boundary)[check].append(path)
@@ -35,6 +37,39 @@ def scene_figures(records, scene):
         found[check]["failing_endpoints"] = len(failing[check])
         found[check]["groups"] = groups(failing[check])
         found[check]["boundary_paths"] = sorted(boundary[check], key=lambda p: p["slack_ps"])
+    return found
+
+
+def record_path(fields):
+    """A path of the record, from its scene field on."""
+    return {"slack_ps": number(fields[3], fields), "launch": fields[4], "capture": fields[5],
+            "from_level": fields[6], "to_level": fields[7], "from": fields[8], "to": fields[9]}
+
+
+def hold_groups(records, corner, modes):
+    """Worst hold path of each path group that the session defines, in each of its modes."""
+    defined = {}
+    worst = {}
+    for fields in records:
+        if fields[0] == "hold_group_defined":
+            defined[fields[1]] = {"modes": fields[2].split(","), "paths": fields[3]}
+        elif fields[0] == "hold_group":
+            worst[(fields[1], fields[2])] = record_path(fields[1:])
+        elif fields[0] == "hold_group_none":
+            worst[(fields[1], fields[2])] = None
+    if not defined:
+        raise Missing("the records define no hold group")
+    found = {}
+    for group, definition in defined.items():
+        entry = {**definition, "worst": {}}
+        for mode in definition["modes"]:
+            if mode not in modes:
+                continue
+            scene = f"{mode}_{corner}"
+            if (group, scene) not in worst:
+                raise Missing(f"no hold record of group {group} in {scene}")
+            entry["worst"][mode] = worst[(group, scene)]
+        found[group] = entry
     return found
 
 
@@ -58,6 +93,7 @@ def main():
     parser.add_argument("--records", required=True, help="folder of the timing_CORNER.tsv files")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--hold-group-corners", nargs="*", default=[], help="corners whose hold by path group is shown")
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
@@ -69,11 +105,13 @@ def main():
             session = header(records)
             if session["corner"] != corner:
                 raise Missing(f"timing_{corner}.tsv holds corner {session['corner']}")
+            check_fields(records, TIMING_FIELDS)
             modes = {mode: scene_figures(records, f"{mode}_{corner}") for mode in args.modes}
+            held = hold_groups(records, corner, args.modes)
         except Missing as problem:
             faults.append(f"{corner}: {problem}")
             continue
-        figures["corners"][corner] = {"session": session, "modes": modes}
+        figures["corners"][corner] = {"session": session, "modes": modes, "hold_groups": held}
 
     rows = []
     for corner, data in figures["corners"].items():
@@ -113,6 +151,33 @@ def main():
     if rows:
         print("\nFailing endpoints by clocks and levels (ps)\n")
         print(table(["corner", "mode", "check", "clocks", "levels", "endpoints", "worst"], rows))
+
+    # Hold of each path group, at the fast corner
+    rows = []
+    for corner in args.hold_group_corners:
+        if corner not in args.corners:
+            faults.append(f"hold groups are wanted at {corner.upper()}, which is not timed")
+            continue
+        if corner not in figures["corners"]:
+            continue
+        for group, entry in figures["corners"][corner]["hold_groups"].items():
+            for mode, path in entry["worst"].items():
+                if path is None:
+                    faults.append(f"{mode} {corner.upper()} {group}: no hold path {entry['paths']}")
+                    rows.append([corner.upper(), mode, group, "none", "", "", "missed"])
+                    continue
+                verdict = "met" if path["slack_ps"] >= 0 else "missed"
+                if verdict == "missed":
+                    faults.append(f"{mode} {corner.upper()} {group}: hold {path['slack_ps']:.1f} ps")
+                rows.append([corner.upper(), mode, group, ps(path["slack_ps"]), f"{path['launch']} > {path['capture']}",
+                             f"{path['from']} > {path['to']}", verdict])
+    if args.hold_group_corners:
+        print("\nWorst hold of each path group (ps)\n")
+        print(table(["corner", "mode", "group", "slack", "clocks", "path", "result"], rows))
+        if figures["corners"]:
+            definitions = next(iter(figures["corners"].values()))["hold_groups"]
+            print("\nGroups: " + "; ".join(f"{group}, paths {entry['paths']} ({' and '.join(entry['modes'])})"
+                                          for group, entry in definitions.items()) + ".")
 
     sessions = [data["session"] for data in figures["corners"].values()]
     if sessions:
