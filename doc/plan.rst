@@ -174,6 +174,31 @@ functional balance. The partition has no scan clock port. Its shift constraints
 define ``scan_clk`` on its ``dfi_clk`` port. Clock gates take ``scan_en`` as
 their test enable.
 
+The clock targets hold for the flops that each clock reaches in the
+functional mode. Every flop that ``dfi_clk`` clocks there, at either level,
+must see at most 595 ps of insertion delay and 100 ps of skew. The same flops
+are checked again in shift, where they take ``scan_clk`` down the same tree,
+and both modes are checked at SS, TT and FF. The flops of each ``rx_clk``,
+the top's ``rx_cap`` registers among them, must see at most 350 ps and 80 ps
+in the functional mode only.
+
+In shift the ``rx_cap`` test mux takes ``scan_clk`` from a branch that runs
+ahead of the trunk, so that the PHY inputs need no hold buffers in shift. How
+far ahead it runs, and the skew of ``scan_clk`` over all flops that follows
+from it, are reported without a limit, because flat timing in shift judges
+them. The table gives the figures of ``make measure`` at commit 049c1e3. The
+lead is counted from the mean and from the earliest ``dfi_clk`` flop in
+shift, and channel 1 leads most.
+
+====== ================== ======================= ============= =========== ==========
+corner rx_cap ahead of    rx_cap ahead of         scan_clk skew shift setup shift hold
+       mean (ps)          earliest (ps)           (ps)          (ps)        (ps)
+====== ================== ======================= ============= =========== ==========
+SS     35.2 to 124.3      17.2 to 106.3           142.8         +89.2       +30.7
+TT     24.1 to 93.4       10.5 to 79.8            106.7         +335.3      +17.4
+FF     19.4 to 76.6       8.6 to 65.8             86.9          +471.5      +8.4
+====== ================== ======================= ============= =========== ==========
+
 Resets
 ~~~~~~
 
