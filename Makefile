@@ -67,6 +67,7 @@ help:
 	@echo "make grid-LEVEL             power grid: 2_2_grid"
 	@echo "make place-LEVEL            placement, scan chains, repair: 3_place.odb and .def"
 	@echo "make picture-LEVEL          picture of the placed layout, 3_place.png"
+	@echo "make pictures               pictures of the final layouts and the top's clock trees, into runs/"
 	@echo "make paths-LEVEL            worst paths of the placed layout, reports/paths_*.rpt"
 	@echo "make abstract-lanecodec_chan  the partition's LEF and timing models for the top"
 	@echo "make sram-trial             routing trial of one data SRAM's pin access"
@@ -199,13 +200,66 @@ $(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.tcl
 	  MACRO_LEFS="$(abspath $($*_MACRO_LEFS))" QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
 
-# picture of a final layout, small enough to keep with the run records
+# pictures of the final layouts
+# The viewer writes true colour with alpha, and a palette of 256 colours
+# keeps a picture to about a third of that. The top's pictures draw only
+# M2 to M5, since its routes over the partitions on M6 and M7 would cover
+# everything else at this scale.
+PALETTE ?= magick
+palette = $(PALETTE) $(1) -alpha off +dither -colors 256 PNG8:$(2)
+PICTURE_HIDDEN := Nets/Power Nets/Ground {Shape Types/Pins} {Instances/Physical/Fill cell} Misc/Instances/Pins \
+  Misc/Instances/Blockages Blockages/Routing
 FINAL_PICTURE_RESOLUTION_lanecodec_chan := 0.22
-FINAL_PICTURE_RESOLUTION_lanecodec := 0.6
+FINAL_PICTURE_RESOLUTION_lanecodec := 0.3
+FINAL_PICTURE_LAYERS_lanecodec_chan :=
+FINAL_PICTURE_LAYERS_lanecodec := M2 M3 M4 M5 V1 V2 V3 V4
+picture_env = LEVEL=$(1) DEF=$(abspath $(BUILD)/$(1)/final.def) MACRO_LEFS="$(abspath $($(1)_MACRO_LEFS))" \
+  QT_QPA_PLATFORM=offscreen
 $(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl
-	LEVEL=$* DEF=$(abspath $(BUILD)/$*/final.def) IMAGE=$(abspath $@) RESOLUTION=$(FINAL_PICTURE_RESOLUTION_$*) \
-	  MACRO_LEFS="$(abspath $($*_MACRO_LEFS))" QT_QPA_PLATFORM=offscreen \
+	@mkdir -p $(BUILD)/$*/pictures
+	$(call picture_env,$*) IMAGE=$(abspath $(BUILD)/$*/pictures/final.png) RESOLUTION=$(FINAL_PICTURE_RESOLUTION_$*) \
+	  HIDDEN='$(PICTURE_HIDDEN)' LAYERS='$(FINAL_PICTURE_LAYERS_$*)' \
 	  $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/final_picture.log 2>&1
+	$(call palette,$(BUILD)/$*/pictures/final.png,$@)
+
+# one channel of the top: the partition, its data SRAM's column and the band above
+CHANNEL_PICTURE ?= 1
+$(BUILD)/lanecodec/channel.png: $(BUILD)/lanecodec/final.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/lanecodec/pictures
+	$(call picture_env,lanecodec) IMAGE=$(abspath $(BUILD)/lanecodec/pictures/channel.png) RESOLUTION=0.1 \
+	  HIDDEN='$(PICTURE_HIDDEN)' LAYERS='$(FINAL_PICTURE_LAYERS_lanecodec)' \
+	  BLOCKS="u_chan$(CHANNEL_PICTURE) u_replay$(CHANNEL_PICTURE).u_data_ram.u_ram" \
+	  $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/lanecodec/logs/channel_picture.log 2>&1
+	$(call palette,$(BUILD)/lanecodec/pictures/channel.png,$@)
+
+# Clock trees of the top, each in the window that its tree spans. In shift
+# dfi_clk also feeds the rx_cap test muxes, which the functional tree of
+# dfi_clk leaves out. The viewer's exit status is lost under -gui, so the
+# picture itself tells whether the script went through.
+CLOCK_PICTURE_RESOLUTION_dfi_clk := 0.25
+CLOCK_PICTURE_RESOLUTION_rx_clk1 := 0.06
+CLOCK_PICTURE_STOPS_dfi_clk := u_rx_cap*.u_rx_clk_mux.*
+$(BUILD)/lanecodec/%_tree.png: $(BUILD)/lanecodec/final.odb flow/clock_picture.tcl
+	@mkdir -p $(BUILD)/lanecodec/pictures; rm -f $(BUILD)/lanecodec/pictures/$*_tree.png
+	$(call picture_env,lanecodec) IMAGE=$(abspath $(BUILD)/lanecodec/pictures/$*_tree.png) CLOCK=$* \
+	  RESOLUTION=$(CLOCK_PICTURE_RESOLUTION_$*) STOPS='$(CLOCK_PICTURE_STOPS_$*)' \
+	  $(VIEWER) -no_init -no_splash -gui flow/clock_picture.tcl > $(BUILD)/lanecodec/logs/$*_tree.log 2>&1; \
+	  test -s $(BUILD)/lanecodec/pictures/$*_tree.png || { tail -n 5 $(BUILD)/lanecodec/logs/$*_tree.log; exit 1; }
+	@grep -h '^clock:' $(BUILD)/lanecodec/logs/$*_tree.log
+	$(call palette,$(BUILD)/lanecodec/pictures/$*_tree.png,$@)
+
+# the pictures kept in runs/
+RUN_PICTURES := runs/lanecodec_routed.png runs/lanecodec_chan_routed.png runs/lanecodec_channel.png \
+  runs/lanecodec_dfi_clk_tree.png runs/lanecodec_rx_clk1_tree.png
+runs/lanecodec_routed.png: $(BUILD)/lanecodec/final.png
+runs/lanecodec_chan_routed.png: $(BUILD)/lanecodec_chan/final.png
+runs/lanecodec_channel.png: $(BUILD)/lanecodec/channel.png
+runs/lanecodec_dfi_clk_tree.png: $(BUILD)/lanecodec/dfi_clk_tree.png
+runs/lanecodec_rx_clk1_tree.png: $(BUILD)/lanecodec/rx_clk1_tree.png
+$(RUN_PICTURES):
+	cp $< $@
+.PHONY: pictures
+pictures: $(RUN_PICTURES)
 
 .PHONY: tool-versions check-tools
 tool-versions:
