@@ -10,7 +10,7 @@ every unacknowledged write in a 64x256 SRAM per channel (tags in a 64x28),
 replays them when the device flags a CRC error, numbers reads and asks the
 scheduler to reissue failed ones, and decodes configuration packets.
 
-![Placed top: four partitions in a row with the data SRAM columns between them](runs/lanecodec_placed.png)
+![Routed top, M2 to M5: four partitions in a row with the data SRAM columns between them](runs/lanecodec_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -112,7 +112,9 @@ the partition's placed netlist (scan flops and repair buffers included) against
 the RTL, the floorplan and scan check with its
 failing cases, and `signoff run --early` on both levels. Other targets:
 `make bench` (every bench run in Verilator), `make model` (the Murphi models of
-the write replay, outside CI), `make place-LEVEL`, `make picture-LEVEL`.
+the write replay, outside CI), `make place-LEVEL`, `make picture-LEVEL`,
+`make pictures` (the final layouts and the top's clock trees, into `runs/`, see
+[runs/pictures.rst](runs/pictures.rst)).
 
 `make signoff`, outside CI, rebuilds both levels to GDS and their hand-off
 views, runs the sign-off command on the partition and then on the top, and
@@ -127,6 +129,7 @@ takes 20 and 36 GB.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), synthesis, place and route, simulation and equivalence tools as
-listed in [tools/README.rst](tools/README.rst), Verilator, OpenROAD (for
-pictures), and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+listed in [tools/README.rst](tools/README.rst), Verilator, OpenROAD and
+ImageMagick's `magick` (for pictures), and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
 `build/` holds every result and is never committed.
