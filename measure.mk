@@ -38,7 +38,7 @@ measure_stage = $(or $(MEASURE_STAGE_$(1)),$(call latest_stage,$(1)))
 
 flat-timing clock-tree: override THREADS = $(MEASURE_THREADS)
 measure-view-%: override THREADS = $(MEASURE_THREADS)
-flat-timing clock-tree cell-shares channels: export PYTHONDONTWRITEBYTECODE = 1
+flat-timing clock-tree cell-shares channels cell-counts: export PYTHONDONTWRITEBYTECODE = 1
 
 # netlist and parasitics of one level
 # The other levels' databases are read, never made from here: a view is
@@ -69,7 +69,7 @@ define measure_report
 mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1).txt; exit $$status
 endef
 
-.PHONY: flat-timing clock-tree cell-shares channels measure test-measure-cases
+.PHONY: flat-timing clock-tree cell-shares channels cell-counts measure test-measure-cases
 
 # setup and hold, flat, at every corner and mode
 flat-timing: $(MEASURE_VIEWS)
@@ -102,6 +102,13 @@ channels:
 	@$(call measure_report,channels,$(PYTHON) scripts/flat_channels.py \
 	  --def $(BUILD)/$(MEASURE_TOP)/$(call measure_stage,$(MEASURE_TOP)).def --stage $(call measure_stage,$(MEASURE_TOP)) \
 	  --lef $(MEASURE_LEFS) --partition $(MEASURE_PARTITION) --gap-limit $(ROW_GAP_LIMIT) --json $(MEASURE)/channels.json)
+
+# cells of both levels as synthesized and as routed, against the requirements' estimate
+CELL_PLAN ?= lanecodec_chan=24000 lanecodec=16000
+cell-counts:
+	@$(call measure_report,cell_counts,$(PYTHON) scripts/cell_counts.py --build $(BUILD) \
+	  --partition $(MEASURE_PARTITION) --top $(MEASURE_TOP) --lef $(MEASURE_LEFS) --plan $(CELL_PLAN) \
+	  --json $(MEASURE)/cell_counts.json)
 
 # all four, each run even if another fails
 measure:

@@ -114,7 +114,8 @@ failing cases, and `signoff run --early` on both levels. Other targets:
 `make bench` (every bench run in Verilator), `make model` (the Murphi models of
 the write replay, outside CI), `make place-LEVEL`, `make picture-LEVEL`,
 `make pictures` (the final layouts and the top's clock trees, into `runs/`, see
-[runs/pictures.rst](runs/pictures.rst)).
+[runs/pictures.rst](runs/pictures.rst)) and `make cell-counts` (each level's
+cells as synthesized and as routed).
 
 `make signoff`, outside CI, rebuilds both levels to GDS and their hand-off
 views, runs the sign-off command on the partition and then on the top, and
