@@ -147,11 +147,12 @@ slip of rx_clk phase against dfi_clk makes two entries visible in one cycle, so
 n = 2 must still be read. The least depth that carries one burst per cycle at
 every phase is therefore D = 2 + 3 = 5 (R1). Depth 4 would report a burst lost
 at every phase slip, and depth 3 could never read. ``EB_DEPTH`` is chosen by
-size among 5 and 6. The first synthesis gave 15,905 partition cells at depth 5
-and 18,126 at depth 6, so the depth is 6, nearest the plan's 24,000. Depth 6
-also rides out two slips in one direction before it reports a loss. With
-rx_clk 10% faster than dfi_clk and a gap-free stream, the partition's loopback
-test reads 91 bursts of 100 and reports 9 lost, which is the excess rate.
+size among 5 and 6. Synthesis of commit 868d9a2 gives 16,355 partition cells
+at depth 6 (the netlist of ``make layout``) and 15,974 with ``EB_DEPTH`` set to
+5, so the depth is 6, nearest the plan's 24,000. Depth 6 also rides out two
+slips in one direction before it reports a loss. With rx_clk 10% faster than
+dfi_clk and a gap-free stream, the partition's loopback test reads 91 bursts
+of 100 and reports 9 lost, which is the excess rate.
 
 Clocks and resets
 -----------------
@@ -309,20 +310,37 @@ registers are in the interface document, section Registers.
 Sizing
 ------
 
-The first synthesis (SS libraries, RVT, LVT and SLVT mixed, registers kept)
-gave these counts. The partition count is below the plan, because the
-datapath maps to fewer cells than estimated, and the top count is above it,
-mostly because of the four 280-bit return queues.
+The counts below come from one build, ``make layout`` at commit 868d9a2, and
+``make cell-counts`` prints them again from any build. A synthesized count is
+the number of kit cells in the level's netlist (SS libraries, RVT, LVT and
+SLVT mixed, registers kept). A routed count is the number of logic cells in
+the final layout, without fill and tap cells (the flow inserts no decap
+cells). The SRAMs and partitions are counted apart.
 
-============== ============= ============= ================================
-level          plan (cells)  synthesized   note
-============== ============= ============= ================================
-lanecodec_chan 24,000        16,355        EB_DEPTH 6 (15,905 at depth 5)
-lanecodec      16,000        23,927        8 SRAMs and 4 partitions included
-whole block    112,000       89,347        4 partitions and the top
-============== ============= ============= ================================
+============== ============= =========== ======= ==================================
+level          plan (cells)  synthesized routed  note
+============== ============= =========== ======= ==================================
+lanecodec_chan 24,000        16,355      19,824  EB_DEPTH 6 (15,974 at depth 5)
+lanecodec      16,000        24,111      45,894  own cells, 8 SRAMs and 4 partitions
+                                                 apart
+whole block    112,000       89,531      125,190 4 partitions and the top
+============== ============= =========== ======= ==================================
 
-The outline follows from these areas. A partition has 2,456.6 um2 of cells,
+The routed counts leave out 78,587 fill and 881 tap cells in the partition and
+244,655 fill and 4,681 tap cells in the top. The sign-off records of commit
+30af14d give the same synthesized counts.
+
+The partition is below the plan, because the datapath maps to fewer cells
+than estimated. The top is above it in synthesis, mostly because of the four
+280-bit return queues, and layout nearly doubles it. It adds about 9,750
+buffers in repair, 6,100 hold buffers, 4,770 port buffers and 780 clock tree
+cells to the 24,111 of synthesis. In the partition, layout adds about 1,400
+hold buffers, 1,250 port buffers, 560 repair buffers and 250 clock tree cells.
+The corrected estimate of the whole block is therefore about 125,000 cells:
+about 20,000 in each partition and 46,000 in the top.
+
+The outline follows from the areas of the first synthesis, in which the top
+had 23,927 cells with its 12 blocks. A partition has 2,456.6 um2 of cells,
 2,840.9 um2 with the scan flops and port buffers, so at 54% its core needs
 5,260.9 um2, which gives 78.624 x 68.85 um (251 rows). The top has 5,182.7 um2
 of its own cells with scan and port buffers and 6,575.5 um2 of SRAMs, so at
