@@ -135,9 +135,9 @@ cell-counts:
 	  --partition $(MEASURE_PARTITION) --top $(MEASURE_TOP) --lef $(MEASURE_LEFS) --plan $(CELL_PLAN) \
 	  --json $(MEASURE)/cell_counts.json)
 
-# all four, each run even if another fails
+# all five, each run even if another fails
 measure:
-	@status=0; for target in channels cell-shares flat-timing clock-tree; do \
+	@status=0; for target in channels cell-shares cell-counts flat-timing clock-tree; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; done; exit $$status
 
 # each target must fail on its bad input
