@@ -48,6 +48,13 @@ define simulate_cells
 $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed $(3) --threads $(SIMULATION_THREADS) -nospecify
 endef
 
+# a testbench run in two states, every flop and memory of MODULE's instances
+# starting from values drawn from START
+# $(call simulate_random_start,FILE_LIST,TOP,MODULE,START)
+define simulate_random_start
+$(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(SIMULATION_THREADS) --two-state=random:$(4) --two-state-module $(3)
+endef
+
 TOOL_COMMANDS = $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL)
 
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) --version; \
