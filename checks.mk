@@ -49,6 +49,13 @@ xcheck: $(VERIF)/cells.v $(BUILD)/lanecodec_chan/synth.v $(BUILD)/lanecodec/synt
 	SIMULATE='$(call simulate_cells,FILE_LIST,xcheck_tb,1)' tests/xcheck/run_xcheck.sh $(VERIF)/xcheck \
 	  $(VERIF)/cells.v "$(SRAM_MODELS)" "$(DESIGN_RTL)" $(BUILD)/lanecodec_chan/synth.v $(BUILD)/lanecodec/synth.v
 
+# the bench from random start states of the design's flops and memories,
+# and its case
+.PHONY: random-start
+random-start: tests/random_start/runs.txt
+	SIMULATE='$(call simulate_random_start,FILE_LIST,lanecodec_tb,lanecodec,START)' tests/random_start/run_random_start.sh \
+	  $(VERIF)/random_start tests/random_start/runs.txt "$(sort $(wildcard tb/models/*.sv))" "$(DESIGN_RTL)"
+
 # shift through every chain of the placed netlists, and the broken-chain cases;
 # scan-shift-final does the same on the final layout
 SCAN_STAGE ?= 3_place
