@@ -30,9 +30,12 @@ in the same run pass but for one: in the scan shift mode the scan clock has
 `signoff/pending`). What changed to close the top is in
 [runs/closure.rst](runs/closure.rst).
 
-RTL freeze is declared at commit a4ce0c6: the RTL and `design.json` have not
-changed since, and the frozen outline (die 473.904 x 94.77 um at 5:1,
-partition 78.624 x 68.85 um) is stated in doc/plan.rst, section Sizing.
+RTL freeze is declared at commit a4ce0c6. Since then the RTL has changed only
+in the replay controller's `send_collision` assertion, which fired from a
+random start before the reset had acted. Synthesis gives the same netlist as
+before (see [runs/send-collision.rst](runs/send-collision.rst)). The frozen
+outline (die 473.904 x 94.77 um at 5:1, partition 78.624 x 68.85 um) is stated
+in doc/plan.rst, section Sizing.
 
 Figures come from the layouts built by `make signoff` at commit 30af14d
 (flow and scripts as committed there), at SS with 5% derates and 30 ps
@@ -89,9 +92,6 @@ Open items that are known now:
   tests.
 - The bench runs rx_clk at 1.6 ns on two channels in `test=rx_slow`; the
   specification sets no lower bound on rx_clk.
-- The replay controller's internal assertion `send_collision` fires in a
-  random-start simulation before the reset has acted (one seed of six), which
-  is a start-state artefact, not a design fault. It is not yet guarded.
 - The replay buffer's full guard and the tag check mismatch can't be reached
   from the ports in legal use.
 - The static drop is fed over the whole M9 mesh, which stands in for the
@@ -109,8 +109,8 @@ after reset and the scan shift simulation, synthesis and the layout flow through
 placement of both levels with checks for unconstrained endpoints, unmatched
 constraints, illegal macros and unconnected supplies, the equivalence proof of
 the partition's placed netlist (scan flops and repair buffers included) against
-the RTL, the floorplan and scan check with its
-failing cases, and `signoff run --early` on both levels. Other targets:
+the RTL, the top's bench from random start states (`make random-start`), the
+floorplan and scan check, each with its failing cases, and `signoff run --early` on both levels. Other targets:
 `make bench` (every bench run in Verilator), `make model` (the Murphi models of
 the write replay, outside CI), `make place-LEVEL`, `make picture-LEVEL`.
 
