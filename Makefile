@@ -82,6 +82,7 @@ help:
 	@echo "make final-LEVEL            filler cells: final.odb and final.def"
 	@echo "make gds-LEVEL              GDS with the kit's layer map, build/LEVEL/final.gds"
 	@echo "make handoff-LEVEL          netlist, parasitics and constraints of the final layout"
+	@echo "make check-handoff          the top's views against its own timing and final DEF"
 	@echo "make signoff                every level to GDS, then the whole sign-off of each"
 	@echo "make ci                     all of the checks above that CI runs"
 
@@ -191,6 +192,51 @@ $(CHAN_VIEWS) &: $(BUILD)/lanecodec_chan/final.spef flow/abstract.tcl scripts/me
 .PHONY: abstract-lanecodec_chan
 abstract-lanecodec_chan: $(CHAN_VIEWS)
 
+# views of the final top for the chip, in build/lanecodec/handoff
+# Each corner's model and parasitics are written in a session of their own,
+# for the functional mode alone. The SDCs are those of the top's hand-off.
+TOP_VIEWS_DIR := $(BUILD)/lanecodec/handoff
+TOP_VIEWS := $(foreach corner,$(CORNERS),$(TOP_VIEWS_DIR)/lanecodec_$(corner).lib $(TOP_VIEWS_DIR)/lanecodec_$(corner).spef) \
+  $(TOP_VIEWS_DIR)/lanecodec.lef $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS_DIR)/lanecodec.$(mode).sdc)
+SRAM_PATTERN := fakeram7_*
+# The chip's grid joins the top's M8 and M9 mesh, which the abstract gives
+# as the supply pins, and M1 to M7 are closed but for a clearance at each pin.
+TOP_CLOSED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+TOP_SUPPLY_LAYERS := M8 M9
+$(TOP_VIEWS) &: $(BUILD)/lanecodec/final.v $(CHAN_VIEWS) flow/top_views.tcl \
+    scripts/top_abstract.py scripts/top_liberty.py $(wildcard $(SDC_DIR)/lanecodec.*.sdc)
+	@mkdir -p $(TOP_VIEWS_DIR)
+	$(foreach corner,$(CORNERS),\
+	  $(call layout,flow/top_views.tcl,$(BUILD)/lanecodec/logs/views_$(corner).log,$(call level_env,lanecodec) \
+	    CORNER=$(corner) VIEWS_DIR=$(abspath $(BUILD)/lanecodec/views) CLOSED_LAYERS="$(TOP_CLOSED_LAYERS)" \
+	    SUPPLY_LAYERS="$(TOP_SUPPLY_LAYERS)" SPEF_FILE=$(abspath $(TOP_VIEWS_DIR)/lanecodec_$(corner).spef));)
+	$(foreach corner,$(CORNERS),\
+	  $(PYTHON) scripts/top_liberty.py $(BUILD)/lanecodec/views/lanecodec_$(corner).lib $(TOP_VIEWS_DIR)/lanecodec_$(corner).lib \
+	    --basis $(BUILD)/lanecodec/views/lanecodec_$(corner).basis --bounds $(BUILD)/lanecodec/views/lanecodec_$(corner).bounds \
+	    --corner $(corner) --abstract lanecodec_chan --typical-only '$(SRAM_PATTERN)' $(if $(filter tt,$(corner)),--typical);)
+	$(PYTHON) scripts/top_abstract.py $(BUILD)/lanecodec/views/lanecodec_pins.lef $(TOP_VIEWS_DIR)/lanecodec.lef \
+	  --supply $(BUILD)/lanecodec/views/lanecodec.supply --closed $(BUILD)/lanecodec/views/lanecodec.closed
+	$(foreach mode,$(VIEW_MODES),cp $(BUILD)/lanecodec/final.$(mode).sdc $(TOP_VIEWS_DIR)/lanecodec.$(mode).sdc;)
+handoff-lanecodec: $(TOP_VIEWS)
+
+# the top's views against its own timing at each corner and its final DEF
+HANDOFF_CHECK := $(BUILD)/lanecodec/handoff_check
+HANDOFF_TIMING := $(foreach corner,$(CORNERS),$(HANDOFF_CHECK)/timing_$(corner).tsv)
+$(HANDOFF_TIMING) &: $(BUILD)/lanecodec/final.v $(CHAN_VIEWS) scripts/handoff_timing.tcl $(wildcard $(SDC_DIR)/lanecodec.*.sdc)
+	$(foreach corner,$(CORNERS),\
+	  $(call layout,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/logs/timing_$(corner).log,$(call level_env,lanecodec) \
+	    CORNER=$(corner) OUTPUT=$(abspath $(HANDOFF_CHECK)/timing_$(corner).tsv));)
+CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --level lanecodec --corners $(CORNERS) --timing $(HANDOFF_CHECK) \
+  --def $(BUILD)/lanecodec/final.def --partition-liberty '$(BUILD)/lanecodec_chan/lanecodec_chan_{corner}.lib' \
+  --sram-liberty $(SRAM_LIBERTY) --closed-layers $(TOP_CLOSED_LAYERS) --supply-layers $(TOP_SUPPLY_LAYERS)
+.PHONY: check-handoff test-handoff-cases
+check-handoff: $(TOP_VIEWS) $(HANDOFF_TIMING) scripts/check_handoff.py
+	$(CHECK_HANDOFF) --views $(TOP_VIEWS_DIR) --json $(HANDOFF_CHECK)/check.json
+
+# the check must fail on damaged views
+test-handoff-cases: $(TOP_VIEWS) $(HANDOFF_TIMING) scripts/check_handoff.py
+	tests/cases/handoff_cases.sh $(BUILD)/cases $(TOP_VIEWS_DIR) $(CHECK_HANDOFF)
+
 # picture of the placed layout, in um per pixel; the viewer draws at most 7200 pixels across
 PICTURE_RESOLUTION_lanecodec_chan := 0.05
 PICTURE_RESOLUTION_lanecodec := 0.07
@@ -249,7 +295,7 @@ signoff-early-%: $(BUILD)/%/3_place.odb signoff/%.toml
 # check of levels reads its result. One run at a time: a whole run of the
 # top takes about 20 minutes and 36 GB.
 .PHONY: layout signoff
-layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CHAN_VIEWS)
+layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CHAN_VIEWS) $(TOP_VIEWS)
 SIGNOFF_FLAGS ?=
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
@@ -258,7 +304,7 @@ signoff: layout
 	signoff run $(SIGNOFF_FLAGS) signoff/lanecodec.toml > $(BUILD)/signoff/lanecodec.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/lanecodec.status; tail -n 1 $(BUILD)/signoff/lanecodec.log
 	@status=0; \
-	for target in measure xcheck scan-shift-final; do \
+	for target in measure xcheck scan-shift-final check-handoff; do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
 	  echo "$$target: $$(tail -n 1 $(BUILD)/signoff/$$target.log)"; done; \
 	test "$$(cat $(BUILD)/signoff/lanecodec_chan.status)" = 0 && test "$$(cat $(BUILD)/signoff/lanecodec.status)" = 0 \
