@@ -84,6 +84,7 @@ help:
 	@echo "make handoff-LEVEL          netlist, parasitics and constraints of the final layout"
 	@echo "make check-handoff          the top's views against its own timing and final DEF"
 	@echo "make signoff                every level to GDS, then the whole sign-off of each"
+	@echo "make correlation            flow slack against sign-off's at the worst endpoints of both levels"
 	@echo "make ci                     all of the checks above that CI runs"
 
 # synthesis
@@ -373,6 +374,22 @@ ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec
 paths-%: $(BUILD)/%/3_place.odb flow/paths.tcl
 	$(call layout,flow/paths.tcl,$(BUILD)/$*/logs/paths.log,$(call level_env,$*))
 	@grep -h 'paths:' $(BUILD)/$*/logs/paths.log
+
+# flow slack against sign-off's at each final level's worst endpoints, from
+# the records of the last make signoff, and the cases that it must fail on
+# The final layouts are no prerequisite: after a change of settings, make
+# would build new ones that sign-off never timed. The script checks the
+# layouts against sign-off's digests instead.
+CORRELATION := $(BUILD)/correlation
+.PHONY: correlation test-correlation-cases
+correlation:
+	$(foreach level,$(LEVELS),$(call layout,$(abspath scripts/timing_correlation.tcl),$(CORRELATION)/logs/$(level).log,\
+	  $(call level_env,$(level)) OUTPUT_DIR=$(abspath $(CORRELATION)));)
+	$(PYTHON) scripts/timing_correlation.py --flow $(CORRELATION) --signoff $(BUILD)/signoff --build $(BUILD) \
+	  $(addprefix --level ,$(LEVELS)) \
+	  --parasitics --json $(CORRELATION)/correlation.json > $(CORRELATION)/correlation.txt && head -n 22 $(CORRELATION)/correlation.txt
+test-correlation-cases:
+	tests/cases/run_correlation_cases.sh $(CORRELATION)/cases $(CORRELATION) $(BUILD)/signoff $(BUILD) $(LEVELS)
 
 # a study script on a level's databases, with the flow's environment:
 # make script-LEVEL SCRIPT=path.tcl [LOG=path]

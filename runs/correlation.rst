@@ -1,0 +1,160 @@
+Flow timing against sign-off
+============================
+
+After routing, each level is timed twice. The flow's ECO extracts the
+routed wires itself with the kit's rules, times every mode at SS, TT and FF
+in one session and repairs until its own figures clear the ECO's margins.
+Sign-off extracts the final DEF again with its own extractor and times each
+mode and corner in a session of its own. On the layouts that sign-off passed
+at 30af14d the top read +3.3 ps of setup and +6.1 ps of hold in sign-off,
+against +5.1 and +7.9 ps on the flow's extraction, so we compared the two
+endpoint by endpoint and set the ECO's margins from the difference.
+
+How it is measured
+------------------
+
+``make correlation`` loads each level's ``final.odb`` exactly as the ECO
+loads its database (all six scenes, parasitics extracted, written and read
+back around the constraints) and writes the worst slack of every endpoint in
+func and shift at SS and FF. The session gives the ECO's last figures back
+within 0.3 ps (top, func at SS: +5.1 ps setup and +7.9 ps hold here, +5.2
+and +8.2 ps at the end of the ECO; the partition is identical). The
+comparison then takes the 20 worst endpoints of the flow and the 20 worst of
+sign-off in each scene, setup at SS and hold at SS and FF, and reads each
+one's slack from sign-off's records of the same layout. Both sides hold the
+same endpoints (8,673 of setup in the partition, 27,091 at the top). An
+endpoint without a record on either side, a record that can't be read, or a
+DEF or partition view other than the one sign-off hashed stops the
+comparison, and ``make test-correlation-cases`` shows each of these failing.
+
+The difference is flow minus sign-off, so a positive value is slack that the
+flow reads and sign-off does not. "All" is the largest difference over every
+endpoint, whatever its slack.
+
+Results
+-------
+
+=============== ======== ===== ======== ========= ========= ======= ======= ========================================
+level           scene    check compared flow (ps) sign-off  largest least   all     endpoint of the largest
+=============== ======== ===== ======== ========= ========= ======= ======= ========================================
+lanecodec_chan  func SS  setup 21       +32.3     +41.6     -5.4    -10.5   +1.9    ``u_tx_out.phy_tx_sym[4]`` D
+lanecodec_chan  shift SS setup 21       +627.4    +627.9    -0.5    -22.9   +3.2    ``u_rx_align.out_symbols[260]`` D
+lanecodec_chan  func SS  hold  21       +30.7     +30.4     +1.8    -0.7    +11.9   ``u_tx_out.phy_tx_sym[178]`` SI
+lanecodec_chan  shift SS hold  21       +30.7     +30.4     +1.8    -0.7    +11.9   ``u_tx_out.phy_tx_sym[178]`` SI
+lanecodec_chan  func FF  hold  24       +8.4      +7.9      +1.9    -0.1    +8.5    ``u_rx_align.pair_word[64]`` D
+lanecodec_chan  shift FF hold  25       +6.9      +6.5      +1.2    -0.2    +8.5    ``u_rx_eb.g_entry[4].buffer_mem[48]`` SI
+lanecodec       func SS  setup 26       +5.1      +3.3      +3.1    -6.2    +8.5    ``u_cfg_dec0.latency_pending`` D
+lanecodec       shift SS setup 20       +188.5    +181.9    +8.1    -56.9   +9.3    ``u_rx_cap2.u_rx_reset_sync.stage1`` D
+lanecodec       func SS  hold  23       +7.9      +6.1      +3.4    -0.3    +15.6   ``u_rx_cap1.rx_sym[131]`` D
+lanecodec       shift SS hold  23       +21.2     +18.4     +4.8    +1.5    +14.0   ``u_rx_cap2.rx_sym[128]`` D
+lanecodec       func FF  hold  22       +7.6      +6.3      +2.1    -0.2    +8.6    ``u_rx_cap1.rx_sym[126]`` D
+lanecodec       shift FF hold  25       +10.4     +9.4      +3.6    -0.2    +7.3    ``u_rx_cap0.rx_sym[89]`` D
+=============== ======== ===== ======== ========= ========= ======= ======= ========================================
+
+The largest difference is +8.1 ps in setup and +4.8 ps in hold, both at the
+top and both in shift at SS. The top's TT scenes, run the same way outside
+the target, stay below these (+0.4 ps setup, +2.7 ps hold).
+
+Extraction
+----------
+
+Both extractions use the same rules file but do not agree on the wires.
+Summed over the nets that both hold, the flow's has more capacitance, between
+half and 70% of sign-off's coupling, and a little less resistance:
+
+=============== ====== ===================== ================== =======================
+level           nets   capacitance (pF)      coupling (pF)      resistance (kohm)
+                       flow / sign-off       flow / sign-off    flow / sign-off
+=============== ====== ===================== ================== =======================
+lanecodec_chan  21,143 18.90 / 17.12 (+10%)  4.48 / 8.56        5,929 / 6,042 (-1.9%)
+lanecodec       51,996 113.09 / 105.84 (+7%) 41.08 / 59.10      19,561 / 19,841 (-1.4%)
+=============== ====== ===================== ================== =======================
+
+The timer counts coupling as ground, so the flow sees more load on nearly
+every net and its paths come out slower. That makes it pessimistic for setup
+on register paths. At the partition's worst endpoint, ``u_rx_eb.out_data[17]``
+from the write pointer synchronizer, the data path takes 876.9 ps in the flow
+and 868.0 ps in sign-off, every stage 1 to 2% slower on 2 to 3% more load,
+while the two clock arrivals agree within 1.5 ps. The flow therefore reads
+7 to 10 ps less setup on that group, and the partition's setup needs no
+margin. For hold on register paths the extra load moves clock and data
+alike, and the partition's difference stays under 2 ps.
+
+Port paths
+----------
+
+Every large difference at the top is on a path from an input port. An
+input's delay counts from the clock's arrival at one register near the mean
+arrival (the SDCs' ``at_mean_arrival``), and that register shares no clock
+path with the capturing one, so there is no reconvergence credit. Each timer
+picks the register from its own arrivals, and the two picked different
+registers on every path below. The breakdown of the three largest, in ps:
+
+=============================== ======================= ======================= ============================
+term                            setup, func SS          hold, shift SS          setup, shift SS
+                                ``sch_wr0_tag[0]`` to   ``phy_rx2_sym[128]`` to ``rx_rst2_n`` to
+                                ``u_cfg_dec0.``         ``u_rx_cap2.``          ``u_rx_cap2.u_rx_reset_``
+                                ``latency_pending``     ``rx_sym[128]``         ``sync.stage1``
+=============================== ======================= ======================= ============================
+reference arrival, flow         465.7                   457.3                   537.7
+reference arrival, sign-off     468.4                   461.3                   541.5
+port to register, flow          320.4                   38.7                    251.5
+port to register, sign-off      320.3                   36.6                    255.6
+capture clock, flow             403.3                   457.3                   (max delay)
+capture clock, sign-off         403.2                   463.9                   (max delay)
+slack, flow / sign-off          +8.8 / +5.7             +23.7 / +18.9           +190.0 / +181.9
+=============================== ======================= ======================= ============================
+
+On the setup path in func the later reference in sign-off is all of the
+difference. On the hold path in shift sign-off's reference comes 4.0 ps
+later, which helps hold, but its capture clock comes 6.6 ps later, spread
+over the scan root, the three buffers of ``rx_cap2``'s early branch and the
+partition-side tree, and the input buffer drives 3.49 fF there against
+4.26 fF in the flow. On the reset path the flow gives the port's driving
+cell no delay, where sign-off counts 2.5 ps, and the reference is 3.8 ps
+later in sign-off. The same pattern gives +4 to +6 ps on the scheduler's
+write data inputs (58 to 90 ps of slack) and up to +8.5 ps on ``scan_in``
+paths in func (88 to 123 ps of slack), outside the worst 20.
+
+ECO margins
+-----------
+
+Each margin is the largest difference of its level and check, rounded up to
+a whole ps:
+
+=============== ===== ================== ====== ======
+level           check largest difference before after
+=============== ===== ================== ====== ======
+lanecodec_chan  setup -0.5 ps            0 ps   0 ps
+lanecodec_chan  hold  +1.9 ps            5 ps   2 ps
+lanecodec       setup +8.1 ps            5 ps   9 ps
+lanecodec       hold  +4.8 ps            7 ps   5 ps
+=============== ===== ================== ====== ======
+
+The top's setup margin comes from a reset path with 182 ps of slack, which
+no margin of a few ps ever acts on. Func at SS alone would give 4 ps, but
+the scheduler and scan inputs show the same size of difference at 58 to
+123 ps of slack, and a change of floorplan or budgets can bring them near
+zero, so we kept 9 ps. These margins are not in the settings yet. The whole
+sign-off run of commit 398a005 had already started with the margins before,
+so the flow still keeps 5 ps of setup and 7 ps of hold at the top and 0 and
+5 ps in the partition, and the change waits for the next whole run.
+
+What is not checked
+-------------------
+
+The new margins have not been through sign-off. One layout run with them
+took place in a working copy, since ``make correlation`` then still had the
+final layouts as prerequisites and the settings had changed. The partition
+came out identical, and the top's ECO ended after two rounds at +9.5 ps of
+setup and +5.1 ps of hold in func at SS on its own extraction. That layout
+was put back to the one sign-off timed before the figures above were taken.
+
+The partitions enter the top through views that are written from the flow's
+own extraction, so both timers read the partitions' boundary arcs alike and
+any difference inside them is outside this comparison. Flat timing across
+both levels was not compared. Sign-off reads its own copies of the kit's
+sequential libraries; the setup and hold times on the paths above agree
+within 0.4 ps, but the copies were not compared. In shift the top's
+``scan_out`` ports read 50 to 57 ps worse in the flow, with 3.7 ns of slack,
+and were not traced.
