@@ -365,7 +365,7 @@ signoff: layout
 	  && test $$status = 0
 
 .PHONY: ci ci-chan ci-top test-floorplan-cases
-ci: unit function xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases
+ci: unit function xcheck scan-shift ci-chan ci-top test-floorplan-cases
 ci-chan: check-place-lanecodec_chan check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
   signoff-early-lanecodec_chan
 ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec

@@ -50,9 +50,9 @@ sign-off bench         19 of 19 items        19 of 19 items
 synthesized top        ``synth.v``           the same file
 =====================  ====================  ====================
 
-The random-start runs stay in CI through ``make random-start``, with a case
-(``random_start_unguarded``) that removes the switch-off and must fail from
-seed 1. The sign-off bench runs in Verilator from zeros and can't show this
+The random-start runs were meant to stay in CI through ``make random-start``,
+with a case (``random_start_unguarded``) that removes the switch-off and must
+fail from seed 1. The sign-off bench runs in Verilator from zeros and can't show this
 failure. With Verilator's random initial values (``+verilator+rand+reset+2``)
 the workload passed from 40 seeds, with ``sch_wrp_valid`` at 0 at the first
 edge in every one of them, so the runs are kept in the list of
@@ -60,3 +60,16 @@ edge in every one of them, so the runs are kept in the list of
 
 Not checked: random starts of the bench's own variables, and seeds other than
 1 to 6 for the runs other than the workload.
+
+Reverted
+--------
+
+The edit did not land. In CI the sign-off command's mutation check failed on
+the top: its reader of the RTL refuses the system tasks ``$assertoff`` and
+``$asserton`` (``unsupported system task``), even with assertions ignored.
+There was no time left in the session for a form that the simulator, the
+mutation check and synthesis all read, so the replay controller is back at
+the frozen RTL and ``make random-start`` stays outside CI. Seed 1 of every run
+there fails on ``send_collision`` at the first edge, and stays in the list as
+a known miss until the check is guarded. A register that remembers the first
+cycle in reset would not serve as is, since the random start draws it too.

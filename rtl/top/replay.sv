@@ -240,14 +240,8 @@ module replay #(
     // Only used while the port is held, so no write is taken in that cycle.
     assign replay_idle = ~sch_fault & ~replay_active & ~failed & (stored_next == 7'd0);
 
-    // From a random start rst_n can read high before the reset has passed its
-    // synchronizer, so the check waits for the first cycle in reset.
-    initial $assertoff(0, send_collision);
-
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            $asserton(0, send_collision);
-        else
+        if (rst_n)
             send_collision: assert (!(in_normal && sch_wrp_valid));
     end
 
