@@ -81,8 +81,10 @@ help:
 	@echo "make eco-LEVEL              repair on extracted wires, rerouting what it touched: 5_3_eco"
 	@echo "make final-LEVEL            filler cells: final.odb and final.def"
 	@echo "make gds-LEVEL              GDS with the kit's layer map, build/LEVEL/final.gds"
-	@echo "make handoff-LEVEL          netlist, parasitics and constraints of the final layout"
+	@echo "make handoff-LEVEL          netlist, parasitics and constraints of the final layout,"
+	@echo "                            and for the top its LEF, Liberty and SPEF for the chip"
 	@echo "make check-handoff          the top's views against its own timing and final DEF"
+	@echo "make test-handoff-cases     that check fails on damaged views"
 	@echo "make signoff                every level to GDS, then the whole sign-off of each"
 	@echo "make ci                     all of the checks above that CI runs"
 

@@ -118,8 +118,11 @@ the write replay, outside CI), `make place-LEVEL`, `make picture-LEVEL`.
 views, runs the sign-off command on the partition and then on the top, and
 then the project's own measurements (`make measure`: flat timing at SS, TT and
 FF in both modes, the clock trees flat across both levels, hold, SLVT and
-utilization shares, and the gaps between blocks), the four-state check and a
-scan shift through the final netlists. `SIGNOFF_FLAGS=--record` writes
+utilization shares, and the gaps between blocks), the four-state check, a
+scan shift through the final netlists and the check of the top's views for
+the chip (`make check-handoff`: their timing against the routed top's at each
+corner, their pins against the final DEF). The top's views are in
+`build/lanecodec/handoff`. `SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`. It fails when any of these fails; at commit 30af14d only
 the clock measurement fails, on the scan clock's skew in shift. A run from a
 clean build takes about 45 minutes at 8 threads, of which the top's sign-off
