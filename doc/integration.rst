@@ -1,0 +1,600 @@
+Ukulele-LaneCodec integration
+=============================
+
+The block ``lanecodec`` connects the memory scheduler to the PHY of one 32-bit
+GDDR7 device. A 512-bit bus takes sixteen of them, each placed as a hard block
+with its PHY along its south edge and the scheduler, across the L2 channel,
+along its north edge. Inside, four copies of the hardened partition
+``lanecodec_chan`` stand in a row along the south edge, each followed by its
+channel's upright data SRAM. The strip under the row holds the receive capture
+registers (``rx_cap``) and the port buffers, and the band above it holds the
+channel logic and the tag SRAMs. The ports and registers are specified in the
+Ukulele-LaneCodec interface document. This note gives what the chip must
+provide around the block and what the block guarantees in return.
+
+Every figure comes from the build of commit 30af14d, on which both levels
+passed sign-off. A table names the run that gave its figures: the sign-off run
+of commit 30af14d, ``make measure`` on the build of commit 30af14d, or the
+final DEF of that build. Corners are SS (0.63 V, 100 C), TT (0.7 V) and FF.
+
+Outline and pins
+----------------
+
+Outline
+~~~~~~~
+
+============= =======================================================
+item          value (final DEF of the build of commit 30af14d)
+============= =======================================================
+die           473.904 x 94.77 um, 44,911.9 um2
+core          473.04 x 93.69 um, margins 0.432 um (x) and 0.54 um (y)
+signal layers M1 to M7
+supply        M8 and M9 mesh, with VDD and VSS pins on M9
+orientation   R0 only
+origin        a multiple of 0.192 um in x and in y
+============= =======================================================
+
+We checked the orientations against the kit's routing tracks, on which the
+chip's wires must meet the pins. The kit's M4 to M7 allow wires in the
+preferred direction only on their tracks (0.012 um + n x 0.048 um on M4 and
+M5, 0.016 um + n x 0.064 um on M6 and M7). In R0 every one of the 5,313 signal
+pins lies on its layer's track when the block's origin sits on a multiple of
+0.192 um, the least common multiple of the two pitches. No mirrored placement
+achieves this. Under MY the north pins, which alternate between M5 and M7,
+can't all reach their tracks for any x, and under MX the west pins, on M4 and
+M6, can't for any y. R180 has both faults, and a turn by 90 degrees would put
+the block's gates across the chip's, which the FinFET process can't make. The
+block was built, timed and signed off in R0 only. A mirrored copy would need
+the north or west pins moved onto one pitch first, and a new layout.
+
+Pins
+~~~~
+
+Every pin is 0.192 um deep from its edge, 0.024 um wide on M4 and M5 and 0.032
+um wide on M6 and M7. The east edge has no pins. Channel c spans 117.504 um,
+so its pins repeat at that pitch from channel 0's positions below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 14 12 20
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - pins
+     - x or y, channel 0 (um)
+   * - scheduler
+     - sch_wr{c}_*, sch_wrp{c}_*, sch_rd{c}_*, sch_rrq{c}_*, sch_fault{c}
+     - north
+     - M5 and M7 in turn
+     - 642 per channel
+     - x 4.284 to 115.792
+   * - PHY
+     - phy_tx{c}_*, phy_rx{c}_*, phy_err{c}, rx_clk{c}
+     - south
+     - M5
+     - 676 per channel
+     - x 2.796 to 79.932
+   * - clock
+     - dfi_clk
+     - south
+     - M5
+     - 1
+     - x 236.940
+   * - resets
+     - dfi_rst_n, rx_rst0_n to rx_rst3_n
+     - west
+     - M4 and M6 in turn
+     - 5
+     - y 75.324 to 76.956
+   * - test
+     - test_mode, scan_en, scan_clk, scan_in[15:0], scan_out[15:0]
+     - west
+     - M4 and M6 in turn
+     - 35
+     - y 77.328 to 90.960
+
+Each PHY pin stands right under the partition pin it joins, so the PHY buses
+of a channel keep the partition's lane order, with lane 0 (bits 0 to 41) at
+the west end. ``rx_clk{c}`` sits in the middle of its channel's PHY pins (x
+41.724 um in channel 0). The scheduler pins of a channel run in name order
+from 2 um inside its span, with neighbouring pins on alternate layers, and the
+PHY pins of a channel come down to 0.096 um apart. The chip should bring each
+bus in straight on the pins' own layers.
+
+Keep-out
+~~~~~~~~
+
+The block's own metal comes within a few tens of nm of the north, south and
+west edges on M2 to M7, as the table shows. The chip must therefore keep its
+wires on M1 to M9 at the layer's spacing from the die edge everywhere except
+where a wire lands on a pin, and route nothing across the block. The chip's
+cells must stay 1.0 um clear of every edge, the halo the block keeps around
+its own partitions and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 38 10
+
+   * - edge
+     - signal metal
+     - supply metal
+     - cells
+   * - north
+     - 0.031 (M2 to M5), 0.071 (M6, M7)
+     - 0.531 (M9), 0.83 (M7, M8)
+     - 0.54
+   * - south
+     - 0.031 (M2, M3), 0.037 (M4, M5), 0.053 (M6, M7)
+     - 0.531 (M9), 0.909 (M6, M7)
+     - 0.54
+   * - west
+     - 0.025 (M3, M4), 0.031 (M2), 0.037 (M5, M6), 0.053 (M7)
+     - 0.432 (M1, M2), 2.16 (M7, M8), 3.632 (M9)
+     - 0.432
+   * - east
+     - 0.397 (M4, M5), 0.445 (M6), 0.553 (M1 to M3), 1.285 (M7)
+     - 0.432 (M1, M2), 0.72 (M6 to M8), 5.072 (M9)
+     - 0.432
+
+Distances are in um from the die edge to the nearest shape of the block on
+each layer, counting the signal wires of nets that have no pin, from the final
+DEF of the build of commit 30af14d.
+
+Power
+-----
+
+Mesh
+~~~~
+
+The top carries its supply on an M8 and M9 mesh over M1 and M2 rails and M5 to
+M7 straps. The partitions' M6 pins join it through the M7 straps that cross
+them. The M9 stripes are the block's supply pins, 24 for VDD and 24 for VSS,
+each spanning the die from its south to its north edge.
+
+===== ========== ========== ========== ============================= =============================
+layer direction  width (um) pitch (um) VSS centres (um)              VDD centres (um)
+===== ========== ========== ========== ============================= =============================
+M9    vertical   1.6        20.0       x = 4.432 + 20 k, k = 0 to 23 x = 8.032 + 20 k, k = 0 to 23
+M8    horizontal 1.6        20.0       y = 9.54 + 20 k, k = 0 to 4   y = 13.14 + 20 k, k = 0 to 4
+===== ========== ========== ========== ============================= =============================
+
+The settings place the first VSS stripe's centre 4.0 um (M9) and 9.0 um (M8)
+from the core's lower-left corner, with its VDD partner 3.6 um further on, so
+the stripes of a pair are 2.0 um apart edge to edge. The centres above are
+those of the final DEF of the build of commit 30af14d. The M9 stripes end
+0.531 um inside the north and south edges.
+
+The chip's grid must join every one of the 48 M9 stripes, either with M9
+stripes of its own at the same x and width that run across the north or south
+edge onto the block's, or with straps on the Pad layer through V9. Because the
+drop analysis fed all of them, a stripe left unjoined raises the drop above
+the figures below. Blocks that share one chip mesh of 20 um pitch and keep
+their pins on track must have origins a multiple of 120 um apart in x (the
+least common multiple of 0.192 and 20 um). Side by side at 480 um, for
+example, they leave 6.096 um between them.
+
+Static drop
+~~~~~~~~~~~
+
+============== ======================== =============== =============== =====
+level          fed over                 VDD             VSS             limit
+============== ======================== =============== =============== =====
+lanecodec_chan 13 M6 pin shapes per net 0.27% (1.92 mV) 0.34% (2.36 mV) 1.0%
+lanecodec      24 M9 stripes per net    1.40% (9.83 mV) 1.24% (8.69 mV) 2.0%
+============== ======================== =============== =============== =====
+
+Figures from the sign-off run of commit 30af14d, static, at TT (0.7 V) with
+the power below. The top's worst VDD point is at the tag SRAM of channel 3 and
+its worst VSS point at (82.296, 43.2) um.
+
+The analysis feeds the whole M9 mesh as an ideal supply in place of a bump
+map, because no bump map was given. The chip's own drop, from its bumps down
+to the block's M9, must therefore fit in what is left of the 3% per rail.
+Taking each level's worst point together, that is 1.33% on VDD and 1.42% on
+VSS. In the plan the top's 2.0% share was meant to run from the bumps, and the
+top itself leaves 0.60% on VDD and 0.76% on VSS of it. Note that with real
+bumps the current runs along each M9 stripe from the bump points, so the
+block's own figures will rise too.
+
+Power by mode
+~~~~~~~~~~~~~
+
+=========================== ==========
+part                        power (mW)
+=========================== ==========
+top's own cells             35.08
+four partitions, 12.39 each 49.57
+eight SRAMs                 37.75
+block                       122.40
+sixteen blocks              1,958.4
+=========================== ==========
+
+Figures from the sign-off run of commit 30af14d, functional mode at TT, on the
+bench's ``test=workload`` run (2,492.5 ns, 305.1 nJ) with dfi_clk at 1 ns and
+each rx_clk at 1.0004 ns. The top's clock network takes 4.91 mW of its own
+35.08 mW. The figure averages the whole run, which includes isolated reads at
+its start and the drain at its end, so sustained full-rate traffic draws
+somewhat more. Glitch power is left out, since the activity comes from a run
+without cell delays. The SRAM figure is an estimate, the 2.82 mW that each
+SRAM's Liberty view gives plus 3.0 mW per data SRAM and 0.8 mW per tag SRAM
+that the sign-off limits add. This is the only mode with a power figure. Scan
+shift was not analysed. At 122.4 mW the block draws 2.7 W/mm2 over its die.
+
+Clocks
+------
+
+``dfi_clk`` clocks the top, every partition's transmit path and the read side
+of its elastic buffer. ``rx_clk0`` to ``rx_clk3`` clock the receive capture
+registers at the top and the receive path of each partition, and are
+asynchronous to ``dfi_clk`` and to each other. All run at 1.0 GHz. Every clock
+root has a test mux, an AO22 with an inverter on its select, whose test input
+is taken when ``test_mode`` is high.
+
+========================== ======================== ================ =============
+root                       mux                      functional input test input
+========================== ======================== ================ =============
+dfi_clk                    u_dfi_clk_mux            dfi_clk          scan_clk
+rx_cap of channel c        u_rx_cap{c}.u_rx_clk_mux rx_clk{c}        dfi_clk trunk
+partition c's receive tree u_chan{c}/u_rx_clock_mux rx_clk{c}        dfi_clk trunk
+========================== ======================== ================ =============
+
+With ``test_mode`` high, ``scan_clk`` drives every flop of both levels from
+the one ``dfi_clk`` trunk. The muxes have no glitch protection, so
+``test_mode`` must change only while every clock into the block is stopped.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+====== ============= ============ ==== =============== ===============================
+corner dfi_clk least dfi_clk most skew SRAM clock pins reference at the port registers
+====== ============= ============ ==== =============== ===============================
+SS     451.2         487.7        36.5 361.4 to 398.4  432.3
+TT     334.0         360.7        26.7 268.6 to 296.3  322.9
+FF     269.6         290.8        21.1 217.3 to 240.0  262.7
+====== ============= ============ ==== =============== ===============================
+
+Figures in ps. Insertion and skew over all 13,560 dfi_clk registers of both
+levels come from ``make measure`` on the build of commit 30af14d, flat, with
+late arrivals and derates. The SRAM clock pins sit on an early branch, 85 ps
+(SS) to 49 ps (FF) ahead of the registers' mean, so that the clock meets their
+input hold. The reference is the mean arrival at the registers behind the
+ports, from the sign-off run of commit 30af14d, which the port budgets below
+count from. Sign-off reads the same registers about 30 ps earlier than the
+flat measurement (419.7 against 452.1 ps at SS for
+``u_rd_out1.sch_rd_data[55]``), since the two use their own extraction and
+derating. Insertion and skew are within the limits of 595 ps and 100 ps at
+every corner.
+
+======= ============== ============== ============== ===============
+clock   SS             TT             FF             reference at SS
+======= ============== ============== ============== ===============
+rx_clk0 286.6 to 320.7 208.0 to 233.8 162.3 to 185.2 272.9
+rx_clk1 300.4 to 315.5 220.5 to 230.3 172.7 to 182.7 282.1
+rx_clk2 290.0 to 315.5 213.0 to 230.3 168.5 to 182.6 271.3
+rx_clk3 270.9 to 316.8 199.9 to 231.6 159.1 to 184.2 257.4
+======= ============== ============== ============== ===============
+
+Least to most insertion in ps over the 3,193 registers of each rx_clk, from
+``make measure`` on the build of commit 30af14d. The reference is the mean at
+the 337 ``rx_cap`` registers behind the PHY receive pins, from the sign-off
+run of commit 30af14d. Skew is at most 46.0 ps against the 80 ps limit.
+
+Scan clock in shift
+~~~~~~~~~~~~~~~~~~~
+
+====== ===== ===== ===== =============
+corner least most  skew  mean register
+====== ===== ===== ===== =============
+SS     425.6 568.4 142.8 548.1
+TT     314.4 421.1 106.7 406.2
+FF     252.9 339.9 86.9  327.6
+====== ===== ===== ===== =============
+
+Figures in ps over all 26,332 registers, from ``make measure`` on the build of
+commit 30af14d. Skew is over the project's limit of 100 ps at SS and TT, and
+stands as an open item. The skew comes from the ``rx_cap`` registers. In shift
+they take ``scan_clk`` through their mux's test input, which hangs on the
+trunk on a branch aimed 250 ps ahead of the mean register, so that the PHY
+receive inputs need no hold padding in shift. They shift ahead of the mean
+register by these offsets.
+
+======= ============== ============ ============
+channel SS             TT           FF
+======= ============== ============ ============
+0       33.4 to 47.3   22.5 to 37.8 17.4 to 34.4
+1       114.3 to 122.4 84.7 to 91.8 68.2 to 74.7
+2       88.6 to 94.5   67.7 to 71.8 56.8 to 59.9
+3       51.9 to 64.9   39.6 to 46.9 33.7 to 38.3
+======= ============== ============ ============
+
+Offsets in ps of the 339 ``rx_cap`` registers of each channel, from the
+per-register arrivals of ``make measure`` on the build of commit 30af14d.
+Shift timing itself is met, flat as well as at sign-off (see Timing at the
+ports).
+
+Timing at the ports
+-------------------
+
+Every budget counts from the clock's mean arrival at the registers behind the
+ports (the references above), not from the clock pin. Every input is taken as
+driven by a ``BUFx2_ASAP7_75t_R`` and every output as loaded with 5 fF, clocks
+and test pins included, so the chip must drive each input at least that hard
+and put its first gate or register close to each output. The block holds 30 ps
+of setup and 10 ps of hold uncertainty on every clock, in which the chip's
+jitter must fit.
+
+Functional mode
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 10 10 10 12 12
+
+   * - interface
+     - ports
+     - clock
+     - input (ps)
+     - output (ps)
+     - worst setup, SS
+     - worst hold
+   * - scheduler in
+     - sch_wr{c}_valid, sch_wr{c}_data, sch_wr{c}_tag and the ready inputs of
+       sch_wrp{c}, sch_rd{c} and sch_rrq{c}
+     - dfi_clk
+     - 0 to 550
+     - none
+     - +3.3
+     - +26.3 (FF)
+   * - scheduler out
+     - every other scheduler port, sch_fault{c} included
+     - dfi_clk
+     - none
+     - 550
+     - +98.9
+     - +44.8 (FF)
+   * - PHY transmit
+     - phy_tx{c}_en, phy_tx{c}_sym
+     - dfi_clk
+     - none
+     - 600
+     - +139.4
+     - +51.4 (FF)
+   * - PHY receive
+     - phy_rx{c}_valid, phy_rx{c}_sym
+     - rx_clk{c}
+     - 30 to 400
+     - none
+     - +212.7
+     - +6.1 (SS)
+   * - error flag
+     - phy_err{c}
+     - dfi_clk
+     - 0 to 450
+     - none
+     - +154.0
+     - +44.9 (FF)
+   * - scan
+     - scan_in, scan_clk, scan_out
+     - dfi_clk
+     - 0 to 100
+     - 100
+     - +80.0
+     - +115.9 (FF)
+   * - resets
+     - dfi_rst_n, rx_rst{c}_n
+     - none
+     - 1,000 bound
+     - none
+     - +323.9
+     - no check
+
+An input range gives the earliest and latest arrival at the pin after the
+reference edge. An output figure is the time that the chip needs between the
+pin and the next reference edge. Slacks in ps are from the sign-off run of
+commit 30af14d, setup at SS and hold over all corners, each the worst endpoint
+slack whose worst path starts or ends at the interface.
+
+The chip must deliver each scheduler input within 550 ps of the reference edge
+and may change it right at the edge. In return the block has each output at
+its pin by 1,000 ps less the output figure and the 30 ps of setup uncertainty
+(420 ps for the scheduler, 370 ps for the PHY transmit), and holds it until 10
+ps after the next edge. The scheduler inputs are the block's tightest paths.
+The lane-offset decode from ``sch_wr0_tag[0]`` meets by 3.3 ps, so the 550 ps
+can't grow. The PHY must present each receive word 30 to 400 ps after
+rx_clk{c} reaches the ``rx_cap`` registers, which at SS is 257 to 282 ps after
+it enters the pin (the references above). The resets are asynchronous, and the
+block bounds each from its pin to its synchronizer at 1 ns with no hold check,
+in either mode. ``test_mode`` and ``scan_en`` must be held low in functional
+operation.
+
+Scan shift
+~~~~~~~~~~
+
+In shift every port is timed on ``scan_clk`` (10 ns) at ten times its
+functional budget. Every input arrives 0 to 5,500 ps after the reference
+(501.4 ps at SS) and every output needs 5,500 ps outside the pin, with the
+resets held inside their 1 ns bound. The worst slacks in the sign-off run of
+commit 30af14d are +181.9 ps of setup at SS, on ``rx_rst2_n`` into its
+synchronizer, and +9.4 ps of hold at FF, on ``phy_rx2_sym[77]`` into
+``rx_cap``. The chain outputs meet their 5,500 ps with 3,724.8 ps to spare at
+SS. Flat timing of both levels, from ``make measure`` on the build of commit
+30af14d, meets shift with +89.2 ps of setup at SS and +8.4 ps of hold at FF.
+
+Resets
+------
+
+Every reset acts at the flops synchronously, because the kit has no scan flop
+with an asynchronous reset. A reset only takes effect while its clock runs, so
+the clock must run through the assertion. Resets may be asserted and released
+at any time relative to their clocks, and each domain may be reset alone. At
+power-up ``dfi_rst_n`` and every ``rx_rst{c}_n`` must be asserted together.
+The block needs no order among their releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - reset
+     - clock
+     - least assertion
+     - what a reset of this domain alone does
+   * - dfi_rst_n
+     - dfi_clk
+     - 8 cycles
+     - clears every dfi_clk register's control state, loses every
+       unacknowledged write, halts and clears each partition's elastic buffer,
+       and pulses sch_rd{c}_restart on every channel after the lane-offset
+       handshake
+   * - rx_rst{c}_n
+     - rx_clk{c}
+     - 8 cycles
+     - clears channel c's receive path, lane offsets and buffer, drops bursts
+       in flight, and pulses sch_rd{c}_restart once the read queues have
+       drained
+
+Eight cycles cover the two synchronizer stages, the two pipeline stages and
+the register that reports the reset to the far side. The plan, section Clocks
+and resets, gives each case in full. After a reset of either kind the top
+repeats the lane-offset handshake, with ``sch_wr{c}_ready`` low until it
+completes. After ``rx_rst{c}_n`` alone the write path and any replay go on.
+
+The scheduler sees the restart on ``sch_rd{c}_restart``, a one-cycle pulse
+after which the next burst received is number 0. From the assertion of either
+reset until that pulse it must send no read command to the channel, and at the
+pulse it must reissue every read that has not ended on ``sch_rd{c}`` or
+``sch_rrq{c}``. After ``dfi_rst_n`` it must treat the writes of the last
+ERR_LATENCY + 6 cycles, and those of an interrupted replay, as lost (the
+Ukulele-LaneCodec interface document, section Channel fault).
+
+Scan
+----
+
+The block has 16 chains. Chain 4c+k starts at ``scan_in[4c+k]``, runs through
+a slice of the top's own flops near channel c, passes one to three lockup
+latches, the last at the entry to partition c's chain k, and leaves at
+``scan_out[4c+k]``. Every scan flop (SDFH) has only an inverted output, so a
+chain inverts when it holds an odd number of them.
+
+===== ========= =========== =============== ========= ====== =============
+chain top flops top latches partition chain its flops length polarity
+===== ========= =========== =============== ========= ====== =============
+0     639       2           u_chan0 chain 0 1005      1,644  not inverting
+1     640       2           u_chan0 chain 1 1007      1,647  inverting
+2     639       2           u_chan0 chain 2 1006      1,645  inverting
+3     640       3           u_chan0 chain 3 1007      1,647  inverting
+4     639       2           u_chan1 chain 0 1005      1,644  not inverting
+5     640       2           u_chan1 chain 1 1007      1,647  inverting
+6     639       2           u_chan1 chain 2 1006      1,645  inverting
+7     640       3           u_chan1 chain 3 1007      1,647  inverting
+8     639       2           u_chan2 chain 0 1005      1,644  not inverting
+9     640       2           u_chan2 chain 1 1007      1,647  inverting
+10    639       3           u_chan2 chain 2 1006      1,645  inverting
+11    640       3           u_chan2 chain 3 1007      1,647  inverting
+12    639       2           u_chan3 chain 0 1005      1,644  not inverting
+13    640       2           u_chan3 chain 1 1007      1,647  inverting
+14    639       2           u_chan3 chain 2 1006      1,645  inverting
+15    640       1           u_chan3 chain 3 1007      1,647  inverting
+===== ========= =========== =============== ========= ====== =============
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Lengths in flops from
+``make scan-shift-final`` on the build of commit 30af14d, which shifted every
+chain in order. Latch counts are from its final DEF. Each partition chain has
+one more lockup latch of its own where it moves from the receive tree to the
+transmit tree, so the block holds 51 lockup latches (DLLx1 to DLLx3 at the
+top, DLLx1 in the partitions), none of which adds a shift cycle.
+
+Shift runs at 100 MHz on ``scan_clk``, which enters on the west edge with the
+chain ports. The tester must hold, for the whole of shift:
+
+* ``test_mode`` high, set while every clock is stopped, so that ``scan_clk``
+  drives every flop,
+* ``scan_en`` high, which selects each flop's scan input and opens every clock
+  gate,
+* ``dfi_clk`` and ``rx_clk0`` to ``rx_clk3`` stopped.
+
+The shift run held the resets released and every other input low. In shift the
+flops ignore their functional inputs, so those values don't reach the chains.
+The outputs toggle with the chains in every shift cycle, so the PHY and the
+scheduler must ignore them while ``test_mode`` is high. The SRAMs stay clocked
+and enabled by logic in shift, so their contents are unknown after test. A
+functional reset of every domain, with ``test_mode`` and ``scan_en`` low, must
+follow before use.
+
+Only shift is constrained in test mode. No capture mode was timed or signed
+off.
+
+What was not checked
+--------------------
+
+* Antennas. The kit has no antenna rules, so the sign-off's antenna check had
+  nothing to apply at either level, and the partitions' and SRAMs' views carry
+  no antenna figures. The chip's nets into the block's pins are unchecked too.
+* Electromigration. The static analysis gives each segment's current, but no
+  current density was judged, on the mesh or on any signal wire.
+* SRAM timing. The SRAMs have a typical view only. Their cells take twice the
+  standard cells' derate (0.90 early, 1.10 late) in place of SS and FF views,
+  so every path through them is an estimate.
+* SRAM layout. The SRAMs are abstracts without layout. The GDS holds empty
+  cells of their names, and DRC and LVS took them as their LEF pins.
+* Bump map. No bump map was given, and the drop was found with the whole M9
+  mesh fed (see Power).
+* LVS is a trace of the GDS's metal and vias to the cells' pins, since the kit
+  has no LVS deck, and no device was extracted.
+* The sign-off DRC ran on 96 of the die's 480 windows, and left unjudged
+  67,743 markers of 14 rules that the kit's stock blocks break too.
+* Scan shift power, the capture mode and any mirrored orientation.
+
+Hand-off views
+--------------
+
+``make handoff-lanecodec`` writes the top's views of the final layout into
+``build/lanecodec/handoff``, and ``make layout`` and ``make signoff`` build
+them too. The figures below come from the views that commit 46d27ac wrote
+from the layout of commit 30af14d.
+
+================================  =====================================================
+view                              contents
+================================  =====================================================
+``lanecodec.lef``                 outline 473.904 x 94.77 um; 2,568 pins north (M5, M7),
+                                  2,705 south (M5), 40 west (M4, M6); M1 to M7 closed
+                                  but for 0.06 um around each pin; VDD and VSS as the
+                                  mesh, 24 M9 and 5 M8 stripes a net, 1.6 um wide at a
+                                  20 um pitch
+``lanecodec_{ss,tt,ff}.lib``      functional mode, one session a corner, trees built,
+                                  no port drivers, derates or uncertainty
+``lanecodec_{ss,tt,ff}.spef``     the flow's extraction at each corner (one rules file,
+                                  so the three differ only in rounding)
+``lanecodec.func.sdc``,           the top's constraints of each mode, clocks propagated
+``lanecodec.shift.sdc``
+``final.v``, ``final.gds``        netlist without fill and taps; GDS with the partitions
+                                  merged and the SRAMs as empty cells
+================================  =====================================================
+
+The Liberty models setup and hold of the scheduler inputs and ``phy_err``
+against ``dfi_clk``, of ``phy_rx{c}`` against ``rx_clk{c}``, clock to output
+from ``dfi_clk``, and each clock pin's insertion. Shift is not modelled:
+``scan_clk``, ``test_mode`` and ``scan_en`` have no arcs. The resets and
+``scan_in`` have no arcs either, since the top bounds them at 1000 ps without
+the trees, so the chip's SDC must apply that bound itself. Figures that rest on
+the partition's abstract (``phy_tx*``, ``scan_out``, each clock's latest
+insertion) or on the SRAMs' typical-only view (``sch_wrp*_tag``, some
+``sch_wrp*_ready``, the earliest ``dfi_clk`` insertion at SS and FF) are
+estimates, and each file's header lists them.
+
+Insertion in the Liberty, rising edge, earliest to latest:
+
+==================  ===============  ===============  ===============
+clock               SS (ps)          TT (ps)          FF (ps)
+==================  ===============  ===============  ===============
+``dfi_clk``         313.6 to 443.2   235.3 to 330.1   192.2 to 267.6
+``rx_clk0`` to 3    226.3 to 286.0   168.9 to 210.4   136.0 to 168.1
+==================  ===============  ===============  ===============
+
+``make check-handoff`` compares 199 port figures a corner with the top's own
+timing (largest difference 1.56 ps, at ``scan_out[15]`` at TT, against 2 ps or
+2%), and every LEF pin with the final DEF by name, layer and box (5,315 pins).
+It uses the same timer and views as the models, so it shows that the models
+reproduce the top, not that the abstracts are exact. Routing the chip to the
+pins was not tried.
