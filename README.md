@@ -19,16 +19,18 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 ## Status
 
-Both levels are routed to GDS and signed off by the `signoff` command. The
-last whole `make signoff` run from a clean build, at commit 30af14d, gave
-SIGNOFF PASS on the partition `lanecodec_chan` (26 checks) and on the top
-`lanecodec` (29 checks). It is recorded in `runs/signoff.csv`, with excerpts
-in [runs/signoff-chan.txt](runs/signoff-chan.txt) and
-[runs/signoff-top.txt](runs/signoff-top.txt). What closed the top is in
-[runs/closure.rst](runs/closure.rst).
+Both levels are routed to GDS and signed off by the `signoff` command. A
+whole `make signoff SIGNOFF_FLAGS=--record` from a clean build at commit
+b4b9441 gave SIGNOFF PASS on the partition `lanecodec_chan` (27 checks) and on
+the top `lanecodec` (29 checks, die-area goal included), with every figure
+equal to the earlier run of commit 30af14d. The figures are in
+`runs/signoff.csv`, with excerpts in
+[runs/signoff-chan.txt](runs/signoff-chan.txt) and
+[runs/signoff-top.txt](runs/signoff-top.txt). The project's own measurements
+of that run had not ended when this was written; on the same layout they all
+pass (below). What closed the top is in [runs/closure.rst](runs/closure.rst).
 
-The closure work since then is only partly done, and no whole run has been
-made at the current commit, so the design is not released:
+The closure work is only partly done, and the design is not released:
 
 - The clock measurement now holds dfi_clk's targets over the registers that
   dfi_clk clocks in the functional mode, in both modes, and shows scan_clk's
@@ -48,8 +50,8 @@ made at the current commit, so the design is not released:
   the integration notes are in [doc/integration.rst](doc/integration.rst).
 - Open: the partition's own bench for its two surviving mutants, the proof or
   test for the top's `~need_req` survivor, the guard of the `send_collision`
-  assertion, the stated rx_clk range, the new ECO margins, and a whole
-  `make signoff` and release run at the final commit.
+  assertion, the stated rx_clk range, the new ECO margins, the end of the
+  project's measurements in the whole run, and the release run.
 
 RTL freeze is declared at commit a4ce0c6: the RTL and `design.json` have not
 changed since. A guard of the `send_collision` assertion was tried and taken
@@ -58,12 +60,11 @@ outline (die 473.904 x 94.77 um at 5:1, partition 78.624 x 68.85 um) is stated
 in doc/plan.rst, section Sizing, and the locked limits now hold it as die-area
 goals (44,912 and 5,414 um2).
 
-Figures come from the layouts built by `make signoff` at commit 30af14d
-(flow and scripts as committed there; the layout at the current commit is
-the same, since neither netlist nor flow settings changed), at SS with 5%
+Figures come from the layouts built by `make signoff` at commit b4b9441
+(the same layouts and sign-off figures as at commit 30af14d), at SS with 5%
 derates and 30 ps setup uncertainty unless a row says otherwise. The clock,
 hold-group and cell-count rows come from `make measure` and `make cell-counts`
-on that layout with the scripts of the current commit. The bench figures come
+with the scripts of commit b4b9441 on the layout of commit 30af14d. The bench figures come
 from the frozen RTL.
 
 | target | limit | measured | state |
@@ -71,7 +72,7 @@ from the frozen RTL.
 | throughput | 1000 bursts per 1000 cycles, each channel, both ways | 1000 (bench `test=workload`) | met |
 | write latency | at most 7 cycles | 5 (bench) | met |
 | read latency | at most 12 cycles without backlog | 11 (bench) | met |
-| sign-off, partition | SIGNOFF PASS | PASS, 26 checks | met |
+| sign-off, partition | SIGNOFF PASS | PASS, 27 checks | met |
 | sign-off, top | SIGNOFF PASS | PASS, 29 checks | met |
 | routed setup (sign-off) | not negative, SS, both modes | partition +41.6 ps, top +3.3 ps | met |
 | routed hold (sign-off) | not negative, SS, TT, FF, both modes | partition +6.5 ps, top +6.1 ps | met |
