@@ -27,8 +27,9 @@ equal to the earlier run of commit 30af14d. The figures are in
 `runs/signoff.csv`, with excerpts in
 [runs/signoff-chan.txt](runs/signoff-chan.txt) and
 [runs/signoff-top.txt](runs/signoff-top.txt). The project's own measurements
-of that run had not ended when this was written; on the same layout they all
-pass (below). What closed the top is in [runs/closure.rst](runs/closure.rst).
+in the same run (flat timing, clock trees, cell shares and counts, channels),
+the four-state check and the scan shift through the final netlists all pass,
+so that run passes in full (44 minutes at 8 threads). What closed the top is in [runs/closure.rst](runs/closure.rst).
 
 The closure work is only partly done, and the design is not released:
 
@@ -50,8 +51,7 @@ The closure work is only partly done, and the design is not released:
   the integration notes are in [doc/integration.rst](doc/integration.rst).
 - Open: the partition's own bench for its two surviving mutants, the proof or
   test for the top's `~need_req` survivor, the guard of the `send_collision`
-  assertion, the stated rx_clk range, the new ECO margins, the end of the
-  project's measurements in the whole run, and the release run.
+  assertion, the stated rx_clk range, the new ECO margins, and the release run.
 
 RTL freeze is declared at commit a4ce0c6: the RTL and `design.json` have not
 changed since. A guard of the `send_collision` assertion was tried and taken
