@@ -23,6 +23,13 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# the partition at its own ports: the lane-offset handshake and rx_out across
+# each reset, which the top's bench can't see past the top's own requests
+[[extra_bench]]
+top = "chan_handshake_tb"
+files = ["tb/lanecodec_ref_pkg.sv", "tb/chan_handshake_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3 +rx_ratio=1.2", "+seed=4 +rx_ratio=0.998 +train=1000"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
