@@ -234,6 +234,72 @@ load, and whenever the halt handshake has cleared the receive side since the
 last load. A request that a halt interrupts is sent again after it. The top
 keeps ``cfg_lane_offset`` steady until ``cfg_ack`` rises.
 
+Receive clock range
+~~~~~~~~~~~~~~~~~~~
+
+The interface gives ``rx_clk`` only as 1.0 GHz nominal. The design supports
+an ``rx_clk`` period from 1.0 ns to 1.2 ns (833 MHz to 1.0 GHz). A period up
+to 2,000 ppm short of 1.0 ns is also carried, for gap-free trains of up to
+1,000 bursts. Below we write p for the ``rx_clk`` period over the ``dfi_clk``
+period, so p = 1 is the nominal case, where the buffer's read side sees one
+entry in each cycle.
+
+The shortest period comes from timing. The receive paths, ``rx_cap`` and every
+crossing are constrained and signed off at 1.0 ns, and the bound of one
+period on each crossing keeps the Gray write pointer coherent only while no
+``rx_clk`` period is shorter. A period 2,000 ppm short is 2 ps, well inside
+the 30 ps setup uncertainty that sign-off applies.
+
+A faster ``rx_clk`` also fills the elastic buffer. A gap-free train of L
+bursts lasts L ``rx_clk`` cycles, which is L p ``dfi_clk`` cycles, so the
+write side gains L (1 - p) entries on the read side. Equal clocks already show
+n = 2 at a phase slip, and the read side reads on up to n = D - 3 = 3, so the
+train may gain two entries and loses its first burst at about the third. Each
+idle word lets the read side catch up by one entry. The partition's handshake
+bench carries 1,000 gap-free bursts at p = 0.998 (a gain of two) with no loss,
+and the same train at p = 0.996 loses a burst. An endless gap-free stream at
+p < 1 loses bursts at the excess rate and reports them on ``rx_out_lost``, and
+the scheduler reissues them. A slower ``rx_clk`` never overruns the buffer,
+because the read side only waits for entries.
+
+The longest period comes from the read latency. A burst takes 5 ``rx_clk``
+edges to the buffer entry and then up to 2 + 4 ``dfi_clk`` edges (see Read
+path), so the latency is at most 5 p + 6 cycles, and the limit of 12 cycles
+gives p <= 1.2. Beyond it the design still works, only later.
+
+The handshakes between the clocks set no bound of their own. The lane-offset
+toggles, the halt handshake and the read restart after a reset each wait for
+the far side's answer, so they complete at any p and only their time scales
+with it. In the partition's handshake bench ``cfg_ack`` rises 4 + 3 p cycles
+after ``cfg_req`` (7 at p = 1, 10 at p = 2), and up to about 8 + 8 p cycles
+after a reset's release when the request was made during the reset (16 at
+p = 1, 24 at p = 2). The reset synchronizers would set a
+bound only on a far faster ``rx_clk``. An ``rx_rst_n`` of the least length,
+8 ``rx_clk`` cycles, reaches ``dfi_clk`` as a level through two-flop
+synchronizers (the partition's in-reset report, and the top's own copy, which
+makes the top repeat the handshake and restart the read numbering). The level
+must span two ``dfi_clk`` edges, one more for a first sample that resolves to
+the old value, so 8 p >= 2 and p >= 0.25.
+
+================================  ====================  =================================
+bound                             limit                 from
+================================  ====================  =================================
+timing sign-off                   period >= 1.0 ns,     receive paths and crossings
+                                  less 2 ps             constrained at 1.0 ns
+elastic buffer, gap-free train    L (1 - p) <= 2        reads up to n = 3 at D = 6
+of L bursts
+read latency of 12 cycles         p <= 1.2              5 p + 6 cycles
+reset synchronizers               p >= 0.25             8-cycle reset seen in ``dfi_clk``
+lane-offset, halt and restart     none                  closed handshakes, 4 + 3 p and
+handshakes                                              8 + 8 p cycles
+================================  ====================  =================================
+
+The top's bench runs ``test=rx_slow`` with periods of 1.6 ns on channels 0 and
+1, 1.25 ns on channel 2 and 1.1 ns on channel 3. Channels 0 to 2 are beyond
+the range (5 p + 6 gives up to 14 cycles at 1.6 ns), so the run is a stress
+run of the handshakes and the read path at a slow ``rx_clk``, not a run in the
+supported range. Channel 3 and the other runs stay within it.
+
 Write replay
 ------------
 

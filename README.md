@@ -64,7 +64,7 @@ frozen RTL.
 | gaps between partitions | at most 10 um | 3.6 and 2.03 um between blocks of the row; the partitions stand 38.9 um apart with an SRAM column between | see doc/plan.rst, Floorplan |
 | partition cells | about 24,000 | 16,355 synthesized, 19,824 routed | below plan |
 | top cells | about 16,000 | 23,927 synthesized (8 SRAMs and 4 partitions included) | above plan, within the 32,000 limit |
-| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 18/20 | met, survivors listed below |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 | met, survivors listed below |
 | coverage | 90% lines and branches | 100% and 100% at both levels | met (runs in CI) |
 | no unknown control output after reset | four-state run | none unknown, RTL and synthesized netlists (`make xcheck`) | met |
 | scan shift through every chain | 16 chains | all 16 shift on the placed netlists (CI) and on the final netlists (`make signoff`) | met |
@@ -83,15 +83,22 @@ Open items that are known now:
 - The top's routed slack is thin: sign-off reads +3.3 ps of setup and
   +6.1 ps of hold, a few ps less than the flow's own extraction. The ECO
   holds 5 ps of setup and 7 ps of hold on its own figures for that reason.
-- Three mutants survive and can't be caught at the top's ports: at the
-  partition, `confirmed` stuck at 1 in `cfg_sync` (it only pulses `cfg_ack`
-  while the top already has a request in flight) and `rx_demap.out_valid` not
-  reset (the buffer write is gated by the same reset); at the top,
-  `~need_req` stuck at 1 in `cfg_dec` (the top's own rx reset synchronizer
-  already owes the request). The other survivors of the first run got better
-  tests.
-- The bench runs rx_clk at 1.6 ns on two channels in `test=rx_slow`; the
-  specification sets no lower bound on rx_clk.
+- Two mutants survive. `rx_demap.out_valid` without its reset differs only
+  in the first cycle of an rx reset, in which the buffer write is held by the
+  same synchronized reset, so no reset of legal length shows it at the
+  partition's ports (tb/README.rst, Partition bench). `~need_req` stuck at 1
+  in `cfg_dec` differs only when the partition's `cfg_ack` falls in the one
+  cycle after a LANE_OFFSET packet, and the top's own copy of the rx reset then
+  owes the same request and restart a few cycles later, so no legal run shows
+  it at the top's ports. An equivalence proof of the top with this mutant
+  against the RTL ended without an answer after 21 minutes, so it is not
+  proved. `confirmed` stuck at 1 in `cfg_sync`, the third survivor of the top's
+  bench, is caught by the partition's own bench. The other survivors of the
+  first run got better tests.
+- rx_clk is supported from 1.0 to 1.2 ns (doc/plan.rst, Receive clock range).
+  The bench's `test=rx_slow` runs three channels beyond that, at 1.6 and
+  1.25 ns, as a stress run. It passes, but the read latency limit doesn't
+  hold there.
 - The replay buffer's full guard and the tag check mismatch can't be reached
   from the ports in legal use.
 - The static drop is fed over the whole M9 mesh, which stands in for the
