@@ -4,10 +4,11 @@
 
 # the sign-off command's function checks of one level, in a folder of its own
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FUNCTION_FLAGS ?=
 .PHONY: function function-lanecodec_chan function-lanecodec
 function: function-lanecodec_chan function-lanecodec
 function-lanecodec_chan function-lanecodec: function-%: signoff/%.toml
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-$*
+	signoff run $(FUNCTION_FLAGS) signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function-$*
 
 # unit tests in the simulator: the buffer pointer code at every depth, and a
 # loopback of the partition
