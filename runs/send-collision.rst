@@ -33,12 +33,21 @@ low for one cycle, both registers are cleared.
 Fix
 ---
 
-The check is now switched off at time 0 and switched on by the first cycle in
-which ``rst_n`` is low (``$assertoff`` and ``$asserton``). This touches only
-the assertion: synthesis drops it as before, and ``make synth-lanecodec``
-gave a ``synth.v`` identical to the one before the edit (compared byte for
-byte). The check still acts after the reset: a probe copy that asserts on
-``in_normal`` alone fails at the first write of the workload, 48 cycles in.
+The check now waits for the first cycle in which ``rst_n`` is low. A flag,
+``reset_seen``, starts at 0 and is set in that cycle, and the check passes
+while it is 0. The flag is set only in the action of an assertion
+(``reset_mark``), so synthesis and the mutation tool's reader, which both drop
+assertions, never see it, and the random start leaves it at its start value
+because no flop holds it. ``make synth-lanecodec`` gave a ``synth.v``
+identical to the one before the edit (compared byte for byte), with one new
+warning that ``reset_seen`` has a start value. The check still acts after the
+reset: a probe copy that asserts on ``in_normal`` alone fails at the first
+write of the workload, 48 cycles in.
+
+The first form of the fix switched the check off with ``$assertoff`` at time
+0 and on with ``$asserton``. The simulators took it, but the sign-off
+command's mutants check reads the RTL with a reader that refuses those tasks,
+so it failed there and was replaced.
 
 =====================  ====================  ====================
 run                    before (frozen RTL)   after
@@ -51,7 +60,7 @@ synthesized top        ``synth.v``           the same file
 =====================  ====================  ====================
 
 The random-start runs stay in CI through ``make random-start``, with a case
-(``random_start_unguarded``) that removes the switch-off and must fail from
+(``random_start_unguarded``) that starts the flag at 1 and must fail from
 seed 1. The sign-off bench runs in Verilator from zeros and can't show this
 failure. With Verilator's random initial values (``+verilator+rand+reset+2``)
 the workload passed from 40 seeds, with ``sch_wrp_valid`` at 0 at the first

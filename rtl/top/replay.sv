@@ -241,14 +241,17 @@ module replay #(
     assign replay_idle = ~sch_fault & ~replay_active & ~failed & (stored_next == 7'd0);
 
     // From a random start rst_n can read high before the reset has passed its
-    // synchronizer, so the check waits for the first cycle in reset.
-    initial $assertoff(0, send_collision);
+    // synchronizer, so the check waits for the first cycle in reset. The flag
+    // is set only in an assertion's action, so that synthesis, which drops
+    // assertions, never sees it.
+    bit reset_seen = 1'b0;
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            $asserton(0, send_collision);
-        else
-            send_collision: assert (!(in_normal && sch_wrp_valid));
+        if (!rst_n) begin
+            reset_mark: assert (1'b1) reset_seen <= 1'b1;
+        end else begin
+            send_collision: assert (!reset_seen || !(in_normal && sch_wrp_valid));
+        end
     end
 
 endmodule

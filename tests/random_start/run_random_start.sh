@@ -1,7 +1,7 @@
 #!/bin/bash
 # The bench must pass from every random start state in runs.txt, and fail on
-# each random_start case (a copy of file.txt without the line in delete.txt)
-# with its expected.txt. SIMULATE is the simulator's command, with FILE_LIST
+# each random_start case (a copy of file.txt with the first line of
+# replace.txt replaced by its second) with its expected.txt. SIMULATE is the simulator's command, with FILE_LIST
 # and START standing for the file list and the start state's seed.
 # Usage: run_random_start.sh WORK_DIR RUNS MODELS RTL_FILES
 set -u
@@ -72,9 +72,11 @@ for case in "${cases[@]}"; do
     file=$(cat "$case/file.txt")
     copy=$work/$name/$(basename "$file")
     mkdir -p "$work/$name"
-    grep -vxF -- "$(cat "$case/delete.txt")" "$file" > "$copy"
+    old_line=$(sed -n 1p "$case/replace.txt")
+    new_line=$(sed -n 2p "$case/replace.txt")
+    OLD=$old_line NEW=$new_line awk '$0 == ENVIRON["OLD"] { print ENVIRON["NEW"]; next } { print }' "$file" > "$copy"
     if cmp -s "$file" "$copy"; then
-        echo "FAIL $name (no line of $file deleted)"
+        echo "FAIL $name (no line of $file replaced)"
         failed=$((failed + 1))
         continue
     fi
