@@ -90,9 +90,10 @@ Open items that are known now:
   in `cfg_dec` differs only when the partition's `cfg_ack` falls in the one
   cycle after a LANE_OFFSET packet, and the top's own copy of the rx reset then
   owes the same request and restart a few cycles later, so no legal run shows
-  it at the top's ports. An equivalence proof of the top with this mutant
-  against the RTL ended without an answer after 21 minutes, so it is not
-  proved. `confirmed` stuck at 1 in `cfg_sync`, the third survivor of the top's
+  it at the top's ports. A sequential equivalence check of the top after the
+  reset, the mutant's synthesized netlist against the RTL, ended without an
+  answer after 21 minutes (no relation found between the registers), so the
+  survivor is not proved equivalent and stays listed. `confirmed` stuck at 1 in `cfg_sync`, the third survivor of the top's
   bench, is caught by the partition's own bench. The other survivors of the
   first run got better tests.
 - rx_clk is supported from 1.0 to 1.2 ns (doc/plan.rst, Receive clock range).
