@@ -33,12 +33,21 @@ low for one cycle, both registers are cleared.
 Fix
 ---
 
-The check is now switched off at time 0 and switched on by the first cycle in
-which ``rst_n`` is low (``$assertoff`` and ``$asserton``). This touches only
-the assertion: synthesis drops it as before, and ``make synth-lanecodec``
-gave a ``synth.v`` identical to the one before the edit (compared byte for
-byte). The check still acts after the reset: a probe copy that asserts on
-``in_normal`` alone fails at the first write of the workload, 48 cycles in.
+The check now waits for the first cycle in which ``rst_n`` is low. A flag,
+``reset_seen``, starts at 0 and is set in that cycle, and the check passes
+while it is 0. The flag is set only in the action of an assertion
+(``reset_mark``), so synthesis and the mutation tool's reader, which both drop
+assertions, never see it, and the random start leaves it at its start value
+because no flop holds it. ``make synth-lanecodec`` gave a ``synth.v``
+identical to the one before the edit (compared byte for byte), with one new
+warning that ``reset_seen`` has a start value. The check still acts after the
+reset: a probe copy that asserts on ``in_normal`` alone fails at the first
+write of the workload, 48 cycles in.
+
+The first form of the fix switched the check off with ``$assertoff`` at time
+0 and on with ``$asserton``. The simulators took it, but the sign-off
+command's mutants check reads the RTL with a reader that refuses those tasks,
+so it failed there and was replaced.
 
 =====================  ====================  ====================
 run                    before (frozen RTL)   after
@@ -50,9 +59,9 @@ sign-off bench         19 of 19 items        19 of 19 items
 synthesized top        ``synth.v``           the same file
 =====================  ====================  ====================
 
-The random-start runs were meant to stay in CI through ``make random-start``,
-with a case (``random_start_unguarded``) that removes the switch-off and must
-fail from seed 1. The sign-off bench runs in Verilator from zeros and can't show this
+The random-start runs stay in CI through ``make random-start``, with a case
+(``random_start_unguarded``) that starts the flag at 1 and must fail from
+seed 1. The sign-off bench runs in Verilator from zeros and can't show this
 failure. With Verilator's random initial values (``+verilator+rand+reset+2``)
 the workload passed from 40 seeds, with ``sch_wrp_valid`` at 0 at the first
 edge in every one of them, so the runs are kept in the list of
@@ -61,15 +70,11 @@ edge in every one of them, so the runs are kept in the list of
 Not checked: random starts of the bench's own variables, and seeds other than
 1 to 6 for the runs other than the workload.
 
-Reverted
---------
+History
+-------
 
-The edit did not land. In CI the sign-off command's mutation check failed on
-the top: its reader of the RTL refuses the system tasks ``$assertoff`` and
-``$asserton`` (``unsupported system task``), even with assertions ignored.
-There was no time left in the session for a form that the simulator, the
-mutation check and synthesis all read, so the replay controller is back at
-the frozen RTL and ``make random-start`` stays outside CI. Seed 1 of every run
-there fails on ``send_collision`` at the first edge, and stays in the list as
-a known miss until the check is guarded. A register that remembers the first
-cycle in reset would not serve as is, since the random start draws it too.
+The ``$assertoff`` form landed once and was taken back out, since CI's
+mutation check failed on it (its reader of the RTL reports ``unsupported
+system task``, even with assertions ignored). For that time the replay
+controller was back at the frozen RTL and ``make random-start`` stayed outside
+CI with seed 1 as a known miss. The flag form above replaces both.

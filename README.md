@@ -49,13 +49,17 @@ The closure work is only partly done, and the design is not released:
 - The top's views for the chip (LEF, Liberty at SS, TT and FF, SPEF, SDC) are
   built by `make handoff-lanecodec` and checked by `make check-handoff`, and
   the integration notes are in [doc/integration.rst](doc/integration.rst).
-- Open: the partition's own bench for its two surviving mutants, the proof or
-  test for the top's `~need_req` survivor, the guard of the `send_collision`
-  assertion, the stated rx_clk range, the new ECO margins, and the release run.
+- The partition's own bench kills the `confirmed` survivor, the
+  `send_collision` check is guarded until the first reset cycle (and
+  `make random-start` joins CI), and doc/plan.rst, section Receive clock
+  range, states the rx_clk range.
+- Open: the new ECO margins, a whole run on them, and the release run.
 
-RTL freeze is declared at commit a4ce0c6: the RTL and `design.json` have not
-changed since. A guard of the `send_collision` assertion was tried and taken
-back out ([runs/send-collision.rst](runs/send-collision.rst)). The frozen
+RTL freeze is declared at commit a4ce0c6. Since then only the guard of the
+`send_collision` assertion changed in the RTL, and synthesis drops it: the
+synthesized top is byte for byte the same
+([runs/send-collision.rst](runs/send-collision.rst)). `design.json` is
+unchanged. The frozen
 outline (die 473.904 x 94.77 um at 5:1, partition 78.624 x 68.85 um) is stated
 in doc/plan.rst, section Sizing, and the locked limits now hold it as die-area
 goals (44,912 and 5,414 um2).
@@ -91,7 +95,7 @@ from the frozen RTL.
 | partition cells | about 24,000 | 16,355 synthesized, 19,824 routed (no fill or taps) | below plan |
 | top cells | about 16,000 | 24,111 synthesized, 45,894 routed (without the 12 blocks, fill and taps) | above plan, within the 32,000 limit |
 | whole block | about 112,000 | 125,190 routed (four partitions and the top); the corrected estimate is 125,000 | above plan |
-| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 18/20 | met, survivors listed below |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 | met, survivors listed below |
 | coverage | 90% lines and branches | 100% and 100% at both levels | met (runs in CI) |
 | no unknown control output after reset | four-state run | none unknown, RTL and synthesized netlists (`make xcheck`) | met |
 | scan shift through every chain | 16 chains | all 16 shift on the placed netlists (CI) and on the final netlists (`make signoff`) | met |
@@ -104,20 +108,23 @@ Open items that are known now:
   ([runs/correlation.rst](runs/correlation.rst)), and the ECO still holds the
   hand-set 5 ps of setup and 7 ps of hold until the derived margins have had
   a whole run.
-- Three mutants survive and can't be caught at the top's ports: at the
-  partition, `confirmed` stuck at 1 in `cfg_sync` (it only pulses `cfg_ack`
-  while the top already has a request in flight) and `rx_demap.out_valid` not
-  reset (the buffer write is gated by the same reset); at the top,
-  `~need_req` stuck at 1 in `cfg_dec` (the top's own rx reset synchronizer
-  already owes the request). No bench at the partition's own ports and no
-  equivalence proof cover them yet.
-- The replay controller's assertion `send_collision` fires at the first edge
-  of every run from random start seed 1 (`make random-start`, outside CI),
-  before the reset has reached the controller. A guard by `$assertoff` failed
-  the mutation check's reader and was taken back out.
-- The bench runs rx_clk at 1.6 ns on two channels in `test=rx_slow`; the
-  specification sets no range for rx_clk, and the range the design supports
-  is not stated yet.
+- Two mutants survive. `rx_demap.out_valid` without its reset differs only
+  in the first cycle of an rx reset, in which the buffer write is held by the
+  same synchronized reset, so no reset of legal length shows it at the
+  partition's ports (tb/README.rst, Partition bench). `~need_req` stuck at 1
+  in `cfg_dec` differs only when the partition's `cfg_ack` falls in the one
+  cycle after a LANE_OFFSET packet, and the top's own copy of the rx reset then
+  owes the same request and restart a few cycles later, so no legal run shows
+  it at the top's ports. A sequential equivalence check of the top after the
+  reset, the mutant's synthesized netlist against the RTL, ended without an
+  answer after 21 minutes (no relation found between the registers), so the
+  survivor is not proved equivalent and stays listed. `confirmed` stuck at 1 in `cfg_sync`, the third survivor of the top's
+  bench, is caught by the partition's own bench. The other survivors of the
+  first run got better tests.
+- rx_clk is supported from 1.0 to 1.2 ns (doc/plan.rst, Receive clock range).
+  The bench's `test=rx_slow` runs three channels beyond that, at 1.6 and
+  1.25 ns, as a stress run. It passes, but the read latency limit doesn't
+  hold there.
 - The replay buffer's full guard and the tag check mismatch can't be reached
   from the ports in legal use.
 - The static drop is fed over the whole M9 mesh, which stands in for the
@@ -134,14 +141,14 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the unit tests, the sign-off command's function checks of both levels
 (`lock`, `design`, `bench`, `coverage`, `mutants`), the four-state check
-after reset and the scan shift simulation, synthesis and the layout flow through
+after reset, the top's bench from random start states with its failing case
+(`make random-start`) and the scan shift simulation, synthesis and the layout flow through
 placement of both levels with checks for unconstrained endpoints, unmatched
 constraints, illegal macros and unconnected supplies, the equivalence proof of
 the partition's placed netlist (scan flops and repair buffers included) against
 the RTL, the floorplan and scan check with its failing cases, and
 `signoff run --early` on both levels. Other targets:
-`make bench` (every bench run in Verilator), `make random-start` (the top's
-bench from random start states, which fails from seed 1, see the open items),
+`make bench` (every bench run in Verilator),
 `make correlation` (the flow's slack against sign-off's), `make model` (the Murphi models of
 the write replay, outside CI), `make place-LEVEL`, `make picture-LEVEL`,
 `make pictures` (the final layouts and the top's clock trees, into `runs/`, see
