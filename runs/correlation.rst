@@ -135,10 +135,15 @@ The top's setup margin comes from a reset path with 182 ps of slack, which
 no margin of a few ps ever acts on. Func at SS alone would give 4 ps, but
 the scheduler and scan inputs show the same size of difference at 58 to
 123 ps of slack, and a change of floorplan or budgets can bring them near
-zero, so we kept 9 ps. These margins are not in the settings yet. The whole
-sign-off run of commit 398a005 had already started with the margins before,
-so the flow still keeps 5 ps of setup and 7 ps of hold at the top and 0 and
-5 ps in the partition, and the change waits for the next whole run.
+zero, so we kept 9 ps. The top's ECO now keeps 9 ps of setup and 5 ps of
+hold.
+
+The partition keeps 5 ps of hold, not the 2 ps that the comparison alone
+gives: hold inside a block can read a few ps worse when both levels are timed
+flat than when the block is timed alone, and the flat hold groups of
+``make measure`` cover only paths across the boundary. Run with 2 ps, the
+partition's layout came out identical, so the larger margin costs nothing
+here.
 
 What is not checked
 -------------------

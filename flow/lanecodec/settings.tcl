@@ -167,15 +167,17 @@ set cts_settings(root_ways) {scan_clk u_dfi_clk_mux.u_clock_select/B1}
 set cts_settings(root_pitch) 60
 
 # routing
-# The ECO keeps 5 ps of setup, since sign-off's extraction read the
-# lane-offset decode 0.8 ps slower than the flow's.
+# The ECO's margins are the largest amount by which the flow's timing read
+# better than sign-off's on the same routed top (runs/correlation.rst, ECO
+# margins): 8.1 ps of setup, on input-port paths in shift, and 4.8 ps of
+# hold, each rounded up to a whole ps.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
     end_iteration 64
     eco_rounds 4
-    eco_setup_margin 5
-    eco_hold_margin 7
+    eco_setup_margin 9
+    eco_hold_margin 5
     eco_slew_buffer BUFx2_ASAP7_75t_R
     repair 0
 }

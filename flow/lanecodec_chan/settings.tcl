@@ -97,6 +97,11 @@ array set cts_settings {
 set cts_settings(fixed_cells) {u_rx_clock_mux.*}
 
 # routing
+# The flow's timing reads the partition's setup more pessimistically than
+# sign-off, so the ECO keeps no setup margin (runs/correlation.rst, ECO
+# margins). Its hold reads at most 1.9 ps better than sign-off's, but hold
+# inside a partition reads a few ps worse across both levels than alone, so
+# the ECO keeps 5 ps.
 array set route_settings {
     adjustment 0.25
     congestion_iterations 100
