@@ -4,19 +4,19 @@ lanecodec,bench_rd_latency_cycles,11
 lanecodec,bench_sustained_end_ns,2446
 lanecodec,bench_sustained_start_ns,1446
 lanecodec,bench_wr_latency_cycles,5
-lanecodec,cell_area_um2,6850.5
+lanecodec,cell_area_um2,6836.74
 lanecodec,core_area_um2,44319.1
 lanecodec,die_area_um2,44911.9
 lanecodec,excepted_endpoints,466
 lanecodec,exceptions,14
-lanecodec,hold_slack_ns,0.006122
+lanecodec,hold_slack_ns,0.002611
 lanecodec,max_delays_ns,1
 lanecodec,period_ns,1
-lanecodec,power_mw,122.398
-lanecodec,setup_slack_ns,0.003259
+lanecodec,power_mw,122.355
+lanecodec,setup_slack_ns,0.00904
 lanecodec,synth_cells,24111
 lanecodec,timed_endpoints,54182
-lanecodec,wire_length_um,650985
+lanecodec,wire_length_um,650526
 lanecodec_chan,bench_bursts_per_kcycle,1000
 lanecodec_chan,bench_rd_latency_cycles,11
 lanecodec_chan,bench_sustained_end_ns,2446
