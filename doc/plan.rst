@@ -187,17 +187,17 @@ In shift the ``rx_cap`` test mux takes ``scan_clk`` from a branch that runs
 ahead of the trunk, so that the PHY inputs need no hold buffers in shift. How
 far ahead it runs, and the skew of ``scan_clk`` over all flops that follows
 from it, are reported without a limit, because flat timing in shift judges
-them. The table gives the figures of ``make measure`` at commit 049c1e3. The
-lead is counted from the mean and from the earliest ``dfi_clk`` flop in
-shift, and channel 1 leads most.
+them. The table gives the figures of ``make measure`` in ``make signoff`` at
+commit e9184a8. The lead is counted from the mean and from the earliest
+``dfi_clk`` flop in shift, and channel 1 leads most.
 
 ====== ================== ======================= ============= =========== ==========
 corner rx_cap ahead of    rx_cap ahead of         scan_clk skew shift setup shift hold
        mean (ps)          earliest (ps)           (ps)          (ps)        (ps)
 ====== ================== ======================= ============= =========== ==========
-SS     35.2 to 124.3      17.2 to 106.3           142.8         +89.2       +30.7
-TT     24.1 to 93.4       10.5 to 79.8            106.7         +335.3      +17.4
-FF     19.4 to 76.6       8.6 to 65.8             86.9          +471.5      +8.4
+SS     35.2 to 124.1      17.2 to 106.1           142.8         +89.2       +30.7
+TT     24.1 to 93.3       10.5 to 79.7            106.7         +334.5      +17.4
+FF     19.4 to 76.6       8.6 to 65.7             86.9          +471.1      +8.4
 ====== ================== ======================= ============= =========== ==========
 
 Resets
@@ -401,7 +401,7 @@ registers are in the interface document, section Registers.
 Sizing
 ------
 
-The counts below come from one build, ``make layout`` at commit 868d9a2, and
+The counts below come from one build, ``make signoff`` at commit e9184a8, and
 ``make cell-counts`` prints them again from any build. A synthesized count is
 the number of kit cells in the level's netlist (SS libraries, RVT, LVT and
 SLVT mixed, registers kept). A routed count is the number of logic cells in
@@ -412,19 +412,19 @@ cells). The SRAMs and partitions are counted apart.
 level          plan (cells)  synthesized routed  note
 ============== ============= =========== ======= ==================================
 lanecodec_chan 24,000        16,355      19,824  EB_DEPTH 6 (15,974 at depth 5)
-lanecodec      16,000        24,111      45,894  own cells, 8 SRAMs and 4 partitions
+lanecodec      16,000        24,111      45,672  own cells, 8 SRAMs and 4 partitions
                                                  apart
-whole block    112,000       89,531      125,190 4 partitions and the top
+whole block    112,000       89,531      124,968 4 partitions and the top
 ============== ============= =========== ======= ==================================
 
 The routed counts leave out 78,587 fill and 881 tap cells in the partition and
-244,655 fill and 4,681 tap cells in the top. The sign-off records of commit
-30af14d give the same synthesized counts.
+245,088 fill and 4,681 tap cells in the top. The sign-off records of the same
+run give the same synthesized counts.
 
 The partition is below the plan, because the datapath maps to fewer cells
 than estimated. The top is above it in synthesis, mostly because of the four
-280-bit return queues, and layout nearly doubles it. It adds about 9,750
-buffers in repair, 6,100 hold buffers, 4,770 port buffers and 780 clock tree
+280-bit return queues, and layout nearly doubles it. It adds about 10,000
+buffers in repair, 5,900 hold buffers, 4,770 port buffers and 700 clock tree
 cells to the 24,111 of synthesis. In the partition, layout adds about 1,400
 hold buffers, 1,250 port buffers, 560 repair buffers and 250 clock tree cells.
 The corrected estimate of the whole block is therefore about 125,000 cells:

@@ -148,12 +148,13 @@ here.
 What is not checked
 -------------------
 
-The new margins have not been through sign-off. One layout run with them
-took place in a working copy, since ``make correlation`` then still had the
-final layouts as prerequisites and the settings had changed. The partition
-came out identical, and the top's ECO ended after two rounds at +9.5 ps of
-setup and +5.1 ps of hold in func at SS on its own extraction. That layout
-was put back to the one sign-off timed before the figures above were taken.
+The new margins went through one whole ``make signoff`` from a clean build at
+commit e9184a8. The partition came out identical. The top's ECO ended after
+two rounds at +9.5 ps of setup and +5.1 ps of hold in func at SS on its own
+extraction, and sign-off then read +9.0 ps of setup (``sch_rd2_ready`` into
+``u_rd_out2``) and +2.6 ps of hold (``phy_rx1_sym[127]`` into ``u_rx_cap1``),
+against +3.3 and +6.1 ps with the old margins. Both differences stay inside
+the margins. The endpoint tables above were not taken again on that layout.
 
 The partitions enter the top through views that are written from the flow's
 own extraction, so both timers read the partitions' boundary arcs alike and

@@ -2,7 +2,10 @@ Layout pictures
 ===============
 
 The routed pictures and clock trees here were drawn by ``make pictures`` from
-the final DEF files of the build made by ``make layout`` at commit 868d9a2.
+the final DEF files of the build made by ``make signoff`` at commit e9184a8.
+The top's ECO there changed a few hundred nets, which the two routed pictures
+don't resolve, so their files are the same as from the build of commit
+868d9a2.
 The placed pictures come from ``make picture-LEVEL``. Every picture of a final
 layout is cut to a palette of 256 colours, which keeps it under 400 kB.
 
