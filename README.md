@@ -21,55 +21,54 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 
 Both levels are routed to GDS and signed off by the `signoff` command. A
 whole `make signoff SIGNOFF_FLAGS=--record` from a clean build at commit
-b4b9441 gave SIGNOFF PASS on the partition `lanecodec_chan` (27 checks) and on
-the top `lanecodec` (29 checks, die-area goal included), with every figure
-equal to the earlier run of commit 30af14d. The figures are in
+e9184a8 gave SIGNOFF PASS on the partition `lanecodec_chan` (27 checks) and on
+the top `lanecodec` (29 checks, die-area goal included). The figures are in
 `runs/signoff.csv`, with excerpts in
 [runs/signoff-chan.txt](runs/signoff-chan.txt) and
 [runs/signoff-top.txt](runs/signoff-top.txt). The project's own measurements
-in the same run (flat timing, clock trees, cell shares and counts, channels),
-the four-state check and the scan shift through the final netlists all pass,
-so that run passes in full (44 minutes at 8 threads). What closed the top is in [runs/closure.rst](runs/closure.rst).
+in the same run (flat timing, clock trees, hold by path group, cell shares and
+counts, channels), the four-state check, the scan shift through the final
+netlists and the check of the top's hand-off views all pass, so that run
+passes in full (43 minutes at 8 threads). What closed the top is in
+[runs/closure.rst](runs/closure.rst).
 
-The closure work is only partly done, and the design is not released:
+Closed since the first sign-off:
 
-- The clock measurement now holds dfi_clk's targets over the registers that
+- The clock measurement holds dfi_clk's targets over the registers that
   dfi_clk clocks in the functional mode, in both modes, and shows scan_clk's
-  skew in shift and the `rx_cap` shift lead as figures without a limit (doc/plan.rst,
-  section Clocks). Run on the layout of 30af14d, every measurement passes, and
-  the pending row on the scan clock is gone.
+  skew in shift and the `rx_cap` shift lead as figures without a limit
+  (doc/plan.rst, section Clocks). signoff/pending is empty.
 - `make measure` gives the worst flat hold at FF of each group of paths
   between the SRAMs, the partitions, the top and the PHY.
-- The flow's timing was compared with sign-off's at the worst endpoints of
-  both levels ([runs/correlation.rst](runs/correlation.rst)). The derived ECO
-  margins (top 9 ps setup and 5 ps hold, partition 0 and 2 ps) are not yet in
-  the settings, because they need a whole run.
+- The ECO margins come from a comparison of the flow's timing with
+  sign-off's at the worst endpoints of both levels
+  ([runs/correlation.rst](runs/correlation.rst)): 9 ps of setup and 5 ps of
+  hold at the top, 0 and 5 ps in the partition. The whole run above is the
+  first with them.
 - The top's worst paths are read in [runs/worst-paths.rst](runs/worst-paths.rst).
   A region for the configuration decoder was tried and dropped.
 - The top's views for the chip (LEF, Liberty at SS, TT and FF, SPEF, SDC) are
   built by `make handoff-lanecodec` and checked by `make check-handoff`, and
   the integration notes are in [doc/integration.rst](doc/integration.rst).
 - The partition's own bench kills the `confirmed` survivor, the
-  `send_collision` check is guarded until the first reset cycle (and
-  `make random-start` joins CI), and doc/plan.rst, section Receive clock
-  range, states the rx_clk range.
-- Open: the new ECO margins, a whole run on them, and the release run.
+  `send_collision` check waits for the first reset cycle (`make random-start`
+  is in CI), and doc/plan.rst, section Receive clock range, states the rx_clk
+  range.
+
+Open: the release run, and the `~need_req` survivor, which has neither a test
+nor a proof (see the open items below).
 
 RTL freeze is declared at commit a4ce0c6. Since then only the guard of the
 `send_collision` assertion changed in the RTL, and synthesis drops it: the
 synthesized top is byte for byte the same
 ([runs/send-collision.rst](runs/send-collision.rst)). `design.json` is
-unchanged. The frozen
-outline (die 473.904 x 94.77 um at 5:1, partition 78.624 x 68.85 um) is stated
-in doc/plan.rst, section Sizing, and the locked limits now hold it as die-area
-goals (44,912 and 5,414 um2).
+unchanged. The frozen outline (die 473.904 x 94.77 um at 5:1, partition
+78.624 x 68.85 um) is stated in doc/plan.rst, section Sizing, and the locked
+limits hold it as die-area goals (44,912 and 5,414 um2).
 
-Figures come from the layouts built by `make signoff` at commit b4b9441
-(the same layouts and sign-off figures as at commit 30af14d), at SS with 5%
-derates and 30 ps setup uncertainty unless a row says otherwise. The clock,
-hold-group and cell-count rows come from `make measure` and `make cell-counts`
-with the scripts of commit b4b9441 on the layout of commit 30af14d. The bench figures come
-from the frozen RTL.
+Figures come from the whole `make signoff` at commit e9184a8, at SS with 5%
+derates and 30 ps setup uncertainty unless a row says otherwise. The bench
+figures come from the RTL.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -78,36 +77,36 @@ from the frozen RTL.
 | read latency | at most 12 cycles without backlog | 11 (bench) | met |
 | sign-off, partition | SIGNOFF PASS | PASS, 27 checks | met |
 | sign-off, top | SIGNOFF PASS | PASS, 29 checks | met |
-| routed setup (sign-off) | not negative, SS, both modes | partition +41.6 ps, top +3.3 ps | met |
-| routed hold (sign-off) | not negative, SS, TT, FF, both modes | partition +6.5 ps, top +6.1 ps | met |
-| flat timing across both levels | setup and hold met, SS, TT, FF, func and shift | setup +4.2 ps, hold +5.4 ps worst (`make measure`) | met |
-| dfi_clk insertion and skew | 595 ps, 100 ps, over the func-mode dfi_clk registers of both levels, in func and shift, SS, TT, FF | func 451.2 to 487.7 ps, skew 36.5 ps; shift 531.9 to 568.4 ps, skew 36.5 ps (SS) | met |
-| rx_clk insertion and skew | 350 ps, 80 ps, over each rx_clk's registers in func | at most 320.7 ps; 34.1, 15.1, 25.4, 46.0 ps (SS) | met |
+| routed setup (sign-off) | not negative, SS, both modes | partition +41.6 ps, top +9.0 ps | met |
+| routed hold (sign-off) | not negative, SS, TT, FF, both modes | partition +6.5 ps, top +2.6 ps | met |
+| flat timing across both levels | setup and hold met, SS, TT, FF, func and shift | setup +8.2 ps, hold +3.6 ps worst (`make measure`) | met |
+| dfi_clk insertion and skew | 595 ps, 100 ps, over the func-mode dfi_clk registers of both levels, in func and shift, SS, TT, FF | func 451.1 to 487.8 ps, skew 36.7 ps; shift 531.9 to 568.6 ps, skew 36.7 ps (SS) | met |
+| rx_clk insertion and skew | 350 ps, 80 ps, over each rx_clk's registers in func | at most 320.7 ps; 34.0, 15.0, 25.9, 46.0 ps (SS) | met |
 | scan_clk skew and rx_cap lead in shift | figures, no limit (flat shift timing judges them) | skew 142.8 ps at SS, 106.7 at TT, 86.9 at FF; rx_cap 35 to 124 ps ahead of the dfi_clk mean at SS | shown |
-| flat hold at FF by group | not negative | SRAM inputs +38.3 / +31.0 ps, top to partition +49.5 / +8.8, partition to top +24.4 / +24.4, PHY inputs +6.1 / +15.6 (func / shift) | met |
-| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.29% and 6.32% | met |
-| SLVT share | at most 35% of cells | 3.94% and 2.29% | met |
-| static IR drop (sign-off) | 1.0% partition, 2.0% top | 0.34%; top 1.40% VDD, 1.24% VSS | met |
+| flat hold at FF by group | not negative | SRAM inputs +38.7 / +30.4 ps, top to partition +49.4 / +8.4, partition to top +25.2 / +25.2, PHY inputs +4.3 / +15.5 (func / shift) | met |
+| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.29% and 6.13% | met |
+| SLVT share | at most 35% of cells | 3.94% and 2.33% | met |
+| static IR drop (sign-off) | 1.0% partition, 2.0% top | 0.27% VDD, 0.34% VSS; top 1.40% VDD, 1.24% VSS | met |
 | routing, DRC and LVS | clean | both levels clean in sign-off | met |
 | outline | 5:1 | 473.904 x 94.77 um (5.0006:1), frozen | met |
 | utilization | 54% partition, 52% top, at the floorplan | 53.9% and 51.9% of the core; 57.6% and 59.2% after routing | met |
 | gaps between partitions | at most 10 um | every channel between hard blocks of the row is 3.6 or 2.03 um; the partitions stand 38.9 um apart with their data SRAM column between, because the upright SRAM doesn't fit the 22.3 um band and the placement check refused the L-shaped partition | met between blocks; partitions apart |
 | partition cells | about 24,000 | 16,355 synthesized, 19,824 routed (no fill or taps) | below plan |
-| top cells | about 16,000 | 24,111 synthesized, 45,894 routed (without the 12 blocks, fill and taps) | above plan, within the 32,000 limit |
-| whole block | about 112,000 | 125,190 routed (four partitions and the top); the corrected estimate is 125,000 | above plan |
-| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 | met, survivors listed below |
+| top cells | about 16,000 | 24,111 synthesized, 45,672 routed (without the 12 blocks, fill and taps) | above plan, within the 32,000 limit |
+| whole block | about 112,000 | 124,968 routed (four partitions and the top); the corrected estimate is 125,000 | above plan |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 (18/20 from the top's bench alone, which is what a release counts) | met, survivors listed below |
 | coverage | 90% lines and branches | 100% and 100% at both levels | met (runs in CI) |
 | no unknown control output after reset | four-state run | none unknown, RTL and synthesized netlists (`make xcheck`) | met |
 | scan shift through every chain | 16 chains | all 16 shift on the placed netlists (CI) and on the final netlists (`make signoff`) | met |
 
 Open items that are known now:
 
-- The top's routed slack is thin: sign-off reads +3.3 ps of setup and
-  +6.1 ps of hold. The flow's extraction reads up to 8.1 ps more setup and
-  4.8 ps more hold than sign-off, all on port paths
-  ([runs/correlation.rst](runs/correlation.rst)), and the ECO still holds the
-  hand-set 5 ps of setup and 7 ps of hold until the derived margins have had
-  a whole run.
+- The top's routed slack is thin: sign-off reads +9.0 ps of setup and
+  +2.6 ps of hold, on the scheduler's read ready and on a PHY input. The
+  flow's extraction reads up to 8.1 ps more setup and 4.8 ps more hold than
+  sign-off on port paths ([runs/correlation.rst](runs/correlation.rst)), and
+  the ECO's margins cover exactly that, so a change of budgets or floorplan
+  needs the comparison again.
 - Two mutants survive. `rx_demap.out_valid` without its reset differs only
   in the first cycle of an rx reset, in which the buffer write is held by the
   same synchronized reset, so no reset of legal length shows it at the
@@ -129,7 +128,7 @@ Open items that are known now:
   from the ports in legal use.
 - The static drop is fed over the whole M9 mesh, which stands in for the
   bumps; no bump map is given.
-- The scan_in links across the boundary read +5066.9 ps of hold in shift,
+- The scan_in links across the boundary read +5067.0 ps of hold in shift,
   because each starts at a lockup latch half a period later, so that group's
   figure says little.
 
