@@ -12,9 +12,9 @@ channel logic and the tag SRAMs. The ports and registers are specified in the
 Ukulele-LaneCodec interface document. This note gives what the chip must
 provide around the block and what the block guarantees in return.
 
-Every figure comes from the build of commit 30af14d, on which both levels
+Every figure comes from the build of commit e9184a8, on which both levels
 passed sign-off. A table names the run that gave its figures: the sign-off run
-of commit 30af14d, ``make measure`` on the build of commit 30af14d, or the
+of commit e9184a8, ``make measure`` on the build of commit e9184a8, or the
 final DEF of that build. Corners are SS (0.63 V, 100 C), TT (0.7 V) and FF.
 
 Outline and pins
@@ -24,7 +24,7 @@ Outline
 ~~~~~~~
 
 ============= =======================================================
-item          value (final DEF of the build of commit 30af14d)
+item          value (final DEF of the build of commit e9184a8)
 ============= =======================================================
 die           473.904 x 94.77 um, 44,911.9 um2
 core          473.04 x 93.69 um, margins 0.432 um (x) and 0.54 um (y)
@@ -134,13 +134,13 @@ its own partitions and SRAMs.
      - 0.432 (M1, M2), 2.16 (M7, M8), 3.632 (M9)
      - 0.432
    * - east
-     - 0.397 (M4, M5), 0.445 (M6), 0.553 (M1 to M3), 1.285 (M7)
+     - 0.397 (M4, M5), 0.445 (M2, M3, M6), 0.553 (M1), 1.285 (M7)
      - 0.432 (M1, M2), 0.72 (M6 to M8), 5.072 (M9)
      - 0.432
 
 Distances are in um from the die edge to the nearest shape of the block on
 each layer, counting the signal wires of nets that have no pin, from the final
-DEF of the build of commit 30af14d.
+DEF of the build of commit e9184a8.
 
 Power
 -----
@@ -163,7 +163,7 @@ M8    horizontal 1.6        20.0       y = 9.54 + 20 k, k = 0 to 4   y = 13.14 +
 The settings place the first VSS stripe's centre 4.0 um (M9) and 9.0 um (M8)
 from the core's lower-left corner, with its VDD partner 3.6 um further on, so
 the stripes of a pair are 2.0 um apart edge to edge. The centres above are
-those of the final DEF of the build of commit 30af14d. The M9 stripes end
+those of the final DEF of the build of commit e9184a8. The M9 stripes end
 0.531 um inside the north and south edges.
 
 The chip's grid must join every one of the 48 M9 stripes, either with M9
@@ -182,10 +182,10 @@ Static drop
 level          fed over                 VDD             VSS             limit
 ============== ======================== =============== =============== =====
 lanecodec_chan 13 M6 pin shapes per net 0.27% (1.92 mV) 0.34% (2.36 mV) 1.0%
-lanecodec      24 M9 stripes per net    1.40% (9.83 mV) 1.24% (8.69 mV) 2.0%
+lanecodec      24 M9 stripes per net    1.40% (9.83 mV) 1.24% (8.68 mV) 2.0%
 ============== ======================== =============== =============== =====
 
-Figures from the sign-off run of commit 30af14d, static, at TT (0.7 V) with
+Figures from the sign-off run of commit e9184a8, static, at TT (0.7 V) with
 the power below. The top's worst VDD point is at the tag SRAM of channel 3 and
 its worst VSS point at (82.296, 43.2) um.
 
@@ -204,23 +204,23 @@ Power by mode
 =========================== ==========
 part                        power (mW)
 =========================== ==========
-top's own cells             35.08
+top's own cells             35.03
 four partitions, 12.39 each 49.57
 eight SRAMs                 37.75
-block                       122.40
-sixteen blocks              1,958.4
+block                       122.35
+sixteen blocks              1,957.7
 =========================== ==========
 
-Figures from the sign-off run of commit 30af14d, functional mode at TT, on the
-bench's ``test=workload`` run (2,492.5 ns, 305.1 nJ) with dfi_clk at 1 ns and
+Figures from the sign-off run of commit e9184a8, functional mode at TT, on the
+bench's ``test=workload`` run (2,492.5 ns, 305.0 nJ) with dfi_clk at 1 ns and
 each rx_clk at 1.0004 ns. The top's clock network takes 4.91 mW of its own
-35.08 mW. The figure averages the whole run, which includes isolated reads at
+35.03 mW. The figure averages the whole run, which includes isolated reads at
 its start and the drain at its end, so sustained full-rate traffic draws
 somewhat more. Glitch power is left out, since the activity comes from a run
 without cell delays. The SRAM figure is an estimate, the 2.82 mW that each
 SRAM's Liberty view gives plus 3.0 mW per data SRAM and 0.8 mW per tag SRAM
 that the sign-off limits add. This is the only mode with a power figure. Scan
-shift was not analysed. At 122.4 mW the block draws 2.7 W/mm2 over its die.
+shift was not analysed. At 122.35 mW the block draws 2.7 W/mm2 over its die.
 
 Clocks
 ------
@@ -250,19 +250,19 @@ Insertion delay
 ====== ============= ============ ==== =============== ===============================
 corner dfi_clk least dfi_clk most skew SRAM clock pins reference at the port registers
 ====== ============= ============ ==== =============== ===============================
-SS     451.2         487.7        36.5 361.4 to 398.4  432.3
-TT     334.0         360.7        26.7 268.6 to 296.3  322.9
-FF     269.6         290.8        21.1 217.3 to 240.0  262.7
+SS     451.1         487.8        36.7 361.3 to 398.4  432.2
+TT     334.0         360.8        26.8 268.5 to 296.3  322.8
+FF     269.6         290.8        21.2 217.3 to 240.0  262.7
 ====== ============= ============ ==== =============== ===============================
 
 Figures in ps. Insertion and skew over all 13,560 dfi_clk registers of both
-levels come from ``make measure`` on the build of commit 30af14d, flat, with
+levels come from ``make measure`` on the build of commit e9184a8, flat, with
 late arrivals and derates. The SRAM clock pins sit on an early branch, 85 ps
 (SS) to 49 ps (FF) ahead of the registers' mean, so that the clock meets their
 input hold. The reference is the mean arrival at the registers behind the
-ports, from the sign-off run of commit 30af14d, which the port budgets below
+ports, from the sign-off run of commit e9184a8, which the port budgets below
 count from. Sign-off reads the same registers about 30 ps earlier than the
-flat measurement (419.7 against 452.1 ps at SS for
+flat measurement (419.6 against 452.0 ps at SS for
 ``u_rd_out1.sch_rd_data[55]``), since the two use their own extraction and
 derating. Insertion and skew are within the limits of 595 ps and 100 ps at
 every corner.
@@ -270,16 +270,16 @@ every corner.
 ======= ============== ============== ============== ===============
 clock   SS             TT             FF             reference at SS
 ======= ============== ============== ============== ===============
-rx_clk0 286.6 to 320.7 208.0 to 233.8 162.3 to 185.2 272.9
-rx_clk1 300.4 to 315.5 220.5 to 230.3 172.7 to 182.7 282.1
-rx_clk2 290.0 to 315.5 213.0 to 230.3 168.5 to 182.6 271.3
-rx_clk3 270.9 to 316.8 199.9 to 231.6 159.1 to 184.2 257.4
+rx_clk0 286.8 to 320.7 208.0 to 233.8 162.3 to 185.2 272.9
+rx_clk1 300.5 to 315.5 220.5 to 230.3 172.7 to 182.6 282.1
+rx_clk2 289.6 to 315.5 212.6 to 230.3 168.3 to 182.6 270.8
+rx_clk3 270.9 to 316.8 199.9 to 231.6 158.9 to 184.2 257.3
 ======= ============== ============== ============== ===============
 
 Least to most insertion in ps over the 3,193 registers of each rx_clk, from
-``make measure`` on the build of commit 30af14d. The reference is the mean at
+``make measure`` on the build of commit e9184a8. The reference is the mean at
 the 337 ``rx_cap`` registers behind the PHY receive pins, from the sign-off
-run of commit 30af14d. Skew is at most 46.0 ps against the 80 ps limit.
+run of commit e9184a8. Skew is at most 46.0 ps against the 80 ps limit.
 
 Scan clock in shift
 ~~~~~~~~~~~~~~~~~~~
@@ -287,13 +287,13 @@ Scan clock in shift
 ====== ===== ===== ===== =============
 corner least most  skew  mean register
 ====== ===== ===== ===== =============
-SS     425.6 568.4 142.8 548.1
-TT     314.4 421.1 106.7 406.2
-FF     252.9 339.9 86.9  327.6
+SS     425.8 568.6 142.8 548.1
+TT     314.6 421.2 106.7 406.2
+FF     253.0 339.9 86.9  327.6
 ====== ===== ===== ===== =============
 
 Figures in ps over all 26,332 registers, from ``make measure`` on the build of
-commit 30af14d. Skew is over the project's limit of 100 ps at SS and TT, and
+commit e9184a8. Skew is over the project's limit of 100 ps at SS and TT, and
 stands as an open item. The skew comes from the ``rx_cap`` registers. In shift
 they take ``scan_clk`` through their mux's test input, which hangs on the
 trunk on a branch aimed 250 ps ahead of the mean register, so that the PHY
@@ -303,14 +303,14 @@ register by these offsets.
 ======= ============== ============ ============
 channel SS             TT           FF
 ======= ============== ============ ============
-0       33.4 to 47.3   22.5 to 37.8 17.4 to 34.4
-1       114.3 to 122.4 84.7 to 91.8 68.2 to 74.7
-2       88.6 to 94.5   67.7 to 71.8 56.8 to 59.9
-3       51.9 to 64.9   39.6 to 46.9 33.7 to 38.3
+0       33.4 to 47.2   22.5 to 37.8 17.4 to 34.4
+1       114.4 to 122.3 84.8 to 91.7 68.2 to 74.6
+2       89.3 to 95.1   68.2 to 72.3 57.1 to 60.2
+3       52.2 to 64.7   39.8 to 46.7 33.7 to 38.3
 ======= ============== ============ ============
 
 Offsets in ps of the 339 ``rx_cap`` registers of each channel, from the
-per-register arrivals of ``make measure`` on the build of commit 30af14d.
+per-register arrivals of ``make measure`` on the build of commit e9184a8.
 Shift timing itself is met, flat as well as at sign-off (see Timing at the
 ports).
 
@@ -345,55 +345,55 @@ Functional mode
      - dfi_clk
      - 0 to 550
      - none
-     - +3.3
+     - +9.0
      - +26.3 (FF)
    * - scheduler out
      - every other scheduler port, sch_fault{c} included
      - dfi_clk
      - none
      - 550
-     - +98.9
+     - +98.5
      - +44.8 (FF)
    * - PHY transmit
      - phy_tx{c}_en, phy_tx{c}_sym
      - dfi_clk
      - none
      - 600
-     - +139.4
+     - +138.9
      - +51.4 (FF)
    * - PHY receive
      - phy_rx{c}_valid, phy_rx{c}_sym
      - rx_clk{c}
      - 30 to 400
      - none
-     - +212.7
-     - +6.1 (SS)
+     - +211.8
+     - +2.6 (SS)
    * - error flag
      - phy_err{c}
      - dfi_clk
      - 0 to 450
      - none
-     - +154.0
-     - +44.9 (FF)
+     - +154.3
+     - +51.1 (FF)
    * - scan
      - scan_in, scan_clk, scan_out
      - dfi_clk
      - 0 to 100
      - 100
-     - +80.0
-     - +115.9 (FF)
+     - +80.5
+     - +115.8 (FF)
    * - resets
      - dfi_rst_n, rx_rst{c}_n
      - none
      - 1,000 bound
      - none
-     - +323.9
+     - +324.4
      - no check
 
 An input range gives the earliest and latest arrival at the pin after the
 reference edge. An output figure is the time that the chip needs between the
 pin and the next reference edge. Slacks in ps are from the sign-off run of
-commit 30af14d, setup at SS and hold over all corners, each the worst endpoint
+commit e9184a8, setup at SS and hold over all corners, each the worst endpoint
 slack whose worst path starts or ends at the interface.
 
 The chip must deliver each scheduler input within 550 ps of the reference edge
@@ -401,13 +401,14 @@ and may change it right at the edge. In return the block has each output at
 its pin by 1,000 ps less the output figure and the 30 ps of setup uncertainty
 (420 ps for the scheduler, 370 ps for the PHY transmit), and holds it until 10
 ps after the next edge. The scheduler inputs are the block's tightest paths.
-The lane-offset decode from ``sch_wr0_tag[0]`` meets by 3.3 ps, so the 550 ps
-can't grow. The PHY must present each receive word 30 to 400 ps after
-rx_clk{c} reaches the ``rx_cap`` registers, which at SS is 257 to 282 ps after
-it enters the pin (the references above). The resets are asynchronous, and the
-block bounds each from its pin to its synchronizer at 1 ns with no hold check,
-in either mode. ``test_mode`` and ``scan_en`` must be held low in functional
-operation.
+``sch_rd2_ready`` into the read-out FIFO count of channel 2 meets by 9.0 ps,
+and the configuration and lane-offset decodes from ``sch_wr{c}_data`` follow
+within 3 ps of it, so the 550 ps can't grow. The PHY must present each receive
+word 30 to 400 ps after rx_clk{c} reaches the ``rx_cap`` registers, which at
+SS is 257 to 282 ps after it enters the pin (the references above). The resets
+are asynchronous, and the block bounds each from its pin to its synchronizer
+at 1 ns with no hold check, in either mode. ``test_mode`` and ``scan_en`` must
+be held low in functional operation.
 
 Scan shift
 ~~~~~~~~~~
@@ -416,11 +417,11 @@ In shift every port is timed on ``scan_clk`` (10 ns) at ten times its
 functional budget. Every input arrives 0 to 5,500 ps after the reference
 (501.4 ps at SS) and every output needs 5,500 ps outside the pin, with the
 resets held inside their 1 ns bound. The worst slacks in the sign-off run of
-commit 30af14d are +181.9 ps of setup at SS, on ``rx_rst2_n`` into its
-synchronizer, and +9.4 ps of hold at FF, on ``phy_rx2_sym[77]`` into
-``rx_cap``. The chain outputs meet their 5,500 ps with 3,724.8 ps to spare at
+commit e9184a8 are +182.8 ps of setup at SS, on ``rx_rst2_n`` into its
+synchronizer, and +10.1 ps of hold at FF, on ``phy_rx2_sym[77]`` into
+``rx_cap``. The chain outputs meet their 5,500 ps with 3,723.9 ps to spare at
 SS. Flat timing of both levels, from ``make measure`` on the build of commit
-30af14d, meets shift with +89.2 ps of setup at SS and +8.4 ps of hold at FF.
+e9184a8, meets shift with +89.2 ps of setup at SS and +8.4 ps of hold at FF.
 
 Resets
 ------
@@ -499,7 +500,7 @@ chain top flops top latches partition chain its flops length polarity
 ===== ========= =========== =============== ========= ====== =============
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Lengths in flops from
-``make scan-shift-final`` on the build of commit 30af14d, which shifted every
+``make scan-shift-final`` on the build of commit e9184a8, which shifted every
 chain in order. Latch counts are from its final DEF. Each partition chain has
 one more lockup latch of its own where it moves from the receive tree to the
 transmit tree, so the block holds 51 lockup latches (DLLx1 to DLLx3 at the
@@ -543,7 +544,7 @@ What was not checked
 * LVS is a trace of the GDS's metal and vias to the cells' pins, since the kit
   has no LVS deck, and no device was extracted.
 * The sign-off DRC ran on 96 of the die's 480 windows, and left unjudged
-  67,743 markers of 14 rules that the kit's stock blocks break too.
+  67,773 markers of 14 rules that the kit's stock blocks break too.
 * Scan shift power, the capture mode and any mirrored orientation.
 
 Hand-off views
@@ -551,8 +552,8 @@ Hand-off views
 
 ``make handoff-lanecodec`` writes the top's views of the final layout into
 ``build/lanecodec/handoff``, and ``make layout`` and ``make signoff`` build
-them too. The figures below come from the views that commit 46d27ac wrote
-from the layout of commit 30af14d.
+them too. The figures below come from the views that ``make signoff`` wrote
+from the layout of commit e9184a8.
 
 ================================  =====================================================
 view                              contents
@@ -588,7 +589,7 @@ Insertion in the Liberty, rising edge, earliest to latest:
 ==================  ===============  ===============  ===============
 clock               SS (ps)          TT (ps)          FF (ps)
 ==================  ===============  ===============  ===============
-``dfi_clk``         313.6 to 443.2   235.3 to 330.1   192.2 to 267.6
+``dfi_clk``         313.5 to 443.4   235.2 to 330.2   192.2 to 267.7
 ``rx_clk0`` to 3    226.3 to 286.0   168.9 to 210.4   136.0 to 168.1
 ==================  ===============  ===============  ===============
 
