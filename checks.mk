@@ -71,3 +71,16 @@ scan-shift: $(VERIF)/cells.v $(SCAN_DIR)/lanecodec_chan.v $(SCAN_DIR)/lanecodec.
     tests/scan/scan_shift_tb.sv
 	SIMULATE='$(call simulate_cells,FILE_LIST,scan_shift_tb,1)' tests/scan/run_scan_shift.sh $(SCAN_DIR) \
 	  $(VERIF)/cells.v "$(SRAM_MODELS)" $(SCAN_DIR)/lanecodec_chan.v $(SCAN_DIR)/lanecodec.v
+
+# The cfg_dec survivor (~need_req dropped from ack_fell) against the RTL, by
+# a proof on the whole top under legal clocks and resets, then its cases,
+# each of which must fail: a change that does show, and a reset too short
+NEED_REQ := $(BUILD)/need_req
+NEED_REQ_CASES = $(sort $(wildcard tests/cases/need_req_*))
+.PHONY: prove-need-req
+prove-need-req:
+	formal/need_req/prove.sh $(NEED_REQ)/survivor formal/need_req/survivor.txt PASS
+	@test -n "$(NEED_REQ_CASES)" || { echo "need_req: no case under tests/cases"; exit 1; }
+	@status=0; for case in $(NEED_REQ_CASES); do \
+	  formal/need_req/prove.sh $(NEED_REQ)/cases/$$(basename $$case) $$case/replace.txt $$(cat $$case/expected.txt) \
+	    $$(cat $$case/parameters.txt 2>/dev/null) || status=1; done; exit $$status
