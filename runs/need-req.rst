@@ -1,0 +1,191 @@
+Configuration decoder: the ``~need_req`` survivor
+=================================================
+
+The sign-off mutants check leaves one survivor in the top's RTL:
+``~need_req`` stuck at 1 in ``cfg_dec``, so that the mutant reads::
+
+    assign ack_fell = ack_seen & ~cfg_ack & ~wait_ack;
+
+We proved it equivalent to the RTL at the top's ports, for every legal
+stimulus of the interface document, with ``make prove-need-req``. The proof
+runs in a model checker and not in the equivalence tool, which gave no answer
+on the same question (see below). The survivor stays listed with this proof.
+
+What differs
+------------
+
+The mutant acts differently only in a cycle in which ``cfg_ack`` has just
+fallen (``ack_seen`` high, ``cfg_ack`` low) while ``need_req`` is high,
+``wait_ack`` is low and ``rx_in_reset`` is low. We call that cycle D. With
+``rx_in_reset`` high, both forms set ``need_req``, clear ``wait_ack`` and owe
+a read restart anyway. In D the RTL sends its pending request once, while the
+mutant keeps ``need_req`` high, sends ``cfg_req`` a second time and sets
+``restart_owed``. The second request delays the rise of ``cfg_ack``, so it
+would show as a longer write hold on ``sch_wr{c}_ready``.
+
+Why no legal run reaches D
+--------------------------
+
+``cfg_ack`` falls in only two ways. It falls in the cycle after ``cfg_req``,
+and then ``wait_ack`` is still high unless ``rx_in_reset`` was high in the
+cycle before and low again in D, which is a one-cycle pulse of
+``rx_in_reset``. It also falls in the cycle after the partition's elastic
+buffer enters its halt. That halt comes from the partition's own synchronizer
+of the same ``rx_rst{c}_n``, which registers the reset once more on
+``rx_clk`` before its two ``dfi_clk`` flops, so the top's ``rx_in_reset``
+(from ``rx_cap``) rises first. ``cfg_ack`` then falls about one ``rx_clk``
+cycle plus four ``dfi_clk`` cycles after the reset reaches the
+synchronizers. ``rx_in_reset`` stays high for as long as the reset, at least
+7 ``dfi_clk`` cycles, so it is still high then, with about two cycles to
+spare. After a reset of 3 ``rx_clk`` cycles it is not, and there the mutant
+does differ (see the cases below).
+
+The proof
+---------
+
+The model is the whole RTL top, ``lanecodec``, read from ``design.json``.
+One channel's decoder gets a copy of the mutated ``cfg_dec`` beside it,
+bound into the top and fed with the decoder's own inputs. From the decoder's
+first reset on, every output of the copy must equal the decoder's own. That is
+enough for the ports. Take the mutated top and the RTL top from the same state
+after reset. As long as the decoders' outputs agree, the rest of the two tops
+is the same logic with the same inputs, so it stays in the same state and the
+mutated decoder sees exactly the inputs that the copy sees. The decoder
+reaches the ports only through that rest (``wr_in``, ``replay``, ``rd_out``
+and the partition), so the two tops agree at every port in every cycle. The
+channels share no logic besides the ``dfi_clk`` tree and reset, and each
+channel gets a proof of its own.
+
+Some parts are left free, which only adds behaviour, so a proof of the model
+holds for the real top. The replay SRAMs are black boxes whose read data is
+free. The decoder's inputs from the write port, the replay controller and the
+read sequencing (the ``take_*`` and ``in_*`` signals, ``replay_idle``,
+``restart_done``) are cut and free in every step. Every data input of the top
+is free in every step.
+
+The clocks and resets come from a model of the legal environment, in steps of
+a quarter ``dfi_clk`` period.
+
+==================  ===============================================  ============================================
+input               model                                            rule
+==================  ===============================================  ============================================
+``dfi_clk``         a rising edge every 4 steps                      1.0 GHz
+``rx_clk{c}``       an edge 4 to 16 steps after the last one, at     1.0 to 1.2 ns (plan, Receive clock range)
+                    any phase, and 2 or 3 steps after it at most
+                    once in 64 steps
+``dfi_rst_n``       low from power-up, then low for at least 7       at least 8 cycles of its clock, all resets
+                    ``dfi_clk`` edges each time it is asserted       asserted together at power-up (interface,
+                                                                     Clocks, resets and test)
+``rx_rst{c}_n``     the same, in edges of ``rx_clk{c}``              as above
+``test_mode``,      0                                                functional operation
+``scan_en``
+other inputs        free in every step
+==================  ===============================================  ============================================
+
+The edge with 2 or 3 steps is a period 2,000 ppm short slipping past a
+``dfi_clk`` edge, which happens once in about 500 cycles. We count 7 edges
+rather than 8, because the edges that coincide with the assertion and the
+release of a reset of exactly 8 cycles may each catch it or not. A reset may
+last longer, so the model lets it end at any step after its 7th edge. Coincident edges of
+the two clocks are taken both ways, so a synchronizer's first flop may catch
+either value.
+
+The model checker needs two facts about the receive reset as steps of the
+proof, so the same assertion carries them: in the first cycle in which the
+partition sees a reset (its synchronized reset high while it is not halted),
+and in the first cycle in which the top sees one (``rx_cap``'s first
+``dfi_clk`` flop low while its second is high), the reset pin is still
+asserted and both of ``rx_cap``'s ``rx_clk`` flops are low. They are proved
+with the rest and are checked from the third ``rx_clk`` and the seventh
+``dfi_clk`` edge on, once the power-up values of the synchronizers are gone.
+
+The copy stays in reset until the decoder's first reset after the first
+``dfi_clk`` edge. At that first edge the decoder's reset flop and the
+partition's last reset stage still hold their power-up values, which may
+differ, and from the second edge on they are one signal.
+
+::
+
+    make prove-need-req
+
+reads the RTL with Yosys (``read_slang``), turns each clock into logic of a
+global step (``clk2fflogic``) and runs SymbiYosys with ABC's PDR in prove
+mode, one run for each channel. The mutant is planted from
+``formal/need_req/survivor.txt`` (the line as written and the line that
+replaces it), so the proof follows later edits of ``cfg_dec``. The results
+are in ``build/need_req/``.
+
+Result
+------
+
+PDR finds an inductive invariant, so the result holds for runs of any length
+and not up to a depth.
+
+=================================  ==================  =================================  ======
+run                                environment         result                             time
+=================================  ==================  =================================  ======
+survivor, channel 0                legal               proved                             57 s
+survivor, channel 1                legal               proved                             115 s
+survivor, channel 2                legal               proved                             93 s
+survivor, channel 3                legal               proved                             98 s
+case ``need_req_short_rx_reset``   rx reset 2 edges    ``cfg_req`` differs at step 209    82 s
+case ``need_req_wait_ack``         legal, p = 1        ``cfg_req`` differs at step 285    109 s
+rx reset of 3 edges                as the first case   ``cfg_req`` differs                183 s
+=================================  ==================  =================================  ======
+
+The whole ``make prove-need-req`` took 9 minutes 17 s, with one thread, on a
+machine that other jobs kept busy (load about 15 on 15 cores). PDR itself
+took 48 to 108 s per channel. The last row is a separate run of
+``prove.sh`` with ``RX_RESET_EDGES=3``.
+
+Cases
+-----
+
+Both cases are under ``tests/cases`` and must fail. A failure counts only
+where the trace ends with an output of the copy different from the
+decoder's (``formal/need_req/trace_outputs.py``). A failure of one of the
+reset facts is reported as such and fails the target.
+
+* ``need_req_wait_ack`` drops ``~wait_ack`` from ``ack_fell`` instead, a
+  change that any lane-offset request after a completed handshake shows. The
+  copy sends ``cfg_req`` again after the decoder's request, at step 285
+  (about 71 ``dfi_clk`` cycles after power-up).
+* ``need_req_short_rx_reset`` keeps the survivor and lets ``rx_rst{c}_n``
+  last 2 ``rx_clk`` edges, with the reset facts left out of the assertion.
+  ``rx_in_reset`` is low again when the halt drops ``cfg_ack``, and the copy
+  sends ``cfg_req`` twice. This case is why the proof needs the reset rule of
+  the interface, and why a check without it can't pass.
+
+Both cases run with ``rx_clk`` at p = 1 and no slips, which is a narrower
+environment and gives shorter traces.
+
+The equivalence tool
+--------------------
+
+The brief asked for a proof in the equivalence tool first. We compared the
+RTL top with the mutated RTL top, both elaborated without optimization by the
+synthesis tool's reference writer, the mutated one then lowered to plain gates
+by Yosys (``techmap``) so that the tool reads it as a netlist. All registers
+kept their names. With every clock listed, both resets held for 8 cycles at
+the start and the scan pins held at 0, the tool gave no answer after 447 s
+of a 600 s budget: it found no relation between the registers. A second run
+with the registers that no reset sets chosen after the reset, as the tool
+suggested, is recorded beside it. The job and the tool's lines are in
+``tools/need-req-equivalence.txt``.
+
+The tool takes no assumptions on its inputs after the reset, so a run that
+lets ``rx_rst{c}_n`` fall for 2 cycles could never pass, as the second case
+shows. We did not build a netlist of the top inside the legal environment for
+it.
+
+Not checked
+-----------
+
+* The model is the RTL in zero delay. A flop whose sampling of a changing
+  input resolves late is covered only as the choice of order between two
+  coincident edges, and two flops that sample one signal at the same edge
+  always see the same value.
+* ``rx_clk`` periods beyond 4 ``dfi_clk`` periods, and slips of the short
+  period more often than once in 16 cycles. The plan supports neither.
+* Resets of 4 to 6 ``rx_clk`` edges, between the failing 3 and the proved 7.
+* Scan and test mode.

@@ -112,13 +112,14 @@ Open items that are known now:
   in the first cycle of an rx reset, in which the buffer write is held by the
   same synchronized reset, so no reset of legal length shows it at the
   partition's ports (tb/README.rst, Partition bench). `~need_req` stuck at 1
-  in `cfg_dec` differs only when the partition's `cfg_ack` falls in the one
-  cycle after a LANE_OFFSET packet, and the top's own copy of the rx reset then
-  owes the same request and restart a few cycles later, so no legal run shows
-  it at the top's ports. A sequential equivalence check of the top after the
-  reset, the mutant's synthesized netlist against the RTL, ended without an
-  answer after 21 minutes (no relation found between the registers), so the
-  survivor is not proved equivalent and stays listed. `confirmed` stuck at 1 in `cfg_sync`, the third survivor of the top's
+  in `cfg_dec` differs only when the partition's `cfg_ack` falls while the
+  top's `rx_in_reset` is already low, which an rx reset of 3 cycles shows. It
+  is proved equivalent to the RTL at the top's ports for every
+  legal stimulus (resets of at least 8 cycles, rx_clk in the supported range)
+  by `make prove-need-req`, a model-checker proof on the whole RTL top with
+  two failing cases ([runs/need-req.rst](runs/need-req.rst)), so it stays
+  listed with that proof. The equivalence tool gave no answer on it.
+  `confirmed` stuck at 1 in `cfg_sync`, the third survivor of the top's
   bench, is caught by the partition's own bench. The other survivors of the
   first run got better tests.
 - rx_clk is supported from 1.0 to 1.2 ns (doc/plan.rst, Receive clock range).
@@ -149,6 +150,8 @@ the partition's placed netlist (scan flops and repair buffers included) against
 the RTL, the floorplan and scan check with its failing cases, and
 `signoff run --early` on both levels. Other targets:
 `make bench` (every bench run in Verilator),
+`make prove-need-req` (the proof of the `cfg_dec` survivor and its cases,
+about 10 minutes, outside CI),
 `make correlation` (the flow's slack against sign-off's), `make model` (the Murphi models of
 the write replay, outside CI), `make place-LEVEL`, `make picture-LEVEL`,
 `make pictures` (the final layouts and the top's clock trees, into `runs/`, see
@@ -170,7 +173,8 @@ takes 20 and 36 GB.
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off), synthesis, place and route, simulation and equivalence tools as
-listed in [tools/README.rst](tools/README.rst), Verilator, OpenROAD and
+listed in [tools/README.rst](tools/README.rst), Verilator, SymbiYosys with
+Yosys's `read_slang` and ABC (for `make prove-need-req`), OpenROAD and
 ImageMagick's `magick` (for pictures), and the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`.
 `build/` holds every result and is never committed.
