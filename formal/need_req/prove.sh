@@ -103,13 +103,13 @@ SBY
     echo "need_req: $label: channel $channel: $result, $seconds s"
 
     # A failure counts as a difference only where the trace shows one at
-    # the decoder's outputs. Otherwise a reset fact failed.
+    # the decoder's outputs, and otherwise a reset fact failed.
     if [ "$result" = FAIL ]; then
         if python3 "$here/trace_outputs.py" "$job/need_req/engine_0/trace.vcd" --scope "u_check$c"; then
             failed=1
             [ "$expected" = FAIL ] && break
         else
-            echo "  a reset fact failed, not an output"
+            echo "  no difference at the decoder's outputs in the trace"
             unknown=1
         fi
     fi
