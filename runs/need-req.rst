@@ -163,15 +163,15 @@ environment and gives shorter traces.
 The equivalence tool
 --------------------
 
-The brief asked for a proof in the equivalence tool first. We compared the
-RTL top with the mutated RTL top, both elaborated without optimization by the
-synthesis tool's reference writer, the mutated one then lowered to plain gates
-by Yosys (``techmap``) so that the tool reads it as a netlist. All registers
-kept their names. With every clock listed, both resets held for 8 cycles at
-the start and the scan pins held at 0, the tool gave no answer after 447 s
-of a 600 s budget: it found no relation between the registers. A second run
-with the registers that no reset sets chosen after the reset, as the tool
-suggested, is recorded beside it. The job and the tool's lines are in
+We tried the equivalence tool first. We compared the RTL top with the
+mutated RTL top, both elaborated without optimization by the synthesis tool's
+reference writer, the mutated one then lowered to plain gates by Yosys
+(``techmap``) so that the tool reads it as a netlist. All registers kept their
+names. With every clock listed, both resets held for 8 cycles at the start and
+the scan pins held at 0, the tool gave no answer after 447 s of a 600 s
+budget, because it found no relation between the registers. A second run, with
+the registers that no reset sets chosen after the reset as the tool
+suggested, gave no answer after 445 s. The job and the tool's lines are in
 ``tools/need-req-equivalence.txt``.
 
 The tool takes no assumptions on its inputs after the reset, so a run that
