@@ -17,20 +17,32 @@ The specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/design_review.rst](doc/design_review.rst), and the run records in
 [runs/](runs).
 
-## Status
+## Release 1.0
 
-Both levels are routed to GDS and signed off by the `signoff` command. A
-whole `make signoff SIGNOFF_FLAGS=--record` from a clean build at commit
-e9184a8 gave SIGNOFF PASS on the partition `lanecodec_chan` (27 checks) and on
-the top `lanecodec` (29 checks, die-area goal included). The figures are in
-`runs/signoff.csv`, with excerpts in
-[runs/signoff-chan.txt](runs/signoff-chan.txt) and
-[runs/signoff-top.txt](runs/signoff-top.txt). The project's own measurements
-in the same run (flat timing, clock trees, hold by path group, cell shares and
-counts, channels), the four-state check, the scan shift through the final
-netlists and the check of the top's hand-off views all pass, so that run
-passes in full (43 minutes at 8 threads). What closed the top is in
+Release 1.0 is commit c0779a2. From a clean checkout of that commit, with
+`build/` empty, `make signoff SIGNOFF_FLAGS=--release THREADS=8` rebuilt both
+levels to GDS and gave SIGNOFF PASS with the release bars on the partition
+`lanecodec_chan` (28 checks) and on the top `lanecodec` (30 checks, lock,
+die-area goal and record included). Every main figure equals
+`runs/signoff.csv`, which the whole `make signoff SIGNOFF_FLAGS=--record` of
+commit e9184a8 wrote from the same layouts. The project's own measurements in
+the release run (flat timing, clock trees, hold by path group, cell shares
+and counts, channels), the four-state check, the scan shift through the final
+netlists and the check of the top's hand-off views all pass, so the run
+passes in full (40 minutes at 8 threads). Excerpts are in
+[runs/release-chan.txt](runs/release-chan.txt) and
+[runs/release-top.txt](runs/release-top.txt), and those of the recording run
+in [runs/signoff-chan.txt](runs/signoff-chan.txt) and
+[runs/signoff-top.txt](runs/signoff-top.txt). Nothing is pending in
+`signoff/pending`. The commits after c0779a2 add the proof of the `cfg_dec`
+survivor (`make prove-need-req`) and these records; they change no design,
+constraint, flow or sign-off file. What closed the top is in
 [runs/closure.rst](runs/closure.rst).
+
+The top's views for the chip (GDS, LEF, Liberty at SS, TT and FF in the
+functional mode, netlist, SPEF per corner, SDC per mode) are built by
+`make handoff-lanecodec` into `build/lanecodec/handoff`, and the integration
+notes are in [doc/integration.rst](doc/integration.rst).
 
 Closed since the first sign-off:
 
@@ -43,20 +55,21 @@ Closed since the first sign-off:
 - The ECO margins come from a comparison of the flow's timing with
   sign-off's at the worst endpoints of both levels
   ([runs/correlation.rst](runs/correlation.rst)): 9 ps of setup and 5 ps of
-  hold at the top, 0 and 5 ps in the partition. The whole run above is the
-  first with them.
+  hold at the top, 0 and 5 ps in the partition. The recording run of e9184a8
+  is the first with them.
 - The top's worst paths are read in [runs/worst-paths.rst](runs/worst-paths.rst).
   A region for the configuration decoder was tried and dropped.
-- The top's views for the chip (LEF, Liberty at SS, TT and FF, SPEF, SDC) are
-  built by `make handoff-lanecodec` and checked by `make check-handoff`, and
-  the integration notes are in [doc/integration.rst](doc/integration.rst).
 - The partition's own bench kills the `confirmed` survivor, the
   `send_collision` check waits for the first reset cycle (`make random-start`
   is in CI), and doc/plan.rst, section Receive clock range, states the rx_clk
   range.
+- The `~need_req` survivor of the top is proved equivalent at the top's
+  ports under the interface's clock and reset rules
+  ([runs/need-req.rst](runs/need-req.rst)), by a model checker where the
+  equivalence tool gave no answer.
 
-Open: the release run, and the `~need_req` survivor, which has neither a test
-nor a proof (see the open items below).
+Open: nothing that blocks the release. The known weaknesses are listed under
+the table.
 
 RTL freeze is declared at commit a4ce0c6. Since then only the guard of the
 `send_collision` assertion changed in the RTL, and synthesis drops it: the
@@ -66,7 +79,8 @@ unchanged. The frozen outline (die 473.904 x 94.77 um at 5:1, partition
 78.624 x 68.85 um) is stated in doc/plan.rst, section Sizing, and the locked
 limits hold it as die-area goals (44,912 and 5,414 um2).
 
-Figures come from the whole `make signoff` at commit e9184a8, at SS with 5%
+Figures come from the whole `make signoff` at commit e9184a8, which the release
+run at c0779a2 repeated figure for figure, at SS with 5%
 derates and 30 ps setup uncertainty unless a row says otherwise. The bench
 figures come from the RTL.
 
@@ -99,7 +113,7 @@ figures come from the RTL.
 | no unknown control output after reset | four-state run | none unknown, RTL and synthesized netlists (`make xcheck`) | met |
 | scan shift through every chain | 16 chains | all 16 shift on the placed netlists (CI) and on the final netlists (`make signoff`) | met |
 
-Open items that are known now:
+Known weaknesses and open items:
 
 - The top's routed slack is thin: sign-off reads +9.0 ps of setup and
   +2.6 ps of hold, on the scheduler's read ready and on a PHY input. The
@@ -110,7 +124,8 @@ Open items that are known now:
 - Two mutants survive. `rx_demap.out_valid` without its reset differs only
   in the first cycle of an rx reset, in which the buffer write is held by the
   same synchronized reset, so no reset of legal length shows it at the
-  partition's ports (tb/README.rst, Partition bench). `~need_req` stuck at 1
+  partition's ports (tb/README.rst, Partition bench). It has no proof.
+  `~need_req` stuck at 1
   in `cfg_dec` differs only when the partition's `cfg_ack` falls while the
   top's `rx_in_reset` is already low, which an rx reset of 3 cycles shows. It
   is proved equivalent to the RTL at the top's ports for every
@@ -119,8 +134,11 @@ Open items that are known now:
   two failing cases ([runs/need-req.rst](runs/need-req.rst)), so it stays
   listed with that proof. The equivalence tool gave no answer on it.
   `confirmed` stuck at 1 in `cfg_sync`, the third survivor of the top's
-  bench, is caught by the partition's own bench. The other survivors of the
-  first run got better tests.
+  bench, is caught by the partition's own bench. A release counts only the
+  top's bench, so the release run lists `confirmed` as a survivor of the
+  partition again (18 of 20 control mutants, against the bar of 14). The
+  proof runs outside CI (about 10 minutes). The other survivors of the first
+  run got better tests.
 - rx_clk is supported from 1.0 to 1.2 ns (doc/plan.rst, Receive clock range).
   The bench's `test=rx_slow` runs three channels beyond that, at 1.6 and
   1.25 ns, as a stress run. It passes, but the read latency limit doesn't
