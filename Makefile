@@ -367,7 +367,7 @@ signoff: layout
 	  && test $$status = 0
 
 .PHONY: ci ci-chan ci-top test-floorplan-cases
-ci: unit function xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases
+ci: unit function function-lanecodec_eco1 xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases
 ci-chan: check-place-lanecodec_chan check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
   signoff-early-lanecodec_chan
 ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec
@@ -397,3 +397,6 @@ test-correlation-cases:
 # make script-LEVEL SCRIPT=path.tcl [LOG=path]
 script-%:
 	$(call layout,$(abspath $(SCRIPT)),$(or $(LOG),$(BUILD)/$*/logs/script.log),$(call level_env,$*))
+
+# ECO 1 and its layout in build/eco1
+include eco.mk

@@ -38,7 +38,8 @@ VERIF := $(BUILD)/verif
 KIT_CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
 SRAM_MODELS := tb/models/fakeram7_64x256.sv tb/models/fakeram7_64x28.sv
-DESIGN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+DESIGN_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 $(VERIF)/cells.v: scripts/xcheck_cell_models.py
 	mkdir -p $(VERIF)
