@@ -52,10 +52,10 @@ $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv rtl/chan/*
 # whose pins changed.
 ECO_WORK := $(BUILD)/lanecodec/eco
 $(BUILD)/lanecodec/5_3_eco.odb: $(RELEASE_BUILD)/lanecodec/final.odb $(RELEASE_BUILD)/lanecodec/final.v \
-    $(BUILD)/lanecodec/synth.v scripts/eco_cones.py flow/functional_eco.tcl flow/lib.tcl flow/lanecodec/settings.tcl
+    $(RELEASE_BUILD)/lanecodec/final.def $(BUILD)/lanecodec/synth.v scripts/eco_cones.py flow/functional_eco.tcl flow/lib.tcl flow/lanecodec/settings.tcl
 	@mkdir -p $(ECO_WORK) $(BUILD)/lanecodec/logs $(BUILD)/lanecodec/reports
 	$(PYTHON) scripts/eco_cones.py --release $(RELEASE_BUILD)/lanecodec/final.v --patched $(BUILD)/lanecodec/synth.v \
-	  --top lanecodec --liberty $(LIBERTY_SS) --hold scan_en=0 --tcl $(ECO_WORK)/patch.tcl \
+	  --def $(RELEASE_BUILD)/lanecodec/final.def --top lanecodec --liberty $(LIBERTY_SS) $(lanecodec_MACRO_LIBS) --hold scan_en=0 --tcl $(ECO_WORK)/patch.tcl \
 	  --json $(ECO_WORK)/cones.json > $(ECO_WORK)/cones.txt || { cat $(ECO_WORK)/cones.txt; exit 1; }
 	@cat $(ECO_WORK)/cones.txt
 	$(call layout,flow/functional_eco.tcl,$(BUILD)/lanecodec/logs/5_3_eco.log,$(call level_env,lanecodec) \

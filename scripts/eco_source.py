@@ -90,6 +90,12 @@ def main():
     with open(args.stamp, "w") as handle:
         handle.write("".join(f"{patch}\n" for patch in sorted(args.patches)))
 
+    # the copy is as new as its stamp, so that make takes it as made
+    stamp_time = os.stat(args.stamp).st_mtime_ns
+    for folder, _, files in os.walk(output):
+        for name in files:
+            os.utime(os.path.join(folder, name), ns=(stamp_time, stamp_time))
+
 
 if __name__ == "__main__":
     main()

@@ -110,3 +110,13 @@ scheme = "other"
 from = ["u_cfg_dec*.cfg_lane_offset"]
 to = ["u_chan*.cfg_lane_offset"]
 reason = "held data: the offsets stay steady from the request until cfg_ack, and the partition loads them on its synchronized request toggle"
+
+# The ECO leaves release 1.0's top as it was but for the new cones: the
+# ports and their pins, the outline, the clock tree, the place of every cell
+# that stays, and the M8 and M9 supply mesh with its vias. The netlist and
+# its logic change by the patch, and the new cells fill gaps of the rows,
+# so netlist, logic and base_layers are left out.
+[frozen]
+start = "build/lanecodec/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+layers = ["M8", "V8", "M9"]
