@@ -131,14 +131,14 @@ pulse.
 Channel fault
 ~~~~~~~~~~~~~
 
-``sch_fault{c}`` rises when one burst has failed RETRY_LIMIT times in a row, and
-stays high until ``dfi_rst_n``. From then on the channel accepts no write, offers
-no notice and sends nothing new to the PHY. Bursts already in the write pipeline
-still leave at their time. The read path keeps working. No port shows which
-writes the device has acknowledged, so after a fault, or a ``dfi_rst_n`` in
-traffic, the scheduler must treat as lost every write of the last
-ERR_LATENCY + 6 cycles and every write that the interrupted replay had not yet
-finished.
+``sch_fault{c}`` rises when one burst has failed RETRY_LIMIT times in a row (8
+after reset, see Registers), and stays high until ``dfi_rst_n``. From then on
+the channel accepts no write, offers no notice and sends nothing new to the PHY.
+Bursts already in the write pipeline still leave at their time. The read path
+keeps working. No port shows which writes the device has acknowledged, so after
+a fault, or a ``dfi_rst_n`` in traffic, the scheduler must treat as lost every
+write of the last ERR_LATENCY + 6 cycles and every write that the interrupted
+replay had not yet finished.
 
 PHY transmit
 ~~~~~~~~~~~~
@@ -222,7 +222,7 @@ address register     bits    reset   meaning
 ======= ============ ======= ======= ==========================================
 0x00    LANE_OFFSET  [39:0]  0       lane L offset in ``[5L+4:5L]``, 0 to 20
 0x01    ERR_LATENCY  [5:0]   16      device error flag latency, 1 to 48 cycles
-0x02    RETRY_LIMIT  [3:0]   4       failed sends of one burst that set the fault, 1 to 15
+0x02    RETRY_LIMIT  [3:0]   8       failed sends of one burst that set the fault, 1 to 15
 ======= ============ ======= ======= ==========================================
 
 * LANE_OFFSET: the packet is ignored if any lane's field exceeds 20. The new
@@ -233,8 +233,12 @@ address register     bits    reset   meaning
   acknowledged and no replay is in progress, with ``sch_wr{c}_ready`` low from
   the cycle after the packet until then. The scheduler must change the device's
   own flag latency after ``sch_wr{c}_ready`` rises and before its next write.
-* RETRY_LIMIT 1 makes the first failure a fault, with no replay.
-* RETRY_LIMIT: takes effect in the cycle after the packet.
+* RETRY_LIMIT: takes effect in the cycle after the packet. A value of 1 makes
+  the first failure a fault, with no replay.
+* RETRY_LIMIT resets to 8 from release 1.1 (ECO 1), to match the system's
+  write-retry policy (the plan, section Write replay). Release 1.0 reset it
+  to 4. A scheduler that needs the old limit must write 4 after every
+  ``dfi_rst_n``.
 
 Where requests meet
 -------------------

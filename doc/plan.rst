@@ -368,6 +368,13 @@ failure during the replay restarts it from the acknowledge pointer, and a
 restart wins over the end of the replay when both fall in one cycle. A restart
 or a fault withdraws an offer that has not transferred.
 
+RETRY_LIMIT resets to 8 from release 1.1 (ECO 1), so until a packet changes it
+a burst is sent at most eight times. Release 1.0 reset it to 4.
+We changed it because the scheduler's start-up programs no RETRY_LIMIT, and the
+system's write-retry policy takes a channel out of service only after eight
+failed sends of one burst in a row. The range of 1 to 15 and the packet that
+sets it are unchanged.
+
 ``sch_wr_ready`` is lowered early enough that every accepted write proceeds at
 the normal latency. The write accepted in the cycle in which a failure is seen
 is written into the buffer in the first cycle of the replay, and the replay's
