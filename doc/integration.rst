@@ -599,3 +599,65 @@ timing (largest difference 1.56 ps, at ``scan_out[15]`` at TT, against 2 ps or
 It uses the same timer and views as the models, so it shows that the models
 reproduce the top, not that the abstracts are exact. Routing the chip to the
 pins was not tried.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0 with ECO 1. For the chip, its only change of
+function is the reset value of RETRY_LIMIT, which is now 8 in every channel
+after ``dfi_rst_n`` where release 1.0 had 4 (the Ukulele-LaneCodec interface
+document, section Registers). The register's range, the packet that sets it,
+every port and every timing budget above stay as they were. A scheduler that
+relied on the old value must write RETRY_LIMIT 4 after every ``dfi_rst_n`` to
+keep it.
+
+The ECO is made on release 1.0's routed top, because the layout has no spare
+cells for a change in metal alone. The fan-in cones of the changed registers
+are copied into the routed database and dead gates swept, only the new cells
+are placed, with every other cell locked, and only the nets whose pins changed
+are rerouted. The partition, the SRAMs, the outline, the pins and the supply
+mesh are those of release 1.0. The top's LEF is therefore the same abstract,
+and ``make`` compares it with release 1.0's and fails on any difference.
+Every other view is rebuilt from the ECO'd top:
+
+============================== ==========================================
+view                           release 1.1
+============================== ==========================================
+``lanecodec.lef``              unchanged, checked against release 1.0's
+``lanecodec_{ss,tt,ff}.lib``   rebuilt
+``lanecodec_{ss,tt,ff}.spef``  rebuilt
+``lanecodec.func.sdc``,        rebuilt from the same constraints
+``lanecodec.shift.sdc``
+``final.v``, ``final.gds``     rebuilt
+============================== ==========================================
+
+``make eco-layout`` builds release 1.0 if needed, applies ECO 1 and writes the
+views into ``build/eco1/lanecodec/handoff``, the netlist into
+``build/eco1/lanecodec/final.v`` and the GDS into
+``build/eco1/lanecodec/final.gds``. ``make signoff`` builds them too.
+
+The figures in the sections above are release 1.0's. Those that rest on the
+top's cells and routing can move with the ECO, and will be given from the
+sign-off of release 1.1:
+
+================================ ======================== ==============================================
+figure                           release 1.0              release 1.1
+================================ ======================== ==============================================
+port slacks, functional mode     +9.0 ps setup (SS),      {{ECO-FIGURE: port setup ss func}},
+                                 +2.6 ps hold (SS)        {{ECO-FIGURE: port hold func}}
+port slacks, shift               +182.8 ps setup (SS),    {{ECO-FIGURE: port setup ss shift}},
+                                 +10.1 ps hold (FF)       {{ECO-FIGURE: port hold ff shift}}
+dfi_clk insertion and skew, SS   451.1 to 487.8 ps,       {{ECO-FIGURE: dfi_clk insertion and skew ss}}
+                                 36.7 ps
+rx_clk insertion and skew, SS    up to 320.7 ps,          {{ECO-FIGURE: rx_clk insertion and skew ss}}
+                                 46.0 ps
+scan_clk skew in shift, SS       142.8 ps                 {{ECO-FIGURE: scan_clk skew ss shift}}
+Liberty insertion, SS            dfi_clk 313.5 to 443.4,  {{ECO-FIGURE: liberty insertion ss}}
+                                 rx_clk 226.3 to 286.0 ps
+views against the top's timing   1.56 ps largest          {{ECO-FIGURE: check-handoff largest difference}}
+                                 difference
+power, functional mode, TT       122.35 mW                {{ECO-FIGURE: power tt func}}
+static drop of the top           1.40% VDD, 1.24% VSS     {{ECO-FIGURE: static drop top}}
+signal metal near the edges      as in Keep-out           {{ECO-FIGURE: keep-out distances}}
+unjudged DRC markers             67,773                   {{ECO-FIGURE: unjudged drc markers}}
+================================ ======================== ==============================================
