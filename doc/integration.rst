@@ -607,9 +607,8 @@ Release 1.1 is release 1.0 with ECO 1. For the chip, its only change of
 function is the reset value of RETRY_LIMIT, which is now 8 in every channel
 after ``dfi_rst_n`` where release 1.0 had 4 (the Ukulele-LaneCodec interface
 document, section Registers). The register's range, the packet that sets it,
-every port and every timing budget above stay as they were. A scheduler that
-relied on the old value must write RETRY_LIMIT 4 after every ``dfi_rst_n`` to
-keep it.
+every port and every timing budget above stay as they were. The interface
+document says how a scheduler keeps the old limit.
 
 The ECO is made on release 1.0's routed top, because the layout has no spare
 cells for a change in metal alone. The fan-in cones of the changed registers
