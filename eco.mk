@@ -72,10 +72,30 @@ $(BUILD)/lanecodec/5_3_eco.odb: $(RELEASE_BUILD)/lanecodec/final.odb $(RELEASE_B
 eco-views: $(BUILD)/lanecodec/final.gds $(TOP_VIEWS)
 
 # The ECO leaves the top's abstract as it was.
+ECO_LEF ?= $(TOP_VIEWS_DIR)/lanecodec.lef
 .PHONY: check-eco-lef
 check-eco-lef: $(TOP_VIEWS_DIR)/lanecodec.lef
-	cmp $(TOP_VIEWS_DIR)/lanecodec.lef $(RELEASE_BUILD)/lanecodec/handoff/lanecodec.lef \
+	cmp $(ECO_LEF) $(RELEASE_BUILD)/lanecodec/handoff/lanecodec.lef \
 	  && echo "eco: the top's LEF equals release 1.0's"
+
+# Both checks must fail on a bad input: the cone step on a patched netlist
+# that changes nothing (release 1.0's own), and the LEF check on an abstract
+# with one pin moved by a grid step.
+ECO_CASES := $(BUILD)/cases
+.PHONY: test-eco-layout-cases
+test-eco-layout-cases: $(TOP_VIEWS_DIR)/lanecodec.lef
+	@mkdir -p $(ECO_CASES)
+	@if $(PYTHON) scripts/eco_cones.py --release $(RELEASE_BUILD)/lanecodec/final.v --patched $(RELEASE_BUILD)/lanecodec/synth.v \
+	  --def $(RELEASE_BUILD)/lanecodec/final.def --top lanecodec --liberty $(LIBERTY_SS) $(lanecodec_MACRO_LIBS) --hold scan_en=0 \
+	  --tcl $(ECO_CASES)/unchanged.tcl --json $(ECO_CASES)/unchanged.json > $(ECO_CASES)/unchanged.txt 2>&1; then \
+	  echo "FAIL the cone step passed on a netlist without a change"; exit 1; fi; \
+	grep -q "no register's next state differs" $(ECO_CASES)/unchanged.txt \
+	  || { echo "FAIL the cone step failed for another reason"; tail -n 3 $(ECO_CASES)/unchanged.txt; exit 1; }
+	@echo "pass the cone step fails on a netlist without a change"
+	@awk '!done && /^ *RECT/ { $$2 = $$2 + 0.001; done = 1 } { print }' $(TOP_VIEWS_DIR)/lanecodec.lef > $(ECO_CASES)/moved_pin.lef
+	@if $(MAKE) --no-print-directory check-eco-lef ECO_LEF=$(ECO_CASES)/moved_pin.lef > $(ECO_CASES)/moved_pin.txt 2>&1; then \
+	  echo "FAIL the LEF check passed with a pin moved"; exit 1; fi
+	@echo "pass the LEF check fails with a pin moved"
 endif
 
 # From the release's build: the patched sources, the link to the partition,
@@ -90,7 +110,7 @@ eco-layout: layout $(ECO_STAMP) $(ECO_BUILD)/lanecodec_chan
 	$(ECO_MAKE) eco-views
 
 # every project measurement on the ECO'd top
-ECO_MEASUREMENTS := measure xcheck scan-shift-final check-handoff check-eco-lef
+ECO_MEASUREMENTS := measure xcheck scan-shift-final check-handoff check-eco-lef test-eco-layout-cases
 eco-measure: eco-layout
 	@status=0; for target in $(ECO_MEASUREMENTS); do \
 	  $(ECO_MAKE) $$target > $(BUILD)/signoff/$(ECO_NAME)-$$target.log 2>&1 || status=1; \

@@ -120,3 +120,31 @@ reason = "held data: the offsets stay steady from the request until cfg_ack, and
 start = "build/lanecodec/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
+
+# The ECO's own targets, from the cones of the patch (make eco-source, then
+# the cone step of the ECO stage, build/eco1/lanecodec/eco/cones.txt). Each
+# of the 8 retry-limit registers (bits 2 and 3 of four channels) takes one
+# new gate over nets that the layout already has, so 8 cells are added. The
+# old cones were 8 gates and 2 hold buffers that fed nothing else, so 10 are
+# removed. Nothing else is resized or moved. The nets whose pins change are
+# the 8 new gates' outputs, their 27 distinct inputs and the 8 nets that
+# lose a load from a removed gate: 43 nets routed again.
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 43
