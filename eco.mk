@@ -57,6 +57,10 @@ $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv rtl/chan/*
 # routed database, placement of the new cells alone and routing of the nets
 # whose pins changed.
 ECO_WORK := $(BUILD)/lanecodec/eco
+
+# The ECO's top has no stages before 5_3_eco, so its measurements take the
+# final layout.
+MEASURE_STAGE_lanecodec := final
 $(BUILD)/lanecodec/5_3_eco.odb: $(RELEASE_BUILD)/lanecodec/final.odb $(RELEASE_BUILD)/lanecodec/final.v \
     $(RELEASE_BUILD)/lanecodec/final.def $(BUILD)/lanecodec/synth.v scripts/eco_cones.py flow/functional_eco.tcl flow/lib.tcl flow/lanecodec/settings.tcl
 	@mkdir -p $(ECO_WORK) $(BUILD)/lanecodec/logs $(BUILD)/lanecodec/reports

@@ -268,7 +268,8 @@ class Simulation:
         self.loads = defaultdict(list)
         self.sinks = {}
         self.unknown_cells = set()
-        compiled = {}
+        self.leaves = {}
+        self.compiled = compiled = {}
 
         def function(cell, text):
             key = (cell.name, text)
@@ -279,6 +280,7 @@ class Simulation:
 
         for port in netlist.inputs:
             self.values[port] = ZEROS if held.get(port) == 0 else ONES if held.get(port) == 1 else random_value(port, seed)
+            self.leaves[port] = ("const", self.values[port]) if port in held else ("port", port)
 
         pending = {}
         for name, (cell_name, connections) in netlist.instances.items():
@@ -302,11 +304,13 @@ class Simulation:
                     net = connections.get(pin, [None])[0]
                     if net:
                         self.values[net] = eval(code, {"ONES": ONES, "ZEROS": ZEROS}, {"v": local})
+                        self.leaves[net] = ("state", name, code, tuple(cell.state))
             elif cell.clock_gate or not cell.functions:
                 for pin, bits in connections.items():
                     if cell.pins.get(pin) == "output":
                         for bit, net in zip(pin_bits(cell, pin, bits), bits):
                             self.values[net] = random_value(f"{name}/{bit}", seed)
+                            self.leaves[net] = ("port", f"{name}/{bit}")
             else:
                 pending[name] = cell
         for target, source in netlist.assigns:
@@ -387,6 +391,83 @@ class Simulation:
         for port in netlist.outputs:
             self.sinks[port] = self.value(port)
 
+    def gate(self, net):
+        """The combinational gate that drives net, as (instance, output pin), or None at a start point."""
+        if net in self.leaves or net.startswith("1'b"):
+            return None
+        driver = self.drivers.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "assign":
+            return driver
+        cell = self.cells[self.netlist.instances[driver[0]][0]]
+        if cell.sequential or not cell.functions:
+            return None
+        return driver
+
+    def support(self, net, limit):
+        """Start points behind net, or None where there are more than limit."""
+        found, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current.startswith("1'b"):
+                continue
+            leaf = self.leaves.get(current)
+            if leaf is not None:
+                if leaf[0] != "const":
+                    found.add(leaf[1])
+                    if len(found) > limit:
+                        return None
+                continue
+            driver = self.gate(current)
+            if driver is None:
+                found.add(("undriven", current))
+                continue
+            if driver[0] == "assign":
+                stack.append(driver[1])
+                continue
+            cell_name, connections = self.netlist.instances[driver[0]]
+            cell = self.cells[cell_name]
+            stack.extend(bits[0] for pin, bits in connections.items() if cell.pins.get(pin) == "input" and bits)
+        return found
+
+    def exact(self, net, assignment, memo):
+        """Value of net over the given values of its start points."""
+        if net in memo:
+            return memo[net]
+        if net == "1'b0" or net == "1'b1":
+            return assignment["1'b1"] if net == "1'b1" else ~assignment["1'b1"]
+        leaf = self.leaves.get(net)
+        if leaf is not None:
+            if leaf[0] == "const":
+                value = assignment["1'b1"] if leaf[1][0] else ~assignment["1'b1"]
+            elif leaf[0] == "port":
+                value = assignment[leaf[1]]
+            else:
+                state = assignment[leaf[1]]
+                value = eval(leaf[2], {"ONES": assignment["1'b1"], "ZEROS": ~assignment["1'b1"]},
+                             {"v": {leaf[3][0]: state, leaf[3][1]: ~state}})
+            memo[net] = value
+            return value
+        driver = self.gate(net)
+        if driver[0] == "assign":
+            value = self.exact(driver[1], assignment, memo)
+        else:
+            name, output_pin = driver
+            cell_name, connections = self.netlist.instances[name]
+            cell = self.cells[cell_name]
+            local = {pin: self.exact(bits[0], assignment, memo) for pin, bits in connections.items()
+                     if cell.pins.get(pin) == "input" and bits}
+            code, names = self.compiled[(cell.name, cell.functions[output_pin])]
+            for missing in names - set(local):
+                local[missing] = ~assignment["1'b1"]
+            value = eval(code, {"ONES": assignment["1'b1"], "ZEROS": ~assignment["1'b1"]}, {"v": local})
+        memo[net] = value
+        return value
+
     def value(self, net):
         if net not in self.values:
             self.values[net] = ZEROS
@@ -409,6 +490,31 @@ def read_locations(path):
                 if match:
                     locations[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
     return locations
+
+
+EXACT_LIMIT = 20
+
+
+def same_function(first, first_net, second, second_net):
+    """Whether two nets compute the same function of their start points, by
+    simulating every value of those points; None where there are too many."""
+    support = first.support(first_net, EXACT_LIMIT)
+    other = second.support(second_net, EXACT_LIMIT)
+    if support is None or other is None:
+        return None
+    if any(isinstance(item, tuple) for item in support | other):
+        return False
+    points = sorted(support | other)
+    if len(points) > EXACT_LIMIT:
+        return None
+    count = max(6, len(points))
+    words = (1 << count) // 64
+    index = np.arange(1 << count, dtype=np.uint64)
+    assignment = {"1'b1": np.full(words, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)}
+    for position, point in enumerate(points):
+        bits = ((index >> np.uint64(position)) & np.uint64(1)).astype(np.uint8)
+        assignment[point] = np.packbits(bits, bitorder="little").view(np.uint64)
+    return bool(np.array_equal(first.exact(first_net, assignment, {}), second.exact(second_net, assignment, {})))
 
 
 def signature(value):
@@ -525,7 +631,7 @@ def main():
             frontier = following
         return depths
 
-    new_cells, new_nets, cuts = [], {}, {}
+    new_cells, new_nets, cuts, rejected = [], {}, {}, []
     reconnect = []
     for register in registers:
         pin = data_pin(patched, register)
@@ -567,10 +673,17 @@ def main():
                 return new_nets[net]
             key = signature(patched_sim.value(net))
             candidates = [candidate for candidate in by_signature.get(key, []) if candidate != old_net]
-            if candidates:
+            # Random patterns seldom reach a rare condition, such as one
+            # configuration address, so a cut stands only where every value
+            # of its start points gives the same result.
+            while candidates:
                 chosen = choose(candidates)
-                cuts[net] = chosen
-                return chosen
+                candidates.remove(chosen)
+                verdict = same_function(patched_sim, net, release_sim, chosen)
+                if verdict:
+                    cuts[net] = chosen
+                    return chosen
+                rejected.append((net, chosen, "differs" if verdict is False else "too many start points"))
             driver = patched_sim.drivers.get(net)
             if driver is None:
                 raise SystemExit(f"eco: {net} of the patched cone has no driver and no match")
@@ -637,6 +750,7 @@ def main():
         "removed_cells": [{"name": name, "master": release.instances[name][0]} for name in removed],
         "removed_nets": removed_nets,
         "cuts": cuts,
+        "rejected_cuts": rejected,
         "patterns": WORDS * 64,
         "problems": problems,
     }
@@ -650,6 +764,7 @@ def main():
     for cell in new_cells:
         print(f"eco:   new {cell['name']} {cell['master']} for {cell['register']} ({cell['patched']}): "
               + " ".join(f"{pin}={net}" for pin, net in sorted(cell["pins"].items())))
+    print(f"eco: {len(cuts)} cuts proved by exhaustive simulation, {len(rejected)} candidates rejected")
     for name in removed:
         print(f"eco:   dead {name} {release.instances[name][0]}")
     for item in reconnect:

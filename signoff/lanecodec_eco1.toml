@@ -121,21 +121,22 @@ start = "build/lanecodec/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 
-# The ECO's own targets, from the cones of the patch (make eco-source, then
-# the cone step of the ECO stage, build/eco1/lanecodec/eco/cones.txt). Each
-# of the 8 retry-limit registers (bits 2 and 3 of four channels) takes one
-# new gate over nets that the layout already has, so 8 cells are added. The
-# old cones were 8 gates and 2 hold buffers that fed nothing else, so 10 are
-# removed. Nothing else is resized or moved. The nets whose pins change are
-# the 8 new gates' outputs, their 27 distinct inputs and the 8 nets that
-# lose a load from a removed gate: 43 nets routed again.
+# The ECO's own targets, from the cones of the patch (the cone step of the
+# ECO stage, build/eco1/lanecodec/eco/cones.txt). In each channel the two
+# retry-limit registers (bits 2 and 3) take the patched netlist's four gates
+# above the nets that the layout already computes (an OA33 and an inverter
+# for the shared load condition, an AO32 and an AO221), so 16 cells are
+# added. Their old cones were 8 gates and 4 buffers that fed nothing else,
+# so 12 are removed. No cell that stays is resized or moved. The nets whose
+# pins change are the 16 new gates' outputs, their 34 other inputs and the
+# 16 nets that lose a load from a removed gate: 66 nets routed again.
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 16
 
 [[goal]]
 figure = "cells_removed"
-max = 10
+max = 12
 
 [[goal]]
 figure = "cells_resized"
@@ -147,4 +148,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 43
+max = 66

@@ -63,7 +63,8 @@ for case in "$root"/tests/cases/xcheck_*/; do
     fi
     sources=""
     for source in $rtl; do
-        [ "$source" = "$file" ] && source=$copy
+        # the ECO's copy names the same file under its own folder
+        case "$source" in "$file" | */"$file") source=$copy ;; esac
         sources="$sources $source"
     done
     printf '%s\n' $cells $srams $sources $bench > "$work/$name/rtl.f"
