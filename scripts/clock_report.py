@@ -7,7 +7,7 @@ import os
 import sys
 from collections import defaultdict
 
-from flat_tables import Missing, check_fields, header, number, ps, read_records, table, write_json
+from flat_tables import Missing, check_fields, header, number, ps, read_records, session_faults, table, write_json
 
 CLOCK_FIELDS = {"clock": 4, "sink": 7, "unclocked": 5, "slew_limit": 5, "slew": 7, "slew_pins": 3}
 
@@ -129,6 +129,7 @@ def main():
         except Missing as problem:
             faults.append(f"{corner}: {problem}")
             continue
+        faults.extend(session_faults(session))
         if not session["propagated"]:
             faults.append(f"{corner}: the clocks are ideal, since a level has no tree yet")
             continue

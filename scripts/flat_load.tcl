@@ -43,12 +43,59 @@ foreach mode $modes {
     define_scene ${mode}_$corner -mode $mode -liberty $libraries
 }
 
+proc region {pin} {
+    set name [get_full_name $pin]
+    foreach copy $::copies {
+        if {[string match $copy/* $name]} { return $copy }
+    }
+    return top
+}
+
 # Parasitics
 read_spef $top_view/parasitics.spef
 foreach copy $copies { read_spef -path $copy $partition_view/parasitics.spef }
-with_output_to_variable annotation { report_parasitic_annotation }
-set unannotated 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+
+# Drivers without parasitics
+# A driver whose net reaches no load has no wire in the layout (the unused
+# CON outputs of full adders, a spare tie cell), so the timer's zero load
+# is exactly what was built. Such drivers are counted by cell and pin.
+# Every other driver without parasitics, and every driver that has them
+# only in part, is listed by name for the report to fail on.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "report_parasitic_annotation gave no count of drivers without parasitics"
+}
+set unloaded {}
+set unexplained {}
+set listed 0
+set listing none
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ unannotated} $name]} { set listing whole; continue }
+    if {[regexp {^Found \d+ partially} $name]} { set listing partial; continue }
+    if {$name eq "" || $listing eq "none"} continue
+    incr listed
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+        set kind [get_property [get_cells -of_objects $driver] ref_name]/[get_property $driver lib_pin_name]
+    } elseif {[set driver [get_ports -quiet $name]] ne ""} {
+        set kind port
+    } else {
+        error "report_parasitic_annotation lists $name, which is no pin or port"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$listing eq "partial"} {
+        lappend unexplained [list $name $kind "parasitics in part"]
+    } elseif {$net ne "" && [llength [get_fanout -from $net -pin_levels 1]]} {
+        lappend unexplained [list $name $kind "net with loads"]
+    } else {
+        dict incr unloaded [list [region $driver] $kind]
+    }
+}
+if {$listed != $unannotated + $partial} {
+    error "report_parasitic_annotation counts [expr {$unannotated + $partial}] drivers without parasitics and lists $listed"
+}
 
 # Clocks propagate only where both levels have their trees. Before that
 # every clock stays ideal, and the SDCs count port budgets from the bare
@@ -76,14 +123,6 @@ foreach mode $modes {
     if {$propagated} { set_propagated_clock [all_clocks] }
 }
 
-proc region {pin} {
-    set name [get_full_name $pin]
-    foreach copy $::copies {
-        if {[string match $copy/* $name]} { return $copy }
-    }
-    return top
-}
-
 proc clean {text} { string map {\t " " \n " "} $text }
 
 # record header
@@ -91,6 +130,13 @@ proc write_header {file} {
     puts $file "corner\t$::corner"
     puts $file "propagated\t$::propagated"
     puts $file "unannotated\t$::unannotated"
+    puts $file "partial\t$::partial"
+    dict for {key count} $::unloaded {
+        puts $file [join [list unloaded {*}$key $count] \t]
+    }
+    foreach driver $::unexplained {
+        puts $file [join [list unexplained {*}$driver] \t]
+    }
     puts $file "copies\t$::copies"
     foreach level [list $::top_view $::partition_view] {
         puts $file "view\t[view_value $level level]\t[view_value $level stage]\t[view_value $level parasitics]"

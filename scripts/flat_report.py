@@ -6,7 +6,8 @@ import os
 import sys
 from collections import defaultdict
 
-from flat_tables import Missing, check_fields, header, number, ps, read_records, table, write_json
+from flat_tables import (Missing, check_fields, driver_table, header, number, ps, read_records, session_faults,
+                         table, write_json)
 
 TIMING_FIELDS = {"summary": 5, "failing": 10, "boundary": 11, "hold_group_defined": 4, "hold_group": 11,
                  "hold_group_none": 3}
@@ -111,6 +112,7 @@ def main():
         except Missing as problem:
             faults.append(f"{corner}: {problem}")
             continue
+        faults.extend(session_faults(session))
         figures["corners"][corner] = {"session": session, "modes": modes, "hold_groups": held}
 
     rows = []
@@ -184,12 +186,25 @@ def main():
         first = sessions[0]
         views = ", ".join(f"{view['level']} at {view['stage']} ({view['parasitics']} parasitics)" for view in first["views"])
         print(f"\nViews: {views}; clocks {'propagated' if first['propagated'] else 'ideal'}; "
-              f"{len(first['copies'])} partition copies; {first['unannotated']} drivers without parasitics.")
+              f"{len(first['copies'])} partition copies.")
         for text in sorted({text for session in sessions for text in session["link_notes"]}):
             print(f"Link note: {text}")
         notes = {(note["mode"], note["text"]) for session in sessions for note in session["sdc_notes"]}
         for mode, text in sorted(notes):
             print(f"Constraint note ({mode}): {text}")
+
+        # drivers without parasitics
+        counts = sorted({session["unannotated"] + session["partial"] for session in sessions})
+        corners = [session["corner"].upper() for session in sessions]
+        loaded = sorted({driver["driver"] for session in sessions for driver in session["unexplained"]})
+        print(f"\nDrivers without parasitics: {' or '.join(str(value) for value in counts)} at "
+              f"{', '.join(corners[:-1]) + ' and ' if len(corners) > 1 else ''}{corners[-1]}, "
+              f"{len(loaded) or 'none'} with a load or with parasitics in part.")
+        unloaded = driver_table(sessions)
+        if unloaded:
+            print("Those without a load have no wire in the layout, so no parasitics to read:\n")
+            print(unloaded)
+
     if len(figures["corners"]) != len(args.corners):
         faults.append("not every corner was timed")
 

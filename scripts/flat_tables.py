@@ -19,7 +19,8 @@ def read_records(path):
     return records[:-1]
 
 
-HEADER_FIELDS = {"corner": 2, "propagated": 2, "unannotated": 2, "copies": 2, "view": 4, "link_note": 2, "sdc_note": 3}
+HEADER_FIELDS = {"corner": 2, "propagated": 2, "unannotated": 2, "partial": 2, "unloaded": 4, "unexplained": 4,
+                 "copies": 2, "view": 4, "link_note": 2, "sdc_note": 3}
 
 
 def shown(line):
@@ -43,7 +44,7 @@ def number(text, line):
 
 def header(records):
     """The session's header lines: corner, clocks, parasitics, views and notes."""
-    found = {"views": [], "sdc_notes": [], "link_notes": []}
+    found = {"views": [], "sdc_notes": [], "link_notes": [], "unloaded": [], "unexplained": []}
     for fields in records:
         kind = fields[0]
         if kind == "view":
@@ -52,15 +53,53 @@ def header(records):
             found["link_notes"].append(fields[1])
         elif kind == "sdc_note":
             found["sdc_notes"].append({"mode": fields[1], "text": fields[2]})
-        elif kind in ("corner", "propagated", "unannotated", "copies"):
+        elif kind == "unloaded":
+            found["unloaded"].append({"region": fields[1], "pin": fields[2], "count": count(fields[3], fields)})
+        elif kind == "unexplained":
+            found["unexplained"].append({"driver": fields[1], "pin": fields[2], "reason": fields[3]})
+        elif kind in ("corner", "propagated", "unannotated", "partial", "copies"):
             found[kind] = fields[1]
-    for key in ("corner", "propagated", "copies"):
+    for key in ("corner", "propagated", "copies", "unannotated", "partial"):
         if key not in found:
             raise Missing(f"the records have no {key} line")
     found["propagated"] = found["propagated"] == "1"
     found["copies"] = found["copies"].split()
-    found["unannotated"] = int(found.get("unannotated", 0))
+    found["unannotated"] = count(found["unannotated"], ["unannotated", found["unannotated"]])
+    found["partial"] = count(found["partial"], ["partial", found["partial"]])
     return found
+
+
+def count(text, line):
+    if not text.isdigit():
+        raise Missing(f"unparsed count {text!r} in: {shown(line)}")
+    return int(text)
+
+
+def session_faults(session):
+    """Drivers without parasitics that have a load.
+
+    A driver whose net has no load has no wire to extract, so only the others
+    count against the session.
+    """
+    faults = []
+    name = session["corner"].upper()
+    listed = sum(entry["count"] for entry in session["unloaded"]) + len(session["unexplained"])
+    if listed != session["unannotated"] + session["partial"]:
+        faults.append(f"{name}: {session['unannotated'] + session['partial']} drivers without full parasitics, "
+                      f"but {listed} accounted for")
+    for driver in session["unexplained"]:
+        faults.append(f"{name}: {driver['driver']} ({driver['pin']}) has no parasitics, {driver['reason']}")
+    return faults
+
+
+def driver_table(sessions):
+    """Drivers without parasitics whose nets have no load, by level and cell pin, as counted at every corner."""
+    rows = {}
+    for session in sessions:
+        for entry in session["unloaded"]:
+            rows.setdefault((entry["region"], entry["pin"]), set()).add(entry["count"])
+    lines = [[region, pin, "/".join(str(value) for value in sorted(counts))] for (region, pin), counts in sorted(rows.items())]
+    return table(["level", "cell/pin", "drivers"], lines) if lines else ""
 
 
 def table(headings, rows):
