@@ -103,9 +103,96 @@ if {$listed != $unannotated + $partial} {
 set propagated [expr {[view_value $top_view tree] && [view_value $partition_view tree]}]
 if {$propagated} { set ::clock_tree_built 1 }
 
+# Exceptions at the partitions' pins
+# The top's constraints see each partition as one cell, so an exception
+# may end or start at a partition's pin (the lane-offset bound ends at
+# u_chan*/cfg_lane_offset). Flat, such a pin is hierarchical and no path
+# ends or starts there, so it is moved from -to or -from to -through,
+# which bounds every path that crosses the pin. constraints/ stay as
+# written, and each exception so moved is recorded.
+set mapped {}
+
+proc partition_pin {object} {
+    expr {[sta::is_object $object] && [sta::object_type $object] eq "Pin"
+        && [get_property $object is_hierarchical]
+        && [get_full_name [get_cells -of_objects $object]] in $::copies}
+}
+
+proc map_partition_pins {command args} {
+    set original [dict get $::exception_commands $command]
+    if {[llength [lsearch -all -regexp $args {^-(rise|fall)_(from|through|to)$}]]} {
+        return [$original {*}$args]
+    }
+    set others {}
+    set throughs {}
+    set given {}
+    set leaf {from {} to {}}
+    set hier {from {} to {}}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        if {$word ni {-from -to -through}} {
+            lappend others $word
+            continue
+        }
+        set objects [lindex $args [incr i]]
+        if {$word eq "-through"} {
+            lappend throughs -through $objects
+            continue
+        }
+        set side [string range $word 1 end]
+        lappend given $side
+        foreach object $objects {
+            set pins [expr {[sta::is_object $object] ? [list $object] : [get_pins -quiet $object]}]
+            if {![llength [lmap pin $pins { expr {[partition_pin $pin] ? $pin : [continue]} }]]} {
+                dict lappend leaf $side $object
+                continue
+            }
+            foreach pin $pins {
+                dict lappend [expr {[partition_pin $pin] ? "hier" : "leaf"}] $side $pin
+            }
+        }
+    }
+    if {![llength [dict get $hier from]] && ![llength [dict get $hier to]]} {
+        return [$original {*}$args]
+    }
+
+    # A list that mixes leaf and partition pins splits into one call for each.
+    set starts [expr {"from" in $given ? {} : {{}}}]
+    set finishes [expr {"to" in $given ? {} : {{}}}]
+    if {[llength [dict get $leaf from]]} { lappend starts [list -from [dict get $leaf from]] }
+    if {[llength [dict get $hier from]]} { lappend starts [list -through [dict get $hier from]] }
+    if {[llength [dict get $leaf to]]} { lappend finishes [list -to [dict get $leaf to]] }
+    if {[llength [dict get $hier to]]} { lappend finishes [list -through [dict get $hier to]] }
+    foreach start $starts {
+        foreach finish $finishes {
+            $original {*}$others {*}$start {*}$throughs {*}$finish
+        }
+    }
+    set pins [concat [dict get $hier from] [dict get $hier to]]
+    lappend ::mapped [list $::sdc_mode $command $pins]
+}
+
+# The global commands are the timer's own or imports of them. An import
+# is dropped and its origin called, and an own command is kept under
+# another name.
+namespace eval flat_sdc {}
+set exception_commands {}
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+    set origin [namespace origin $command]
+    if {$origin eq "::$command"} {
+        set origin ::flat_sdc::$command
+        rename ::$command $origin
+    } else {
+        rename ::$command {}
+    }
+    dict set exception_commands $command $origin
+    proc ::$command {args} "map_partition_pins $command {*}\$args"
+}
+
 # Constraints
 set sdc_notes {}
 foreach mode $modes {
+    set sdc_mode $mode
     tee -variable messages -quiet [list read_sdc -mode $mode $::env(SDC_DIR)/$top.$mode.sdc]
     foreach line [split $messages \n] {
         if {[regexp {^\[(WARNING|ERROR) } $line]} { lappend sdc_notes [list $mode [string trim $line]] }
@@ -122,6 +209,15 @@ foreach mode $modes {
     set_mode $mode
     if {$propagated} { set_propagated_clock [all_clocks] }
 }
+
+# Endpoints that each moved exception reaches, by the late paths through
+# its pins
+set mapped [lmap entry $mapped {
+    lassign $entry exception_mode command pins
+    set ends [find_timing_paths -path_delay max -scenes ${exception_mode}_$corner -through $pins \
+        -group_path_count 1000000 -endpoint_path_count 1]
+    list $exception_mode $command $pins [llength $ends]
+}]
 
 proc clean {text} { string map {\t " " \n " "} $text }
 
@@ -146,5 +242,9 @@ proc write_header {file} {
     }
     foreach note $::sdc_notes {
         puts $file "sdc_note\t[lindex $note 0]\t[clean [lindex $note 1]]"
+    }
+    foreach entry $::mapped {
+        lassign $entry mode command pins endpoints
+        puts $file [join [list mapped_exception $mode $command [llength $pins] [get_full_name [lindex $pins 0]] $endpoints] \t]
     }
 }

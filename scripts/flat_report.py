@@ -205,6 +205,13 @@ def main():
             print("Those without a load have no wire in the layout, so no parasitics to read:\n")
             print(unloaded)
 
+        # exceptions at partition pins
+        mapped = {(entry["mode"], entry["command"], entry["pins"], entry["first"], entry["endpoints"])
+                  for session in sessions for entry in session["mapped"]}
+        if mapped:
+            print("\nExceptions that start or end at a partition's pin, taken flat through that pin:\n")
+            print(table(["mode", "exception", "partition pins", "first pin", "endpoints"],
+                        [list(entry) for entry in sorted(mapped)]))
     if len(figures["corners"]) != len(args.corners):
         faults.append("not every corner was timed")
 

@@ -20,7 +20,7 @@ def read_records(path):
 
 
 HEADER_FIELDS = {"corner": 2, "propagated": 2, "unannotated": 2, "partial": 2, "unloaded": 4, "unexplained": 4,
-                 "copies": 2, "view": 4, "link_note": 2, "sdc_note": 3}
+                 "copies": 2, "view": 4, "link_note": 2, "sdc_note": 3, "mapped_exception": 6}
 
 
 def shown(line):
@@ -44,7 +44,7 @@ def number(text, line):
 
 def header(records):
     """The session's header lines: corner, clocks, parasitics, views and notes."""
-    found = {"views": [], "sdc_notes": [], "link_notes": [], "unloaded": [], "unexplained": []}
+    found = {"views": [], "sdc_notes": [], "link_notes": [], "unloaded": [], "unexplained": [], "mapped": []}
     for fields in records:
         kind = fields[0]
         if kind == "view":
@@ -57,6 +57,9 @@ def header(records):
             found["unloaded"].append({"region": fields[1], "pin": fields[2], "count": count(fields[3], fields)})
         elif kind == "unexplained":
             found["unexplained"].append({"driver": fields[1], "pin": fields[2], "reason": fields[3]})
+        elif kind == "mapped_exception":
+            found["mapped"].append({"mode": fields[1], "command": fields[2], "pins": count(fields[3], fields),
+                                    "first": fields[4], "endpoints": count(fields[5], fields)})
         elif kind in ("corner", "propagated", "unannotated", "partial", "copies"):
             found[kind] = fields[1]
     for key in ("corner", "propagated", "copies", "unannotated", "partial"):
@@ -76,10 +79,12 @@ def count(text, line):
 
 
 def session_faults(session):
-    """Drivers without parasitics that have a load.
+    """Drivers without parasitics that have a load, and constraints that the flat view does not take.
 
     A driver whose net has no load has no wire to extract, so only the others
-    count against the session.
+    count against the session. A warning on the constraints, such as an
+    exception that no flat path can end at, would leave paths bounded or
+    checked otherwise than the levels' own sessions do.
     """
     faults = []
     name = session["corner"].upper()
@@ -89,6 +94,12 @@ def session_faults(session):
                       f"but {listed} accounted for")
     for driver in session["unexplained"]:
         faults.append(f"{name}: {driver['driver']} ({driver['pin']}) has no parasitics, {driver['reason']}")
+    for note in session["sdc_notes"]:
+        faults.append(f"{name} {note['mode']}: the constraints gave {note['text']}")
+    for entry in session["mapped"]:
+        if entry["endpoints"] == 0:
+            faults.append(f"{name} {entry['mode']}: {entry['command']} through {entry['first']} and "
+                          f"{entry['pins'] - 1} more partition pins reaches no endpoint")
     return faults
 
 
