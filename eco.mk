@@ -58,9 +58,10 @@ $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv rtl/chan/*
 # whose pins changed.
 ECO_WORK := $(BUILD)/lanecodec/eco
 
-# The ECO's top has no stages before 5_3_eco, so its measurements take the
-# final layout.
+# The ECO's top has no stages before 5_3_eco, and the partition is release
+# 1.0's final layout, so the measurements take the final layouts.
 MEASURE_STAGE_lanecodec := final
+MEASURE_STAGE_lanecodec_chan := final
 $(BUILD)/lanecodec/5_3_eco.odb: $(RELEASE_BUILD)/lanecodec/final.odb $(RELEASE_BUILD)/lanecodec/final.v \
     $(RELEASE_BUILD)/lanecodec/final.def $(BUILD)/lanecodec/synth.v scripts/eco_cones.py flow/functional_eco.tcl flow/lib.tcl flow/lanecodec/settings.tcl
 	@mkdir -p $(ECO_WORK) $(BUILD)/lanecodec/logs $(BUILD)/lanecodec/reports

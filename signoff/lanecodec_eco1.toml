@@ -115,11 +115,14 @@ reason = "held data: the offsets stay steady from the request until cfg_ack, and
 # ports and their pins, the outline, the clock tree, the place of every cell
 # that stays, and the M8 and M9 supply mesh with its vias. The netlist and
 # its logic change by the patch, and the new cells fill gaps of the rows,
-# so netlist, logic and base_layers are left out.
+# so netlist, logic and base_layers are left out. The gates of the old
+# cones, which the ECO removes, are the only exceptions.
 [frozen]
 start = "build/lanecodec/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
+reason = "the ECO removes the old cones' gates, which the placement check counts as changes"
+except = ["_37926_", "_37924_", "hold22955", "hold26381", "hold22805", "_37901_", "_37899_", "_37889_", "_37887_", "_37913_", "_37911_", "hold26307"]
 
 # The ECO's own targets, from the cones of the patch (the cone step of the
 # ECO stage, build/eco1/lanecodec/eco/cones.txt). In each channel the two
@@ -127,9 +130,11 @@ layers = ["M8", "V8", "M9"]
 # above the nets that the layout already computes (an OA33 and an inverter
 # for the shared load condition, an AO32 and an AO221), so 16 cells are
 # added. Their old cones were 8 gates and 4 buffers that fed nothing else,
-# so 12 are removed. No cell that stays is resized or moved. The nets whose
-# pins change are the 16 new gates' outputs, their 34 other inputs and the
-# 16 nets that lose a load from a removed gate: 66 nets routed again.
+# so 12 are removed. No cell that stays is resized or moved. The figure
+# nets_rerouted counts every net whose wiring differs from the start, new
+# and removed nets included: the 16 new gates' outputs, the 50 nets that
+# gain or lose a pin (34 inputs of the new gates and 16 that lose a load
+# from a removed gate) and the 12 outputs of the removed gates, 78 in all.
 [[goal]]
 figure = "cells_added"
 max = 16
@@ -148,4 +153,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 66
+max = 78
