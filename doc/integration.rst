@@ -636,27 +636,28 @@ views into ``build/eco1/lanecodec/handoff``, the netlist into
 ``build/eco1/lanecodec/final.gds``. ``make signoff`` builds them too.
 
 The figures in the sections above are release 1.0's. Those that rest on the
-top's cells and routing can move with the ECO, and will be given from the
-sign-off of release 1.1:
+top's cells and routing can move with the ECO. The release 1.1 column comes
+from the ECO'd top of commit a09814d, its sign-off run and ``make
+eco-measure`` (the record ECO 1: RETRY_LIMIT resets to 8):
 
 ================================ ======================== ==============================================
 figure                           release 1.0              release 1.1
 ================================ ======================== ==============================================
-port slacks, functional mode     +9.0 ps setup (SS),      {{ECO-FIGURE: port setup ss func}},
-                                 +2.6 ps hold (SS)        {{ECO-FIGURE: port hold func}}
-port slacks, shift               +182.8 ps setup (SS),    {{ECO-FIGURE: port setup ss shift}},
-                                 +10.1 ps hold (FF)       {{ECO-FIGURE: port hold ff shift}}
-dfi_clk insertion and skew, SS   451.1 to 487.8 ps,       {{ECO-FIGURE: dfi_clk insertion and skew ss}}
+port slacks, functional mode     +9.0 ps setup (SS),      +7.2 ps setup (SS),
+                                 +2.6 ps hold (SS)        +2.6 ps hold (SS)
+port slacks, shift               +182.8 ps setup (SS),    +181.7 ps setup (SS),
+                                 +10.1 ps hold (FF)       +9.7 ps hold (FF)
+dfi_clk insertion and skew, SS   451.1 to 487.8 ps,       451.1 to 487.2 ps, 36.0 ps
                                  36.7 ps
-rx_clk insertion and skew, SS    up to 320.7 ps,          {{ECO-FIGURE: rx_clk insertion and skew ss}}
+rx_clk insertion and skew, SS    up to 320.7 ps,          up to 320.7 ps, 46.0 ps
                                  46.0 ps
-scan_clk skew in shift, SS       142.8 ps                 {{ECO-FIGURE: scan_clk skew ss shift}}
-Liberty insertion, SS            dfi_clk 313.5 to 443.4,  {{ECO-FIGURE: liberty insertion ss}}
+scan_clk skew in shift, SS       142.8 ps                 142.2 ps
+Liberty insertion, SS            dfi_clk 313.5 to 443.4,  as 1.0, no clock net changed
                                  rx_clk 226.3 to 286.0 ps
-views against the top's timing   1.56 ps largest          {{ECO-FIGURE: check-handoff largest difference}}
+views against the top's timing   1.56 ps largest          1.57 ps largest difference
                                  difference
-power, functional mode, TT       122.35 mW                {{ECO-FIGURE: power tt func}}
-static drop of the top           1.40% VDD, 1.24% VSS     {{ECO-FIGURE: static drop top}}
-signal metal near the edges      as in Keep-out           {{ECO-FIGURE: keep-out distances}}
-unjudged DRC markers             67,773                   {{ECO-FIGURE: unjudged drc markers}}
+power, functional mode, TT       122.35 mW                122.36 mW
+static drop of the top           1.40% VDD, 1.24% VSS     1.40% VDD, 1.24% VSS
+signal metal near the edges      as in Keep-out           as 1.0, same LEF
+unjudged DRC markers             67,773                   67,779
 ================================ ======================== ==============================================

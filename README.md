@@ -20,58 +20,39 @@ records in [runs/](runs).
 
 ## Release 1.1
 
-Release 1.1 is commit {{ECO-FIGURE: release 1.1 commit}}. It is release 1.0
-with ECO 1, in which RETRY_LIMIT (configuration address 0x02) resets to 8
-instead of 4 in every channel after `dfi_rst_n`. Its range of 1 to 15, the
-packet that sets it and everything else stay as they were. The plan, section
-Write replay, gives the reason.
+Release 1.1 is release 1.0 with ECO 1, in which RETRY_LIMIT (configuration
+address 0x02) resets to 8 instead of 4 in every channel after `dfi_rst_n`.
+Its range of 1 to 15, the packet that sets it and everything else stay as
+they were. The plan, section Write replay, gives the reason. The release run
+from a clean checkout is recorded in the commit after the release commit.
 
-ECO 1 is a patch in `eco/eco1/`, which make applies to a copy of the sources
-under `build/eco1/src`. Release 1.0's `rtl/` and `tb/` are not edited, so make
-still rebuilds release 1.0. The layout is a functional ECO on release 1.0's
-routed top, in `build/eco1/lanecodec`. The fan-in cones of the changed
-registers are copied into the routed database and dead gates swept, only the
-new cells are placed, with all others locked, and only the nets whose pins
-changed are rerouted. Fill, supplies, DEF, GDS and the views then follow as in
-release 1.0. A metal-only ECO was not possible, because the layout has no
-spare cells. The partition is release 1.0's, and the top keeps its outline,
-pins and LEF, which make compares with release 1.0's. The ECO'd top has its
-own sign-off configuration, `signoff/lanecodec_eco1.toml`, with the same
-locked limits.
+ECO 1 is a patch in [eco/](eco/README.rst), which make applies to a copy of
+the sources under `build/eco1/src`, so release 1.0's `rtl/` and `tb/` stand
+and make still rebuilds release 1.0. The layout is a functional ECO on
+release 1.0's routed top: the changed registers' cones are copied into the
+routed database, dead gates swept, only the 16 new cells placed with every
+other cell locked, and only the nets whose pins changed rerouted. The
+layout has no spare cells, so it is not a metal-only ECO. The partition,
+outline, pins, clock tree, supply mesh and the top's LEF are release 1.0's.
+The ECO'd top has its own sign-off configuration,
+`signoff/lanecodec_eco1.toml`, with the same locked limits, a `[frozen]`
+table and goals on the change. Its sign-off gave SIGNOFF PASS (30 checks,
+setup +7.2 ps and hold +2.6 ps at SS), and every project measurement passed
+on it. The record [ECO 1: RETRY_LIMIT resets to 8](runs/eco1.rst) gives the
+cones, the cells, the timing before and after and what failed on the way.
+The integration notes, section Changes in release 1.1, say what changed for
+the chip.
 
-The whole `make signoff` of release 1.1 gave
-{{ECO-FIGURE: make signoff result of release 1.1}}, with the figures in the
-table below.
+Open in release 1.1:
 
-The ECO'd top's views for the chip are built into
-`build/eco1/lanecodec/handoff`, with the GDS in
-`build/eco1/lanecodec/final.gds`. The integration notes, section Changes in
-release 1.1, say what changed for the chip.
-
-Changed since release 1.0:
-
-- RETRY_LIMIT resets to 8 (ECO 1), in the patched sources and the ECO'd top.
-- `make signoff` rebuilds release 1.0, applies ECO 1 and signs off the
-  partition, release 1.0's top and the ECO'd top, then measures the ECO'd top.
-- CI also runs the sign-off command's function checks of the ECO
-  configuration.
-- `make prove-need-req` proves the `cfg_dec` survivor (outside CI).
-- The history of the closure up to release 1.0 moved to the record
-  [Closure history up to release 1.0](runs/closure-history.rst).
-
-Open:
-
-- The figures of the ECO run. Every one that can change is marked in the
-  table below.
-- CI runs only the function checks on the patched sources. The unit tests,
-  the four-state check, the random-start and scan shift runs, the layout
-  through placement, the equivalence proof and the early sign-off in CI run
-  on release 1.0's sources. `make signoff` runs the four-state check and the
-  scan shift on the ECO'd top.
+- CI runs the function checks, the ECO's bench case and nothing else on the
+  patched sources. The unit tests, random-start runs, placement of the top
+  and the early sign-off in CI run on release 1.0's sources, and
+  `make signoff` runs the four-state check and the scan shift on the ECO'd
+  top.
 - `make prove-need-req` proves the survivor on release 1.0's RTL, not on the
   patched copy, whose `cfg_dec` differs only in the retry limit's reset value.
-- The known weaknesses listed under the table. None of them blocks the
-  release.
+- The known weaknesses under the table, which block neither release.
 
 ## Release 1.0
 
@@ -97,38 +78,39 @@ um2). ECO 1 keeps that outline.
 The release 1.0 figures come from the whole `make signoff` at commit e9184a8,
 which the release run at c0779a2 repeated figure for figure, at SS with 5%
 derates and 30 ps setup uncertainty unless a row says otherwise. The bench
-figures come from the RTL. The release 1.1 column will hold the figures of
-the sign-off of release 1.1. Where it says "as 1.0", the figure rests on
-release 1.0's partition or floorplan, which the ECO leaves as they are.
+figures come from the RTL. The release 1.1 figures come from the ECO'd top of
+commit a09814d, its sign-off (`runs/signoff-eco1.txt`) and `make
+eco-measure`. Where a row says "as 1.0", the figure rests on release 1.0's
+partition, floorplan or clock tree, which the ECO leaves as they are.
 
 | target | limit | release 1.0 | state in 1.0 | release 1.1 |
 |---|---|---|---|---|
-| throughput | 1000 bursts per 1000 cycles, each channel, both ways | 1000 (bench `test=workload`) | met | {{ECO-FIGURE: throughput, bench}} |
-| write latency | at most 7 cycles | 5 (bench) | met | {{ECO-FIGURE: write latency, bench}} |
-| read latency | at most 12 cycles without backlog | 11 (bench) | met | {{ECO-FIGURE: read latency, bench}} |
-| sign-off, partition | SIGNOFF PASS | PASS, 27 checks | met | {{ECO-FIGURE: sign-off partition}} |
-| sign-off, top | SIGNOFF PASS | PASS, 29 checks | met | release 1.0's top {{ECO-FIGURE: sign-off release 1.0 top}}, ECO'd top {{ECO-FIGURE: sign-off ECO'd top}} |
-| routed setup (sign-off) | not negative, SS, both modes | partition +41.6 ps, top +9.0 ps | met | partition as 1.0, top {{ECO-FIGURE: top setup ss}} |
-| routed hold (sign-off) | not negative, SS, TT, FF, both modes | partition +6.5 ps, top +2.6 ps | met | partition as 1.0, top {{ECO-FIGURE: top hold}} |
-| flat timing across both levels | setup and hold met, SS, TT, FF, func and shift | setup +8.2 ps, hold +3.6 ps worst (`make measure`) | met | {{ECO-FIGURE: flat setup and hold}} |
-| dfi_clk insertion and skew | 595 ps, 100 ps, over the func-mode dfi_clk registers of both levels, in func and shift, SS, TT, FF | func 451.1 to 487.8 ps, skew 36.7 ps; shift 531.9 to 568.6 ps, skew 36.7 ps (SS) | met | {{ECO-FIGURE: dfi_clk insertion and skew}} |
-| rx_clk insertion and skew | 350 ps, 80 ps, over each rx_clk's registers in func | at most 320.7 ps; 34.0, 15.0, 25.9, 46.0 ps (SS) | met | {{ECO-FIGURE: rx_clk insertion and skew}} |
-| scan_clk skew and rx_cap lead in shift | figures, no limit (flat shift timing judges them) | skew 142.8 ps at SS, 106.7 at TT, 86.9 at FF; rx_cap 35 to 124 ps ahead of the dfi_clk mean at SS | shown | {{ECO-FIGURE: scan_clk skew and rx_cap lead}} |
-| flat hold at FF by group | not negative | SRAM inputs +38.7 / +30.4 ps, top to partition +49.4 / +8.4, partition to top +25.2 / +25.2, PHY inputs +4.3 / +15.5 (func / shift) | met | {{ECO-FIGURE: flat hold by group}} |
-| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.29% and 6.13% | met | partition as 1.0, top {{ECO-FIGURE: top hold cell share}} |
-| SLVT share | at most 35% of cells | 3.94% and 2.33% | met | partition as 1.0, top {{ECO-FIGURE: top SLVT share}} |
-| static IR drop (sign-off) | 1.0% partition, 2.0% top | 0.27% VDD, 0.34% VSS; top 1.40% VDD, 1.24% VSS | met | partition as 1.0, top {{ECO-FIGURE: top static drop}} |
-| routing, DRC and LVS | clean | both levels clean in sign-off | met | partition as 1.0, top {{ECO-FIGURE: top routing, DRC and LVS}} |
+| throughput | 1000 bursts per 1000 cycles, each channel, both ways | 1000 (bench `test=workload`) | met | 1000 |
+| write latency | at most 7 cycles | 5 (bench) | met | 5 |
+| read latency | at most 12 cycles without backlog | 11 (bench) | met | 11 |
+| sign-off, partition | SIGNOFF PASS | PASS, 27 checks | met | as 1.0 (PASS, 27 checks) |
+| sign-off, top | SIGNOFF PASS | PASS, 29 checks | met | ECO'd top PASS, 30 checks (frozen and goals included) |
+| routed setup (sign-off) | not negative, SS, both modes | partition +41.6 ps, top +9.0 ps | met | partition as 1.0, top +7.2 ps |
+| routed hold (sign-off) | not negative, SS, TT, FF, both modes | partition +6.5 ps, top +2.6 ps | met | partition as 1.0, top +2.6 ps |
+| flat timing across both levels | setup and hold met, SS, TT, FF, func and shift | setup +8.2 ps, hold +3.6 ps worst (`make measure`) | met | setup +3.0 ps, hold +3.6 ps |
+| dfi_clk insertion and skew | 595 ps, 100 ps, over the func-mode dfi_clk registers of both levels, in func and shift, SS, TT, FF | func 451.1 to 487.8 ps, skew 36.7 ps; shift 531.9 to 568.6 ps, skew 36.7 ps (SS) | met | func 451.1 to 487.2 ps, skew 36.0 ps; shift 531.9 to 567.9 ps (SS) |
+| rx_clk insertion and skew | 350 ps, 80 ps, over each rx_clk's registers in func | at most 320.7 ps; 34.0, 15.0, 25.9, 46.0 ps (SS) | met | as 1.0 |
+| scan_clk skew and rx_cap lead in shift | figures, no limit (flat shift timing judges them) | skew 142.8 ps at SS, 106.7 at TT, 86.9 at FF; rx_cap 35 to 124 ps ahead of the dfi_clk mean at SS | shown | skew 142.2 ps at SS |
+| flat hold at FF by group | not negative | SRAM inputs +38.7 / +30.4 ps, top to partition +49.4 / +8.4, partition to top +25.2 / +25.2, PHY inputs +4.3 / +15.5 (func / shift) | met | as 1.0 (PHY inputs +4.3 / +15.5) |
+| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.29% and 6.13% | met | partition as 1.0, top 6.12% |
+| SLVT share | at most 35% of cells | 3.94% and 2.33% | met | partition as 1.0, top 2.33% |
+| static IR drop (sign-off) | 1.0% partition, 2.0% top | 0.27% VDD, 0.34% VSS; top 1.40% VDD, 1.24% VSS | met | partition as 1.0, top 1.40% VDD, 1.24% VSS |
+| routing, DRC and LVS | clean | both levels clean in sign-off | met | partition as 1.0, top clean |
 | outline | 5:1 | 473.904 x 94.77 um (5.0006:1), frozen | met | as 1.0 |
-| utilization | 54% partition, 52% top, at the floorplan | 53.9% and 51.9% of the core; 57.6% and 59.2% after routing | met | as 1.0 at the floorplan; top after routing {{ECO-FIGURE: top utilization after routing}} |
+| utilization | 54% partition, 52% top, at the floorplan | 53.9% and 51.9% of the core; 57.6% and 59.2% after routing | met | as 1.0 at the floorplan; top 59.2% after routing |
 | gaps between partitions | at most 10 um | every channel between hard blocks of the row is 3.6 or 2.03 um; the partitions stand 38.9 um apart with their data SRAM column between, because the upright SRAM doesn't fit the 22.3 um band and the placement check refused the L-shaped partition | met between blocks; partitions apart | as 1.0 |
 | partition cells | about 24,000 | 16,355 synthesized, 19,824 routed (no fill or taps) | below plan | as 1.0 |
-| top cells | about 16,000 | 24,111 synthesized, 45,672 routed (without the 12 blocks, fill and taps) | above plan, within the 32,000 limit | {{ECO-FIGURE: top cells synthesized and routed}} |
-| whole block | about 112,000 | 124,968 routed (four partitions and the top); the corrected estimate is 125,000 | above plan | {{ECO-FIGURE: whole block routed cells}} |
-| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 (18/20 from the top's bench alone, which is what a release counts) | met, survivors listed below | {{ECO-FIGURE: mutants, ECO configuration}} |
-| coverage | 90% lines and branches | 100% and 100% at both levels | met (runs in CI) | {{ECO-FIGURE: coverage, ECO configuration}} |
-| no unknown control output after reset | four-state run | none unknown, RTL and synthesized netlists (`make xcheck`) | met | {{ECO-FIGURE: four-state check, ECO'd top}} |
-| scan shift through every chain | 16 chains | all 16 shift on the placed netlists (CI) and on the final netlists (`make signoff`) | met | {{ECO-FIGURE: scan shift, ECO'd top}} |
+| top cells | about 16,000 | 24,111 synthesized, 45,672 routed (without the 12 blocks, fill and taps) | above plan, within the 32,000 limit | 23,890 synthesized, 45,676 routed |
+| whole block | about 112,000 | 124,968 routed (four partitions and the top); the corrected estimate is 125,000 | above plan | 124,972 routed |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 (18/20 from the top's bench alone, which is what a release counts) | met, survivors listed below | 30/30 and 19/20 |
+| coverage | 90% lines and branches | 100% and 100% at both levels | met (runs in CI) | 100% and 100% |
+| no unknown control output after reset | four-state run | none unknown, RTL and synthesized netlists (`make xcheck`) | met | met |
+| scan shift through every chain | 16 chains | all 16 shift on the placed netlists (CI) and on the final netlists (`make signoff`) | met | met |
 
 Known weaknesses and open items:
 
@@ -164,6 +146,16 @@ Known weaknesses and open items:
   from the ports in legal use.
 - The static drop is fed over the whole M9 mesh, which stands in for the
   bumps. No bump map is given.
+- ECO 1 took 1.8 ps of the top's setup slack at SS (sign-off +9.0 to +7.2 ps,
+  flat +8.2 to +3.0 ps), because a hold buffer on `sch_wr0_data[2]` now also
+  drives the new gates. The cone step proves each of its cuts by simulating
+  every value of the cut's start points, and sign-off's equivalence proves
+  the edited layout against the patched netlist. The step's choice of
+  changed registers rests on random patterns alone.
+- Flat timing counts 1,044 drivers without parasitics. Every one drives no
+  load (spare adder carry outputs and a spare tie cell), and the run fails on
+  any other; the lane-offset bound at the partition pins is mapped onto the
+  flat paths (the record [Flat timing: drivers without parasitics and the lane-offset bound](runs/flat-timing-findings.rst)).
 - The scan_in links across the boundary read +5067.0 ps of hold in shift,
   because each starts at a lockup latch half a period later, so that group's
   figure says little.
@@ -205,7 +197,7 @@ against the routed top's at each corner and their pins against the final DEF)
 and the comparison of the top's LEF with release 1.0's. It fails when any of
 these fails. Release 1.0's run from a clean build took 40 minutes at 8
 threads, of which a sign-off of the top takes about 20 minutes and 36 GB. The
-run of release 1.1 takes {{ECO-FIGURE: make signoff time at 8 threads}}.
+run of release 1.1 is recorded with the release.
 Release 1.0's figures were recorded in `runs/signoff.csv` by a run with
 `SIGNOFF_FLAGS=--record`.
 
