@@ -14,3 +14,5 @@ rx-cap-branch-120,working tree after d9c8a8f,lanecodec,global route,,,,,,,rx_cap
 whole-signoff,30af14d,lanecodec_chan,final,41.6,0,6.5,0,0,3035.2,SIGNOFF PASS; IR 0.34%; hold cells 3.29%
 whole-signoff,30af14d,lanecodec,final,3.3,0,6.1,0,0,6850.5,SIGNOFF PASS; IR 1.40% VDD 1.24% VSS; hold cells 6.32%; scan_clk skew in shift 142.8 ps (open)
 shift-hold-cut,working tree after 58e5bbd,lanecodec,final,6.1,0,4.3,0,0,6746.5,PHY inputs' hold cut in shift and rx_cap branch 100 ps ahead: scan_clk skew in shift 102.6 ps at SS; sign-off constrained failed (port_hold); dropped
+eco1-random-cuts,9e58334,lanecodec,final,9.8,0,5.1,0,0,6836.6,functional ECO with cuts by random signatures: 8 cells in; sign-off equiv/rtl failed on the 8 retry-limit registers and gatesim on 2 runs
+eco1,a09814d,lanecodec,final,7.2,0,2.6,0,0,6837.2,functional ECO with proved cuts: SIGNOFF PASS (30 checks); 16 cells added 12 removed 78 nets rerouted; flat setup +3.0 ps
