@@ -23,8 +23,16 @@ records in [runs/](runs).
 Release 1.1 is release 1.0 with ECO 1, in which RETRY_LIMIT (configuration
 address 0x02) resets to 8 instead of 4 in every channel after `dfi_rst_n`.
 Its range of 1 to 15, the packet that sets it and everything else stay as
-they were. The plan, section Write replay, gives the reason. The release run
-from a clean checkout is recorded in the commit after the release commit.
+they were. The plan, section Write replay, gives the reason.
+
+Release 1.1 is commit 8303607. From a clean checkout of that commit, with
+`build/` empty, `make signoff THREADS=8` rebuilt release 1.0 to GDS, applied
+ECO 1 and gave SIGNOFF PASS on the partition (28 checks), on release 1.0's
+top (30 checks) and on the ECO'd top (31 checks, record included), and every
+project measurement passed on the ECO'd top, in 70 minutes. `signoff run
+--release` then gave SIGNOFF PASS on the partition and on the ECO's
+configuration. Excerpts are kept for the [partition](runs/release11-chan.txt)
+and the [ECO'd top](runs/release11-eco1.txt).
 
 ECO 1 is a patch in [eco/](eco/README.rst), which make applies to a copy of
 the sources under `build/eco1/src`, so release 1.0's `rtl/` and `tb/` stand
@@ -197,7 +205,7 @@ against the routed top's at each corner and their pins against the final DEF)
 and the comparison of the top's LEF with release 1.0's. It fails when any of
 these fails. Release 1.0's run from a clean build took 40 minutes at 8
 threads, of which a sign-off of the top takes about 20 minutes and 36 GB. The
-run of release 1.1 is recorded with the release.
+release run of release 1.1 took 70 minutes.
 Release 1.0's figures were recorded in `runs/signoff.csv` by a run with
 `SIGNOFF_FLAGS=--record`.
 
