@@ -490,3 +490,186 @@ because an SRAM column stands between each pair. The gaps themselves stay within
 Partitions route on M1 to M6 with supply pins on M6. The top routes on M1 to M7
 and has an M8 and M9 power mesh. Static IR drop is shared as 1.0% inside a
 partition and 2.0% from the bumps to the partition pins and top cells.
+
+Spare cells
+-----------
+
+Release 1.1 had no spare cells, so ECO 1 had to place new cells and was not a
+metal-only change. From release 2.0 on, both levels carry clusters of spare
+gates and a spare scan flop from their base layers on. A late fix can then be
+made by changing metal and vias only: a spare's tie is cut, its inputs are
+wired to the nets of the changed logic and its output to the register or gate
+that it now drives. The partition and the top each have their own spares,
+because a partition is hardened once and a change inside it is made in its
+own layout.
+
+ECO classes
+~~~~~~~~~~~
+
+The changes that this block can expect follow from what its registers do.
+Every reset is synchronous at the flops (see Resets above), so a reset value
+is part of a register's next-state logic like any other term. The table gives
+the cells that one register bit needs for each class.
+
+=============================== ============================================ ==========================
+class                           example                                      cells for one bit
+=============================== ============================================ ==========================
+reset value or load condition   RETRY_LIMIT resets to 8 (ECO 1)              1 OR2 or AND2, 1 INV
+term added to a condition       a replay hold gains a FIFO-full term         1 AND2, OR2, AO21 or OA21
+term dropped from a condition   an error flag ignores a masked lane          a tie cell, or 1 BUF
+inverted polarity               an active-low strobe taken as active-high    1 INV
+mux select                      a different source for a read-queue field    1 AO22, 1 INV
+parity or CRC term              one more bit in a check sum                  1 XOR2
+added register bit or stage     a flag delayed by one cycle                  1 scan flop, 1 AND2, 1 BUF
+=============================== ============================================ ==========================
+
+ECO 1 is the measure of the first class: two bits of ``retry_limit`` in four
+channels took 16 cells, two for each bit. In the last class the AND2 makes
+the new flop's synchronous reset and the BUF is a hold buffer, since a new
+flop next to its source has a short data path and a metal-only change can't
+add a delay cell later.
+
+A cluster holds one change of any single class for one bit, plus a second
+inverter, since three of the classes need one. NAND2 and NOR2 come in as
+well, because with the inverters they make an AND or OR of either polarity
+when the plain AND2 or OR2 of the cluster is taken. A change of several bits
+takes the nearest clusters in turn.
+
+=========== ===== ======================================= ===========
+cell (LVT)  count for                                     width (um)
+=========== ===== ======================================= ===========
+INVx2       2     polarity, mux select, inverted reset    0.432
+NAND2x1     1     AND or OR of either polarity            0.324
+NOR2x1      1     AND or OR of either polarity            0.324
+AND2x2      1     reset value, added term, new reset      0.324
+OR2x2       1     reset value, added term                 0.324
+AO21x1      1     added term                              0.324
+OA21x2      1     added term                              0.378
+AO22x1      1     mux                                     0.486
+XOR2x2      1     parity or CRC term                      0.594
+BUFx2       1     hold buffer, long wire                  0.270
+SDFHx1      1     added register bit                      1.350
+TIEHIx1     1     a constant 1 for a dropped term         0.162
+TIELOx1     2     the cluster's own ties                  0.324
+=========== ===== ======================================= ===========
+
+That is 15 cells, 5.616 um of row and 1.516 um2 per cluster. The spares are
+LVT. The ECO 1 record showed that new gates on the top's thin paths needed
+LVT to meet setup, and a metal-only change can't swap the threshold of a
+spare. The scan flop is the design's own scan style, the SDFH that the flow
+swaps every plain flop into.
+
+Distribution
+~~~~~~~~~~~~
+
+Clusters stand at the centres of a grid of cells over each level's
+standard-cell area, outside the macros with their halos and the gaps between
+hard blocks. Each cluster is placed as close to its grid point as the rows,
+tap cells and blocks allow, in two or three rows of about 2.9 um. A register
+anywhere in a grid cell is then at most half the pitch across plus half the
+pitch up from the grid point, and the spare of a given kind lies up to about
+1.5 um further within the cluster.
+
+The partition takes a grid of 5 by 5 over its whole core, 15.55 um across and
+13.55 um up, which makes 25 clusters. The east strip that the partition
+leaves to the top on M4 to M6 takes clusters too, since cells there route on
+M2 and M3.
+
+The top's standard-cell area has three parts in each channel, and each gets
+a grid of its own:
+
+======================================= ======== ================ ========
+part (each of four channels)            clusters pitch (um)       reach
+======================================= ======== ================ ========
+band above the partition (22.3 um)      5 x 2    23.5 x 11.15     17.3 um
+column under the data SRAM (33.25 um)   2 x 3    16.6 x 14.2      15.4 um
+strip under the row (2.5 um)            5 x 1    23.5             13.0 um
+======================================= ======== ================ ========
+
+The 2.2 um strip east of the last data SRAM gets two more clusters, at 25 and
+55 um up, because it holds part of channel 3's write input registers. The
+top then has 86 clusters.
+
+Applied to release 1.1's final layouts, these grids put every register of
+the partition within 14.5 um of a cluster's centre (12.2 um for 95% of them)
+and every register of the top within 17.8 um (14.1 um). The limits of the
+spare-reach check allow about 3 um more for the spare's place within its
+cluster and for the cluster's place near its grid point:
+
+======================= ================= =================
+level                   maximum           95th percentile
+======================= ================= =================
+``lanecodec_chan``      18 um             15 um
+``lanecodec``           22 um             18 um
+======================= ================= =================
+
+The distance is Manhattan, from the register's centre to that of the nearest
+spare of the kind, for every kind of the cluster. A change then needs wires
+of at most twice the reach, 36 um in the partition and 44 um at the top. At
+SS a 44 um wire on M3 adds about 1.6 kohm and 7 fF, which costs an x2 driver
+about 10 ps. A change on a path with less slack than that takes a spare
+closer to the register or is not a metal-only change.
+
+A metal-only change may use M1 to M5 and their vias in the partition. M6
+stays as it is there, because it carries the supply straps and the top's
+wires across the partition, and the partition's abstract and pins must not
+change. At the top it may use M1 to M7 and their vias. M8 and M9 carry the
+power mesh and stay as they are, as they did in ECO 1.
+
+Budget
+~~~~~~
+
+================ ======== ========== ============== ========== ==============
+level            clusters spare area routed cells   share      leakage TT/SS
+                          (um2)      in 1.1 (um2)              (nW)
+================ ======== ========== ============== ========== ==============
+``lanecodec_chan`` 25     37.9       3,035.2        1.25%      210 / 2,030
+``lanecodec``    86       130.4      6,836.7        1.91%      720 / 6,990
+================ ======== ========== ============== ========== ==============
+
+The leakage is the kit's Liberty figure for each cell with its inputs low,
+summed. The LVT cells leak about ten times what RVT cells would, and the
+whole is still a few microwatts against the top's 122 mW. The power figures
+of release 2.0 show it.
+
+The outline stays frozen, so the spares take their area from the placement
+margin. They are placed after global placement, so the utilization targets
+at the floorplan (54% and 52%) still count the synthesized netlist with its
+scan swap and port buffers as before. With the spares counted the same way
+the partition would stand at 54.6% and the top at 52.5%. After routing they
+raise utilization by about 0.7 and 0.6 points, to about 58% and 60%.
+
+Spares are counted in routed utilization and in the denominators of the cell
+shares (hold cells, SLVT). They are never hold cells, since hold cells are
+those that hold repair names and the kit's HB delay cells, and spares are
+neither. They are not in the synthesized cell counts, which are taken from
+synthesis, and the routed counts give them on a line of their own.
+
+Electrical rules
+~~~~~~~~~~~~~~~~
+
+* Every spare input is tied low through a TIELO of its own cluster. Each of
+  the two TIELOs drives at most 16 inputs within about 3 um, and no tie net
+  leaves its cluster.
+* Every spare output is left open, the TIEHI's too.
+* The spare flop's clock, data, scan data and scan enable are tied low, so
+  no clock tree drives it and it is in no scan chain. A metal-only change
+  that uses it cuts the tie from its clock pin and joins it to the nearest
+  leaf net of the register tree of its clock (``dfi_clk`` nearly everywhere).
+  One more sink on a leaf buffer moves that leaf's arrival by about a
+  picosecond. Its scan enable stays tied, so the new bit is outside the scan
+  chains and its faults are not covered, which the ECO's record must say.
+* Spares are named ``spare_<cluster>_<cell>``, and their tie nets
+  ``spare_<cluster>_tie<n>``.
+* Spares are placed after global placement and the scan chains, before the
+  clock tree and fill, at fixed locations. They are marked dont_touch, the
+  flops once the tree is built, so that sizing, buffering, hold repair and
+  buffer removal leave them alone.
+* The sign-off command gets an [[allow]] entry for them only where it asks
+  for one, by their names and with a reason.
+
+The measurement ``make spare-reach`` reads each level's final DEF and gives
+the maximum and the 95th percentile of the distance from every register to
+the nearest spare of each kind, with the count, area and leakage of the
+spares. It fails where a figure is over the limits above, and it runs in
+``make signoff``.
