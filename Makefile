@@ -103,7 +103,7 @@ $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/scan.tc
 $(BUILD)/%/2_2_grid.odb: $(BUILD)/%/2_1_floorplan.odb flow/grid.tcl flow/%/grid.tcl $$(FLOW_SCRIPTS)
 	$(call layout,flow/grid.tcl,$(BUILD)/$*/logs/2_2_grid.log,$(call level_env,$*))
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/2_2_grid.odb flow/place.tcl flow/scan.tcl $$(FLOW_SCRIPTS) $$(wildcard $(SDC_DIR)/$$*.*.sdc)
+$(BUILD)/%/3_place.odb: $(BUILD)/%/2_2_grid.odb flow/place.tcl flow/scan.tcl flow/spares.tcl $$(FLOW_SCRIPTS) $$(wildcard $(SDC_DIR)/$$*.*.sdc)
 	$(call layout,flow/place.tcl,$(BUILD)/$*/logs/3_place.log,$(call level_env,$*))
 
 $(BUILD)/%/4_1_tree.odb: $(BUILD)/%/3_place.odb flow/cts.tcl flow/early_branch.tcl flow/late_branch.tcl flow/root_way.tcl tools/layout_hooks.tcl \

@@ -60,6 +60,10 @@ if {[info exists ct(late_pins)]} {
 # register behind it.
 set_dont_touch [get_cells $ct(fixed_cells)]
 
+# The spare flops stay free until the tree is built, since a dont_touch flop
+# stops the tree builder.
+set_dont_touch [get_cells spare_*_SDFH*]
+
 detailed_placement
 check_placement -verbose
 connect_supplies

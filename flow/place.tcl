@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 load_stage 2_2_grid
 array set pl [array get place_settings]
@@ -22,6 +23,12 @@ if {[info exists scan_settings(partitions)]} {
         puts "scan: chain [lindex $chain 0] with [lindex $chain 1] flops and [lindex $chain 2] lockup latches, [lindex $chain 3] to [lindex $chain 4]"
     }
 }
+
+# Spares go in after the chains, so that none joins one, and stay where they
+# are put while detailed placement legalizes the rest around them.
+array set spare [array get spare_settings]
+lassign [insert_spares $spare(grids) $spare(points) $spare(cells) $spare(reach)] clusters spares
+puts "spares: $spares cells in $clusters clusters"
 
 # Ports under case analysis get their buffer by hand, since buffer_ports passes them by.
 foreach port $pl(case_ports) {

@@ -119,6 +119,27 @@ array set place_settings {
     dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
 
+# spares
+# Per channel a 5 x 2 grid over the band above the partition, 2 x 3 under the
+# data SRAM and 5 x 1 in the strip under the row, and two clusters in the
+# strip east of the last data SRAM (the plan, section Spare cells).
+set spare_settings(cells) {
+    {SDFHx1_ASAP7_75t_L 1 a} {XOR2x2_ASAP7_75t_L 1 a} {AO22x1_ASAP7_75t_L 1 a} {BUFx2_ASAP7_75t_L 1 a}
+    {TIELOx1_ASAP7_75t_L 1 a}
+    {INVx2_ASAP7_75t_L 2 b} {NAND2x1_ASAP7_75t_L 1 b} {NOR2x1_ASAP7_75t_L 1 b} {AND2x2_ASAP7_75t_L 1 b}
+    {OR2x2_ASAP7_75t_L 1 b} {AO21x1_ASAP7_75t_L 1 b} {OA21x2_ASAP7_75t_L 1 b} {TIELOx1_ASAP7_75t_L 1 b}
+    {TIEHIx1_ASAP7_75t_L 1 b}
+}
+set spare_settings(reach) 8.0
+set spare_settings(grids) {}
+for {set channel 0} {$channel < 4} {incr channel} {
+    set x0 [expr {2.304 + 117.504 * $channel}]
+    set sram [expr {$x0 + 82.224}]
+    lappend spare_settings(grids) [list $x0 71.922 [expr {$x0 + 117.504}] 94.23 5 2] \
+        [list $sram 3.072 [expr {$sram + 33.25}] 46.204 2 3] [list $x0 0.54 [expr {$x0 + 117.504}] 3.072 5 1]
+}
+set spare_settings(points) {{472.4 25.0} {472.4 55.0}}
+
 # clock tree
 # The SRAMs' clock pins are kept off the tree and put on an early branch,
 # 80 ps ahead of their channel's registers, so that the clock, not a row of
