@@ -143,3 +143,21 @@ measure:
 # each target must fail on its bad input
 test-measure-cases:
 	tests/cases/measure_cases.sh $(MEASURE)/cases
+
+# distance from every register to the nearest spare of each kind, against
+# the plan's limits (MAX:P95 in um)
+SPARE_LIMIT_lanecodec_chan ?= 18:15
+SPARE_LIMIT_lanecodec ?= 22:18
+spare-reach: export PYTHONDONTWRITEBYTECODE = 1
+.PHONY: spare-reach test-spare-reach-cases
+spare-reach:
+	@$(call measure_report,spare_reach,$(PYTHON) scripts/spare_reach.py \
+	  --design $(foreach level,$(MEASURE_LEVELS),$(level)=$(BUILD)/$(level)/$(call measure_stage,$(level)).def) \
+	  --stage $(foreach level,$(MEASURE_LEVELS),$(level)=$(call measure_stage,$(level))) \
+	  --limit $(foreach level,$(MEASURE_LEVELS),$(level)=$(SPARE_LIMIT_$(level))) --lef $(MEASURE_LEFS) \
+	  --liberty tt $(LIBERTY_TT) --liberty ss $(LIBERTY_SS) --json $(MEASURE)/spare_reach.json)
+
+# the spare-reach check must fail on a level whose spares stand far from its registers
+test-spare-reach-cases:
+	MEASURE_CASES='measure_spare_*' tests/cases/measure_cases.sh $(MEASURE)/cases
+ci: test-spare-reach-cases

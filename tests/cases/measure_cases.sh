@@ -12,7 +12,7 @@ makefile=${MEASURE_MAKEFILE:-Makefile}
 
 passed=0
 failed=0
-for case in "$here"/measure_*/; do
+for case in "$here"/${MEASURE_CASES:-measure_*}/; do
     name=$(basename "$case")
     read -r -a arguments < "$case/command.txt"
     expected=$(cat "$case/expected.txt")

@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+"""Distance from every register to the nearest spare of each kind, with the spares' count, area and leakage."""
+
+import argparse
+import gzip
+import re
+import sys
+
+from cells_layout import read_def, read_lefs
+from flat_tables import Missing, table, write_json
+
+SPARE_PREFIX = "spare_"
+CLUSTER = re.compile(r"^spare_(\d+)_")
+KIND = re.compile(r"^([A-Z0-9]+?)x\w*_ASAP7")
+
+
+def pairs(values):
+    found = {}
+    for value in values:
+        key, _, rest = value.partition("=")
+        found[key] = rest
+    return found
+
+
+def open_text(path):
+    try:
+        return gzip.open(path, "rt") if path.endswith(".gz") else open(path)
+    except OSError:
+        raise Missing(f"Liberty {path} is missing")
+
+
+def read_liberty(paths):
+    """Sequential cells, and each cell's leakage with every input low, in W."""
+    sequential, leakage = set(), {}
+    for path in paths:
+        with open_text(path) as handle:
+            text = handle.read()
+        unit = re.search(r'leakage_power_unit\s*:\s*"?\s*1?\s*([munpf]?)W', text)
+        if not unit:
+            raise Missing(f"{path} gives no leakage power unit")
+        scale = {"": 1.0, "m": 1e-3, "u": 1e-6, "n": 1e-9, "p": 1e-12, "f": 1e-15}[unit.group(1)]
+        parts = re.split(r'\n\s*cell\s*\(\s*"?([\w]+)"?\s*\)', text)
+        for name, body in zip(parts[1::2], parts[2::2]):
+            if re.search(r"\n\s*(ff|latch)\s*\(", body):
+                sequential.add(name)
+            entries = []
+            for group in re.finditer(r"leakage_power\s*\(\s*\)\s*\{(.*?)\}", body, re.S):
+                value = re.search(r"value\s*:\s*([-0-9.eE+]+)", group.group(1))
+                when = re.search(r'when\s*:\s*"([^"]*)"', group.group(1))
+                if value:
+                    entries.append((when.group(1) if when else "", float(value.group(1)) * scale))
+            low = [v for w, v in entries if w and all(term.strip().startswith("!") for term in w.split("&"))]
+            if low:
+                leakage[name] = low[0]
+            elif entries:
+                leakage[name] = sum(v for _, v in entries) / len(entries)
+    return sequential, leakage
+
+
+def center(component, master, units):
+    return (component["x"] / units + master["width"] / 2, component["y"] / units + master["height"] / 2)
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
+
+
+def measure(def_path, masters, sequential, corners, skip_kinds):
+    design = read_def(def_path)
+    units = design["units"]
+    registers, spares = [], {}
+    area = 0.0
+    count = 0
+    clusters = set()
+    leakage = {corner: 0.0 for corner in corners}
+    for name, component in design["components"].items():
+        master_name = component["master"]
+        if master_name not in masters:
+            raise Missing(f"master {master_name} of {name} is in no LEF")
+        if component["x"] is None:
+            raise Missing(f"{name} is not placed")
+        master = masters[master_name]
+        if name.startswith(SPARE_PREFIX):
+            cluster, kind = CLUSTER.match(name), KIND.match(master_name)
+            if not cluster or not kind:
+                raise Missing(f"spare {name} ({master_name}) has no cluster number or kind")
+            clusters.add(int(cluster.group(1)))
+            count += 1
+            area += master["width"] * master["height"]
+            for corner, cells in corners.items():
+                if master_name not in cells:
+                    raise Missing(f"spare master {master_name} has no leakage in the {corner} Liberty")
+                leakage[corner] += cells[master_name]
+            if kind.group(1) not in skip_kinds:
+                spares.setdefault(kind.group(1), []).append(center(component, master, units))
+        elif master_name in sequential:
+            registers.append(center(component, master, units))
+    if not registers:
+        raise Missing(f"{def_path} has no registers")
+    if not spares:
+        raise Missing(f"{def_path} has no spares")
+    reach = {}
+    for kind, places in sorted(spares.items()):
+        distances = [min(abs(x - sx) + abs(y - sy) for sx, sy in places) for x, y in registers]
+        reach[kind] = {"count": len(places), "max_um": round(max(distances), 2),
+                       "p95_um": round(percentile(distances, 0.95), 2)}
+    return {"def": def_path, "registers": len(registers), "clusters": len(clusters),
+            "spares": count, "spare_area_um2": round(area, 3),
+            "leakage_nw": {corner: round(value * 1e9, 1) for corner, value in leakage.items()}, "reach": reach}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", nargs="+", required=True, help="LEVEL=DEF")
+    parser.add_argument("--stage", nargs="+", default=[], help="LEVEL=STAGE, for the output")
+    parser.add_argument("--limit", nargs="+", required=True, help="LEVEL=MAX:P95 in um")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", action="append", required=True,
+                        help="CORNER FILE...; the first corner's files also tell the registers")
+    parser.add_argument("--skip-kind", nargs="*", default=["TIELO"], help="kinds that are the clusters' own ties")
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    designs, limits, stages = pairs(args.design), pairs(args.limit), pairs(args.stage)
+    faults = []
+    figures = {"levels": {}, "faults": faults}
+    try:
+        masters, _ = read_lefs(args.lef)
+        corners, sequential = {}, set()
+        for corner, *paths in args.liberty:
+            cells_sequential, corners[corner] = read_liberty(paths)
+            sequential |= cells_sequential
+        if not sequential:
+            raise Missing("the Liberty files name no sequential cell")
+    except Missing as problem:
+        faults.append(str(problem))
+        designs = {}
+
+    kinds_seen = set()
+    rows = []
+    for level, def_path in designs.items():
+        if level not in limits or not re.match(r"^[0-9.]+:[0-9.]+$", limits[level]):
+            faults.append(f"{level}: no limit MAX:P95 given")
+            continue
+        most, p95 = (float(value) for value in limits[level].split(":"))
+        try:
+            found = measure(def_path, masters, sequential, corners, set(args.skip_kind))
+        except Missing as problem:
+            faults.append(f"{level}: {problem}")
+            continue
+        found["stage"] = stages.get(level, "")
+        found["limit_um"] = {"max": most, "p95": p95}
+        figures["levels"][level] = found
+        kinds_seen |= set(found["reach"])
+        for kind, reach in found["reach"].items():
+            if reach["max_um"] > most:
+                faults.append(f"{level}: a register is {reach['max_um']:.1f} um from the nearest {kind}, over {most:g}")
+            if reach["p95_um"] > p95:
+                faults.append(f"{level}: 5% of the registers are over {reach['p95_um']:.1f} um from the nearest "
+                              f"{kind}, over {p95:g}")
+            rows.append([level, kind, reach["count"], f"{reach['max_um']:.1f} / {most:g}",
+                         f"{reach['p95_um']:.1f} / {p95:g}"])
+    for level, found in figures["levels"].items():
+        for kind in sorted(kinds_seen - set(found["reach"])):
+            faults.append(f"{level}: no spare {kind}")
+
+    print("Spare reach by level and kind, Manhattan from each register's centre (um)\n")
+    print(table(["level", "kind", "spares", "max / limit", "95% / limit"], rows))
+    summary = [[level, found["stage"], found["registers"], found["clusters"], found["spares"],
+                f"{found['spare_area_um2']:.1f}"] + [f"{found['leakage_nw'][c]:.0f}" for c in corners]
+               for level, found in figures["levels"].items()]
+    print()
+    print(table(["level", "stage", "registers", "clusters", "spare cells", "area um2"]
+                + [f"leakage {c} nW" for c in corners], summary))
+    print("\nSpare cells include the clusters' tie cells, which the reach leaves out. Leakage is the "
+          "Liberty figure of each spare with its inputs low.")
+    write_json(args.json, figures)
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print("SPARE REACH FAILED" if faults else "SPARE REACH PASSED")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
