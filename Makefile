@@ -296,14 +296,28 @@ $(BUILD)/lanecodec/%_tree.png: $(BUILD)/lanecodec/final.odb flow/clock_picture.t
 	@grep -h '^clock:' $(BUILD)/lanecodec/logs/$*_tree.log
 	$(call palette,$(BUILD)/lanecodec/pictures/$*_tree.png,$@)
 
+# Spare clusters of a final level: gates and ties in one colour, the spare
+# flops in another
+SPARE_PICTURE_RESOLUTION_lanecodec_chan := 0.08
+SPARE_PICTURE_RESOLUTION_lanecodec := 0.3
+$(BUILD)/%/spares.png: $(BUILD)/%/final.odb flow/spare_picture.tcl
+	@mkdir -p $(BUILD)/$*/pictures; rm -f $(BUILD)/$*/pictures/spares.png
+	$(call picture_env,$*) IMAGE=$(abspath $(BUILD)/$*/pictures/spares.png) RESOLUTION=$(SPARE_PICTURE_RESOLUTION_$*) \
+	  $(VIEWER) -no_init -no_splash -gui flow/spare_picture.tcl > $(BUILD)/$*/logs/spare_picture.log 2>&1; \
+	  test -s $(BUILD)/$*/pictures/spares.png || { tail -n 5 $(BUILD)/$*/logs/spare_picture.log; exit 1; }
+	@grep -h '^spares:' $(BUILD)/$*/logs/spare_picture.log
+	$(call palette,$(BUILD)/$*/pictures/spares.png,$@)
+
 # the pictures kept in runs/
 RUN_PICTURES := runs/lanecodec_routed.png runs/lanecodec_chan_routed.png runs/lanecodec_channel.png \
-  runs/lanecodec_dfi_clk_tree.png runs/lanecodec_rx_clk1_tree.png
+  runs/lanecodec_dfi_clk_tree.png runs/lanecodec_rx_clk1_tree.png runs/lanecodec_spares.png runs/lanecodec_chan_spares.png
 runs/lanecodec_routed.png: $(BUILD)/lanecodec/final.png
 runs/lanecodec_chan_routed.png: $(BUILD)/lanecodec_chan/final.png
 runs/lanecodec_channel.png: $(BUILD)/lanecodec/channel.png
 runs/lanecodec_dfi_clk_tree.png: $(BUILD)/lanecodec/dfi_clk_tree.png
 runs/lanecodec_rx_clk1_tree.png: $(BUILD)/lanecodec/rx_clk1_tree.png
+runs/lanecodec_spares.png: $(BUILD)/lanecodec/spares.png
+runs/lanecodec_chan_spares.png: $(BUILD)/lanecodec_chan/spares.png
 $(RUN_PICTURES):
 	cp $< $@
 .PHONY: pictures
