@@ -564,8 +564,9 @@ Distribution
 
 Clusters stand at the centres of a grid of cells over each level's
 standard-cell area, outside the macros with their halos and the gaps between
-hard blocks. Each cluster is placed as close to its grid point as the rows,
-tap cells and blocks allow, in two or three rows of about 2.9 um. A register
+hard blocks. Each cell of a cluster takes the free site nearest to the grid
+point, largest first, so that a cluster fills about 3 by 1.6 um where the
+rows are free and a narrow column where they are not. A register
 anywhere in a grid cell is then at most half the pitch across plus half the
 pitch up from the grid point, and the spare of a given kind lies up to about
 1.5 um further within the cluster.
@@ -581,18 +582,20 @@ a grid of its own:
 ======================================= ======== ================ ========
 part (each of four channels)            clusters pitch (um)       reach
 ======================================= ======== ================ ========
-band above the partition (22.3 um)      5 x 2    23.5 x 11.15     17.3 um
-column under the data SRAM (33.25 um)   2 x 3    16.6 x 14.2      15.4 um
-strip under the row (2.5 um)            5 x 1    23.5             13.0 um
+band above the partition and its gap    4 x 2    20.3 x 11.15     15.7 um
+column under the data SRAM              2 x 3    16.6 x 14.4      15.5 um
+strip under the row                     5 x 1    23.5             13.0 um
 ======================================= ======== ================ ========
 
-The 2.2 um strip east of the last data SRAM gets two more clusters, at 25 and
-55 um up, because it holds part of channel 3's write input registers. The
-top then has 86 clusters.
+The band is 81.2 um across and 22.3 um high, since the data SRAM stands at
+the north end of its column. The reach is half the pitch across plus half
+the pitch up. The 2.2 um strip east of the last data SRAM gets three more
+clusters, at 25, 55 and 80 um up, because it holds part of channel 3's write
+input registers. The top then has 79 clusters.
 
 Applied to release 1.1's final layouts, these grids put every register of
 the partition within 14.5 um of a cluster's centre (12.2 um for 95% of them)
-and every register of the top within 17.8 um (14.1 um). The limits of the
+and every register of the top within 16.5 um (13.0 um). The limits of the
 spare-reach check allow about 3 um more for the spare's place within its
 cluster and for the cluster's place near its grid point:
 
@@ -624,7 +627,7 @@ level            clusters spare area routed cells   share      leakage TT/SS
                           (um2)      in 1.1 (um2)              (nW)
 ================ ======== ========== ============== ========== ==============
 ``lanecodec_chan`` 25     37.9       3,035.2        1.25%      210 / 2,030
-``lanecodec``    86       130.4      6,836.7        1.91%      720 / 6,990
+``lanecodec``    79       119.8      6,836.7        1.75%      660 / 6,430
 ================ ======== ========== ============== ========== ==============
 
 The leakage is the kit's Liberty figure for each cell with its inputs low,
@@ -636,8 +639,8 @@ The outline stays frozen, so the spares take their area from the placement
 margin. They are placed after global placement, so the utilization targets
 at the floorplan (54% and 52%) still count the synthesized netlist with its
 scan swap and port buffers as before. With the spares counted the same way
-the partition would stand at 54.6% and the top at 52.5%. After routing they
-raise utilization by about 0.7 and 0.6 points, to about 58% and 60%.
+the partition would stand at 54.6% and the top at 52.4%. After routing they
+raise utilization by about 0.7 and 0.5 points, to about 58% and 60%.
 
 Spares are counted in routed utilization and in the denominators of the cell
 shares (hold cells, SLVT). They are never hold cells, since hold cells are

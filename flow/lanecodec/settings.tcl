@@ -120,9 +120,10 @@ array set place_settings {
 }
 
 # spares
-# Per channel a 5 x 2 grid over the band above the partition, 2 x 3 under the
-# data SRAM and 5 x 1 in the strip under the row, and two clusters in the
-# strip east of the last data SRAM (the plan, section Spare cells).
+# Per channel a 4 x 2 grid over the band above the partition and its gap, 2 x 3
+# under the data SRAM and 5 x 1 in the strip under the row, and three
+# clusters in the strip east of the last data SRAM (the plan, section Spare
+# cells).
 set spare_settings(cells) {
     {SDFHx1_ASAP7_75t_L 1 a} {XOR2x2_ASAP7_75t_L 1 a} {AO22x1_ASAP7_75t_L 1 a} {BUFx2_ASAP7_75t_L 1 a}
     {TIELOx1_ASAP7_75t_L 1 a}
@@ -135,10 +136,10 @@ set spare_settings(grids) {}
 for {set channel 0} {$channel < 4} {incr channel} {
     set x0 [expr {2.304 + 117.504 * $channel}]
     set sram [expr {$x0 + 82.224}]
-    lappend spare_settings(grids) [list $x0 71.922 [expr {$x0 + 117.504}] 94.23 5 2] \
+    lappend spare_settings(grids) [list $x0 71.922 [expr {$x0 + 81.224}] 94.23 4 2] \
         [list $sram 3.072 [expr {$sram + 33.25}] 46.204 2 3] [list $x0 0.54 [expr {$x0 + 117.504}] 3.072 5 1]
 }
-set spare_settings(points) {{472.4 25.0} {472.4 55.0}}
+set spare_settings(points) {{472.4 25.0} {472.4 55.0} {472.4 80.0}}
 
 # clock tree
 # The SRAMs' clock pins are kept off the tree and put on an early branch,
