@@ -341,6 +341,19 @@ check-place-%: $(BUILD)/%/3_place.odb flow/check.tcl $(SDC_DIR)/%.func.sdc $(SDC
 	$(call layout,flow/check.tcl,$(BUILD)/$*/logs/check_shift.log,$(call level_env,$*) MODE=shift STAGE=3_place SDC_DIR=$(abspath $(SDC_DIR)))
 	@grep -h 'CHECK' $(BUILD)/$*/logs/check_shift.log
 
+# The check must fail on a functional flop whose clock is tied like a spare's.
+CHECK_CASE := $(BUILD)/cases/check_unclocked_flop
+test-check-place-cases: $(BUILD)/lanecodec_chan/3_place.odb flow/check.tcl tests/cases/check_unclocked_flop.tcl
+	@mkdir -p $(CHECK_CASE)
+	$(call layout,$(abspath tests/cases/check_unclocked_flop.tcl),$(CHECK_CASE)/logs/edit.log,$(call level_env,lanecodec_chan) \
+	  FLOW_DIR=$(abspath flow) OUTPUT_DIR=$(abspath $(CHECK_CASE)))
+	@if ( $(call layout,flow/check.tcl,$(CHECK_CASE)/logs/check.log,$(call level_env,lanecodec_chan) MODE=func STAGE=3_place \
+	  RESULTS_DIR=$(abspath $(CHECK_CASE)) SDC_DIR=$(abspath $(SDC_DIR))) ) > /dev/null; then \
+	  echo "FAIL the placed-level check passed a functional flop with a tied clock"; exit 1; fi
+	@grep -q 'unclocked register' $(CHECK_CASE)/logs/check.log \
+	  || { echo "FAIL the placed-level check failed for another reason"; tail -n 5 $(CHECK_CASE)/logs/check.log; exit 1; }
+	@echo "pass the placed-level check fails on a functional flop with a tied clock"
+
 # floorplan and scan targets of a placed level
 KIT_LEFS = $(TECH_LEF) $(CELL_LEFS)
 check-floorplan-%: $(BUILD)/%/3_place.odb scripts/check_floorplan.py
@@ -380,7 +393,7 @@ signoff: layout eco-layout
 
 .PHONY: ci ci-chan ci-top test-floorplan-cases
 ci: unit function function-lanecodec_eco1 xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases
-ci-chan: check-place-lanecodec_chan check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
+ci-chan: check-place-lanecodec_chan test-check-place-cases check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
   signoff-early-lanecodec_chan
 ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec
 

@@ -20,8 +20,26 @@ set setup_report $reports/check_setup_$mode.rpt
 check_setup -verbose > $setup_report
 set text [read [set file [open $setup_report]]]
 close $file
+# Unused spare flops have their clock on their cluster's tie, so they are the
+# one kind of unclocked register allowed. Any other warning, or an unclocked
+# pin of another cell, is a fault.
+set warnings {}
 foreach line [split $text \n] {
-    if {[string match Warning:* $line]} { fault "$mode: [string trim $line]" }
+    if {[string match Warning:* $line]} {
+        lappend warnings [list [string trim $line]]
+    } elseif {[llength $warnings] && [string trim $line] ne ""} {
+        lset warnings end end+1 [string trim $line]
+    }
+}
+foreach warning $warnings {
+    set pins [lrange $warning 1 end]
+    set spares [lsearch -all -inline -glob $pins spare_*_SDFH*/CLK]
+    if {[string match {*unclocked register/latch pin*} [lindex $warning 0]] && [llength $pins]
+            && [llength $spares] == [llength $pins]} {
+        puts "check: [llength $spares] unused spare flops are unclocked, their clocks tied low"
+        continue
+    }
+    fault "$mode: [join $warning "\n    "]"
 }
 with_output_to_variable unconstrained { report_checks -unconstrained -format end -group_path_count 5 }
 if {[regexp {\(unconstrained\)|unconstrained} $unconstrained]} {

@@ -73,7 +73,10 @@ class Netlist:
             self.cells[name] = (cell, pins)
 
     def scan_flops(self):
-        return {name for name, (cell, _) in self.cells.items() if re.fullmatch(PASSES[0][0], cell)}
+        """Every scan flop but the unused spares, whose scan input is still on
+        their cluster's tie; a spare that a change has put to use counts."""
+        return {name for name, (cell, pins) in self.cells.items() if re.fullmatch(PASSES[0][0], cell)
+                and not (name.startswith("spare_") and (pins.get("SI") or "").startswith("spare_"))}
 
     def trace(self, start, ends, box=None):
         """Follows a chain from net start until a net in ends, or a pin of an

@@ -43,17 +43,31 @@ def read_liberty(paths):
         for name, body in zip(parts[1::2], parts[2::2]):
             if re.search(r"\n\s*(ff|latch)\s*\(", body):
                 sequential.add(name)
-            entries = []
+            inputs = set(re.findall(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*?direction\s*:\s*input", body))
+            matching, default = [], []
             for group in re.finditer(r"leakage_power\s*\(\s*\)\s*\{(.*?)\}", body, re.S):
                 value = re.search(r"value\s*:\s*([-0-9.eE+]+)", group.group(1))
                 when = re.search(r'when\s*:\s*"([^"]*)"', group.group(1))
-                if value:
-                    entries.append((when.group(1) if when else "", float(value.group(1)) * scale))
-            low = [v for w, v in entries if w and all(term.strip().startswith("!") for term in w.split("&"))]
-            if low:
-                leakage[name] = low[0]
-            elif entries:
-                leakage[name] = sum(v for _, v in entries) / len(entries)
+                if not value:
+                    continue
+                power = float(value.group(1)) * scale
+                if not when:
+                    default.append(power)
+                    continue
+                terms = [term.strip(" ()") for term in re.split(r"[*&]", when.group(1))]
+                low = {term[1:] for term in terms if term.startswith("!")}
+                named = {term.lstrip("!") for term in terms}
+                if inputs and inputs & named and all(pin in low for pin in inputs & named):
+                    matching.append((when.group(1), power))
+            # Each condition has one entry per supply pin, the ground's at 0,
+            # so a state's figure is the sum over its entries.
+            states = {}
+            for condition, power in matching:
+                states[condition] = states.get(condition, 0.0) + power
+            if states:
+                leakage[name] = sum(states.values()) / len(states)
+            elif default:
+                leakage[name] = sum(default)
     return sequential, leakage
 
 
