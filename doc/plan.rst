@@ -609,14 +609,25 @@ level                   maximum           95th percentile
 The distance is Manhattan, from the register's centre to that of the nearest
 spare of the kind, for every kind of the cluster. A change then needs wires
 of at most twice the reach, 36 um in the partition and 44 um at the top. At
-SS a 44 um wire on M3 adds about 1.6 kohm and 7 fF, which costs an x2 driver
-about 10 ps. A change on a path with less slack than that takes a spare
-closer to the register or is not a metal-only change.
+SS a 44 um wire on M3 adds about 1.6 kohm and 7 fF, which the kit's Liberty
+prices at about 23 ps behind an x2 spare and about 41 ps behind an x1 one
+(AO22x1, AO21x1, NAND2x1, NOR2x1). The top's paths have about 9 ps of setup
+slack, so a change on a top path near its limit takes a spare within a few
+um of the register, or is not a metal-only change.
+
+A change of up to four bits of one class finds its spares within the limits
+anywhere. Wider changes run out of near clusters first under the data SRAMs,
+where a column holds six. A six-bit mux change on ``err_latency`` there puts
+four bits up to 30 um from their spares, and a ten-bit change on
+``read_ptr`` four bits at about 27 um. Such a change costs the wire delay
+above, and we judge it by timing before it is made.
 
 A metal-only change may use M1 to M5 and their vias in the partition. M6
 stays as it is there, because it carries the supply straps and the top's
 wires across the partition, and the partition's abstract and pins must not
-change. At the top it may use M1 to M7 and their vias. M8 and M9 carry the
+change. In the partition's 10 um east strip the top routes on M4 and M5, so a
+change there, and one that uses the five clusters of the strip, keeps to M1
+to M3. At the top it may use M1 to M7 and their vias. M8 and M9 carry the
 power mesh and stay as they are, as they did in ECO 1.
 
 Budget
@@ -626,14 +637,16 @@ Budget
 level            clusters spare area routed cells   share      leakage TT/SS
                           (um2)      in 1.1 (um2)              (nW)
 ================ ======== ========== ============== ========== ==============
-``lanecodec_chan`` 25     37.9       3,035.2        1.25%      210 / 2,030
-``lanecodec``    79       119.8      6,836.7        1.75%      660 / 6,430
+``lanecodec_chan`` 25     37.9       3,035.2        1.25%      390 / 3,690
+``lanecodec``    79       119.8      6,836.7        1.75%      1,240 / 11,640
 ================ ======== ========== ============== ========== ==============
 
 The leakage is the kit's Liberty figure for each cell with its inputs low,
-summed. The LVT cells leak about ten times what RVT cells would, and the
-whole is still a few microwatts against the top's 122 mW. The power figures
-of release 2.0 show it.
+summed over both supply pins, and for the flop averaged over its stored
+value. The LVT cells leak about ten times what RVT cells would, and the
+whole block's spares (four partitions and the top) leak about 26 uW at SS
+and 2.8 uW at TT, against the top's 122 mW. The power figures of release 2.0
+show it.
 
 The outline stays frozen, so the spares take their area from the placement
 margin. They are placed after global placement, so the utilization targets
@@ -660,14 +673,24 @@ Electrical rules
   that uses it cuts the tie from its clock pin and joins it to the nearest
   leaf net of the register tree of its clock (``dfi_clk`` nearly everywhere).
   One more sink on a leaf buffer moves that leaf's arrival by about a
-  picosecond. Its scan enable stays tied, so the new bit is outside the scan
-  chains and its faults are not covered, which the ECO's record must say.
+  picosecond. The same change stitches it into the nearest chain of that
+  clock, also in metal: the link between two neighbouring flops is cut, the
+  first one's output goes to the spare's scan input and the spare's output to
+  the second one's, and its scan enable joins ``scan_en``. Full scan then
+  holds, and the scan trace counts the spare as soon as its scan input leaves
+  the tie.
+* The cluster's buffer gives about 14 ps of hold delay at FF. An added stage
+  whose data path needs more, such as a stage on a ``u_wr_in`` port register
+  (60 to 100 ps of hold cells in release 1.1), is not a metal-only change.
 * Spares are named ``spare_<cluster>_<cell>``, and their tie nets
   ``spare_<cluster>_tie<n>``.
 * Spares are placed after global placement and the scan chains, before the
   clock tree and fill, at fixed locations. They are marked dont_touch, the
   flops once the tree is built, so that sizing, buffering, hold repair and
   buffer removal leave them alone.
+* Unused spare flops are the only unclocked registers that the placed-level
+  check allows, and unused spares are the only scan flops that the scan
+  trace leaves out of the chains. Both checks fail on any other.
 * The sign-off command gets an [[allow]] entry for them only where it asks
   for one, by their names and with a reason.
 
