@@ -112,3 +112,65 @@ Second reading
      - serious
      - The SRAM stays upright in a column beside its partition, and the partitions are narrower rectangles, keeping their area and the outline.
      - floorplan check script (macro orientation and gaps) and the placed layouts
+
+Spare-cell review
+-----------------
+
+The plan's section Spare cells was reviewed before any layout with spares, by
+a reviewer who had only the requirements and that section and tested its
+numbers against release 1.1's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP1
+     - The top's band grid ran over the data SRAMs, which reach the core's north edge, so 20 of 86 cluster centres fell on a macro and the stated reach counted clusters that can't be placed. Without them a register of ``u_wr_in3`` in the strip east of the last SRAM is 35.9 um from a spare.
+     - serious
+     - The band grid spans the partition and its gap alone (4 x 2), and the east strip has three clusters: 79 at the top, 16.5 um of reach on release 1.1's registers.
+     - ``make spare-reach`` on the final DEFs in ``make signoff``. The spare step also stops when a grid point has no free site within 8 um, as it did at the first top placement.
+   * - SP2
+     - The partition's 10 um east strip is left to the top on M4 to M6, so an M4 or M5 wire of a metal-only change to one of its five clusters would clash with the top's wires, seen only in the merged top's checks.
+     - serious
+     - A change in that strip keeps to M1 to M3.
+     - The plan's rule. No trial metal-only change was run, so this is open until the first one, whose top sign-off (drc, lvs) reads the merged layout.
+   * - SP3
+     - The scan trace counts every SDFH as a scan flop, so the unused spare flops fail the shift check, and a used spare left outside the chains breaks full scan.
+     - serious
+     - The trace leaves out spares whose scan input is still on their tie. A used spare is stitched into the nearest chain of its clock by metal.
+     - ``make scan-shift`` (CI) and ``make scan-shift-final``. A case with a stitched spare is not written yet.
+   * - SP4
+     - The placed-level check fails on every check_setup warning, and each spare flop is an unclocked register.
+     - serious
+     - Unclocked pins are allowed on unused spare flops alone.
+     - ``make check-place-LEVEL`` and ``make test-check-place-cases`` (a functional flop taken off its clock must fail), both in CI.
+   * - SP5
+     - The cluster's BUFx2 gives about 14 ps of hold at FF, but 811 top flops have 60 ps or more of hold cells at D, so an added stage at a ``u_wr_in`` register needs five to seven clusters' buffers.
+     - serious
+     - The plan states that such a stage is not a metal-only change. Delay cells as spares would count as hold cells, which the budget forbids.
+     - The plan's rule. No case ECO was timed.
+   * - SP6
+     - A 44 um M3 wire costs about 23 ps behind an x2 spare and 41 ps behind an x1 one at SS, not 10 ps, so a change on a top path with 10 to 41 ps of slack would fail setup.
+     - serious
+     - The plan gives the cost per drive strength and asks for a spare within a few um on the top's thin paths.
+     - The review's Liberty calculation. No STA case of a routed change was run.
+   * - SP7
+     - Six clusters per data SRAM column are too few for wide changes there: a six-bit mux change on ``err_latency`` reaches spares 30 um away.
+     - minor
+     - The plan states that changes of up to four bits of a class stay in reach, and how wider ones cost.
+     - ``make spare-reach`` gives the reach per kind. Group capacity is not measured.
+   * - SP8
+     - The leakage figures were half the Liberty figure, because the VSS entries of 0 pW were averaged in and the script split conditions on "&" while the kit writes "*".
+     - minor
+     - Both are taken over the inputs-low state and summed over the supply pins.
+     - ``make spare-reach`` (INVx2 LVT at TT reads 1,040.85 pW with its input low).
+   * - SP9
+     - One strip cluster per channel stands where the strip under the row is 70 to 97% full, where extra cells once made global routing fail.
+     - minor
+     - The top's global route with the spares is read for overflow at the strip clusters.
+     - The top's global route in ``make signoff`` (``runs/spares.rst``).
