@@ -15,7 +15,7 @@ package lanecodec_ref_pkg;
   localparam logic [7:0] ADDR_RETRY_LIMIT = 8'h02;
 
   localparam int ERR_LATENCY_RESET = 16;
-  localparam int RETRY_LIMIT_RESET = 4;
+  localparam int RETRY_LIMIT_RESET = 8;
 
   // A reset acts on every dfi_clk output within this many cycles of its
   // assertion: two synchronizer stages, two pipeline stages and the output
@@ -439,6 +439,7 @@ package lanecodec_ref_pkg;
     // registers
     int err_latency;
     int retry_limit;
+    int retry_limit_next;
     logic [39:0] lane_offset;
 
     // replay buffer
@@ -523,6 +524,7 @@ package lanecodec_ref_pkg;
     function void clear();
       err_latency = ERR_LATENCY_RESET;
       retry_limit = RETRY_LIMIT_RESET;
+      retry_limit_next = 0;
       lane_offset = '0;
       entry_data.delete();
       entry_tag.delete();
@@ -745,7 +747,7 @@ package lanecodec_ref_pkg;
         end
         ADDR_RETRY_LIMIT: begin
           value = int'(data[3:0]);
-          if (value >= 1) retry_limit = value;
+          if (value >= 1) retry_limit_next = value;
         end
         default: ;
       endcase
@@ -816,6 +818,12 @@ package lanecodec_ref_pkg;
       end
 
       if (!failed && mode == MODE_REPLAY && notice_xfer && rp >= wr) mode = MODE_NORMAL;
+
+      // A failure in the packet's own cycle still meets the old limit.
+      if (retry_limit_next > 0) begin
+        retry_limit = retry_limit_next;
+        retry_limit_next = 0;
+      end
 
       // Every departure so far has had its flag, so the record is cleared: a
       // longer latency must not tap one of them a second time.
