@@ -365,7 +365,7 @@ signoff: layout eco-layout
 	exit $$status
 
 .PHONY: ci ci-chan ci-top test-floorplan-cases
-ci: unit function function-lanecodec_eco1 xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases
+ci: unit function function-lanecodec_eco1 test-retry-limit-cases xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases
 ci-chan: check-place-lanecodec_chan check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
   signoff-early-lanecodec_chan
 ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec

@@ -85,3 +85,9 @@ prove-need-req:
 	@status=0; for case in $(NEED_REQ_CASES); do \
 	  formal/need_req/prove.sh $(NEED_REQ)/cases/$$(basename $$case) $$case/replace.txt $$(cat $$case/expected.txt) \
 	    $$(cat $$case/parameters.txt 2>/dev/null) || status=1; done; exit $$status
+
+# the bench's retry-limit run on cfg_dec with release 1.0's reset value of 4,
+# which it must fail
+.PHONY: test-retry-limit-cases
+test-retry-limit-cases:
+	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_limit_cases.sh $(BUILD)/cases/retry_limit

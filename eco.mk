@@ -36,12 +36,6 @@ function-lanecodec_$(ECO_NAME): signoff/lanecodec_$(ECO_NAME).toml $(ECO_STAMP)
 	signoff run $(FUNCTION_FLAGS) signoff/lanecodec_$(ECO_NAME).toml --only $(FUNCTION_CHECKS) \
 	  --out $(BUILD)/signoff/function-lanecodec_$(ECO_NAME)
 
-# the patched bench on release 1.0's RTL, which its new run must fail
-.PHONY: test-eco-cases
-test-eco-cases: $(ECO_STAMP)
-	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/$(ECO_NAME)_cases.sh $(ECO_BUILD)/cases $(ECO_SRC)
-ci: test-eco-cases
-
 ifneq ($(ECO_MODE),)
 # The patched top is synthesized from the copy, with the release's script
 # and constraints. The partition is not built here.

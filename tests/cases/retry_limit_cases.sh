@@ -1,0 +1,85 @@
+#!/bin/bash
+# Runs the bench on copies of the RTL with one line changed; each run must fail with its case's line.
+# Usage: retry_limit_cases.sh WORK_DIR   (SIMULATE holds the simulator's command, FILE_LIST for the list)
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+cd "$root"
+work=$1
+: "${SIMULATE:?SIMULATE must hold the simulator command}"
+rm -rf "$work"
+mkdir -p "$work"
+
+passed=0
+failed=0
+
+shopt -s nullglob
+cases=("$here"/retry_limit_*/)
+if [ ${#cases[@]} -eq 0 ]; then
+    echo "FAIL no retry_limit case under tests/cases"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
+
+for case in "${cases[@]}"; do
+    name=$(basename "$case")
+    file=$(cat "$case/file.txt")
+    args=$(cat "$case/run.txt")
+    expected=$(cat "$case/expected.txt")
+    mkdir -p "$work/$name"
+    copy=$work/$name/$(basename "$file")
+    list=$work/$name/bench.f
+    log=$work/$name/sim.log
+
+    # the copy with its one line replaced, in the file list in place of the original
+    if ! python3 - "$file" "$case/replace.txt" "$copy" "$list" "$args" <<'PYTHON'
+import glob
+import json
+import sys
+
+path, replace, copy, listing, run = sys.argv[1:]
+old, new = [line.strip() for line in open(replace) if line.strip()]
+lines = open(path).read().split("\n")
+found = [index for index, line in enumerate(lines) if line.strip() == old]
+if len(found) != 1:
+    sys.exit(f"'{old}' is in {path} {len(found)} times, not once")
+line = lines[found[0]]
+lines[found[0]] = line[: len(line) - len(line.lstrip())] + new
+open(copy, "w").write("\n".join(lines))
+
+design = json.load(open("design.json"))
+if run not in design["bench"]["plusargs"]:
+    sys.exit(f"{run} is not a run of design.json")
+if path not in design["files"]:
+    sys.exit(f"{path} is not a file of design.json")
+files = sorted(glob.glob("tb/models/*.sv"))
+files += [copy if name == path else name for name in design["files"]]
+files += design["bench"]["files"]
+open(listing, "w").write("\n".join(files) + "\n")
+PYTHON
+    then
+        echo "FAIL $name (the copy or its file list could not be written)"
+        failed=$((failed + 1))
+        continue
+    fi
+
+    # shellcheck disable=SC2086
+    ${SIMULATE//FILE_LIST/$list} $args +period_ns=1.0 > "$log" 2>&1
+    status=$?
+    first=$(grep -m1 '^ERROR' "$log")
+    if [ "$status" -eq 0 ] && [ "$(grep -v '^$' "$log" | tail -n 1)" = "BENCH PASS" ]; then
+        echo "FAIL $name (the run passed)"
+        failed=$((failed + 1))
+    elif [[ "$first" == *"$expected"* ]]; then
+        echo "PASS $name (fails with: $first)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (exit $status, wanted a first failure with: $expected)"
+        if [ -n "$first" ]; then echo "    $first"; else tail -n 3 "$log" | sed 's/^/    /'; fi
+        failed=$((failed + 1))
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
