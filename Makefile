@@ -85,6 +85,7 @@ help:
 	@echo "                            and for the top its LEF, Liberty and SPEF for the chip"
 	@echo "make check-handoff          the top's views against its own timing and final DEF"
 	@echo "make test-handoff-cases     that check fails on damaged views"
+	@echo "make check-lef-release      the top's LEF pins and outline against release 1.1's"
 	@echo "make signoff                every level to GDS, then the whole sign-off of each"
 	@echo "make correlation            flow slack against sign-off's at the worst endpoints of both levels"
 	@echo "make ci                     all of the checks above that CI runs"
@@ -240,6 +241,13 @@ check-handoff: $(TOP_VIEWS) $(HANDOFF_TIMING) scripts/check_handoff.py
 test-handoff-cases: $(TOP_VIEWS) $(HANDOFF_TIMING) scripts/check_handoff.py
 	tests/cases/handoff_cases.sh $(BUILD)/cases $(TOP_VIEWS_DIR) $(CHECK_HANDOFF)
 
+# the top's LEF against release 1.1's pins and outline
+RELEASE_LEF_PINS := tests/reference/lanecodec_lef_pins_1.1.txt
+check_lef_release = $(PYTHON) scripts/lef_pins.py $(1) --against $(RELEASE_LEF_PINS)
+.PHONY: check-lef-release
+check-lef-release: $(TOP_VIEWS_DIR)/lanecodec.lef scripts/lef_pins.py
+	$(call check_lef_release,$(TOP_VIEWS_DIR)/lanecodec.lef)
+
 # picture of the placed layout, in um per pixel; the viewer draws at most 7200 pixels across
 PICTURE_RESOLUTION_lanecodec_chan := 0.05
 PICTURE_RESOLUTION_lanecodec := 0.07
@@ -347,25 +355,26 @@ equivalence-%: $(SCAN_DIR)/%.v $(BUILD)/%/synth.v
 signoff-early-%: $(BUILD)/%/3_place.odb signoff/%.toml
 	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def
 
-# The whole sign-off: the partition first, since the tops' check of levels
-# reads its result, then release 1.0's top and the ECO'd top, one run at a
-# time (a whole run of a top takes about 20 minutes and 36 GB). The project's
-# measurements then judge the ECO'd top, which is the one handed off.
+# Sign-off one level at a time, the partition first since the top's check
+# of levels reads its result, then the project's measurements on the top.
 .PHONY: layout signoff
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CHAN_VIEWS) $(TOP_VIEWS)
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = lanecodec_chan lanecodec lanecodec_$(ECO_NAME)
-signoff: layout eco-layout
+SIGNOFF_CONFIGS = lanecodec_chan lanecodec
+SIGNOFF_MEASUREMENTS := measure xcheck scan-shift-final check-handoff check-lef-release
+signoff: layout
 	@mkdir -p $(BUILD)/signoff
-	@for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $(SIGNOFF_FLAGS) signoff/$$config.toml > $(BUILD)/signoff/$$config.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/$$config.status; echo "$$config: $$(tail -n 1 $(BUILD)/signoff/$$config.log)"; done
-	@status=0; $(MAKE) --no-print-directory eco-measure || status=1; \
-	for config in $(SIGNOFF_CONFIGS); do test "$$(cat $(BUILD)/signoff/$$config.status)" = 0 || status=1; done; \
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $(SIGNOFF_FLAGS) signoff/$$config.toml > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
+	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff/$$config.log)"; done; \
+	for target in $(SIGNOFF_MEASUREMENTS); do \
+	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
+	  echo "$$target: $$(tail -n 1 $(BUILD)/signoff/$$target.log)"; done; \
 	exit $$status
 
 .PHONY: ci ci-chan ci-top test-floorplan-cases
-ci: unit function function-lanecodec_eco1 test-retry-limit-cases xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases
+ci: unit function test-retry-limit-cases xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases \
+  test-eco-layout-cases
 ci-chan: check-place-lanecodec_chan check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
   signoff-early-lanecodec_chan
 ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec
@@ -396,5 +405,5 @@ test-correlation-cases:
 script-%:
 	$(call layout,$(abspath $(SCRIPT)),$(or $(LOG),$(BUILD)/$*/logs/script.log),$(call level_env,$*))
 
-# ECO 1 and its layout in build/eco1
+# the ECO stage, for a change after a release
 include eco.mk

@@ -630,10 +630,11 @@ view                           release 1.1
 ``final.v``, ``final.gds``     rebuilt
 ============================== ==========================================
 
-``make eco-layout`` builds release 1.0 if needed, applies ECO 1 and writes the
-views into ``build/eco1/lanecodec/handoff``, the netlist into
-``build/eco1/lanecodec/final.v`` and the GDS into
-``build/eco1/lanecodec/final.gds``. ``make signoff`` builds them too.
+Release 1.1's views, netlist and GDS were written by the ECO stage into
+``build/eco1``. From release 2.0, ECO 1 is part of the sources and make
+builds the top from them like any other release. ``make check-lef-release``
+then compares the top's LEF with release 1.1's pins and outline and fails on
+any difference.
 
 The figures in the sections above are release 1.0's. Those that rest on the
 top's cells and routing can move with the ECO. The release 1.1 column comes

@@ -1,171 +1,110 @@
 Engineering changes
 ===================
 
-Release 1.0 of Ukulele-LaneCodec is frozen, so that make can still rebuild
-its databases from ``rtl/``, ``tb/``, ``design.json``, the constraints and
-the flow. A change after the release is carried in ``eco/`` as unified diffs
-against those sources, one folder for each ECO. ``make eco-source`` copies
-``rtl/``, ``tb/`` and ``design.json`` to ``build/eco1/src`` and applies the
-ECO's patches to the copy in name order (``scripts/eco_source.py``). A patch
-that does not apply cleanly, or that touches a file outside the copy, stops
-the step. The copy's ``design.json`` names the copy's own files, so the
-sign-off command and the simulator read the patched design while the
-release stays as it was. ``eco.mk`` holds the ECO's targets.
+An ECO changes a released top after its layout is done, without building
+the top again from synthesis. The release's RTL, bench and flow stay as
+they were, so that make still rebuilds its databases, and the change is
+carried as unified diffs against ``rtl/``, ``tb/`` and ``design.json`` in a
+folder ``eco/NAME``. The ECO stage in ``eco.mk`` applies them to a copy,
+synthesizes the patched top and edits the release's routed top to match.
+No ECO is defined in this checkout. ECO 1 (RETRY_LIMIT resets to 8) was
+carried this way in release 1.1 and was folded into the sources for release
+2.0, and its record is kept in ``runs/eco1.rst``.
 
-ECO 1: RETRY_LIMIT resets to 8
-------------------------------
+How the stage runs
+------------------
 
-ECO 1 makes release 1.1. The scheduler's start-up programs no RETRY_LIMIT,
-and the system's write-retry policy takes a channel out of service only after
-eight failed sends of one burst in a row. RETRY_LIMIT (address 0x02) therefore
-resets to 8 in every channel after ``dfi_rst_n``, where release 1.0 had 4.
-Its range of 1 to 15, the packet that sets it and everything else stay as
-they are.
+``make eco-source`` copies ``rtl/``, ``tb/`` and ``design.json`` to
+``build/NAME/src`` and applies the ECO's patches to the copy in name order
+(``scripts/eco_source.py``). A patch that does not apply cleanly, or that
+touches a file outside the copy, stops the step. The copy's
+``design.json`` names the copy's own files, so the sign-off command and the
+simulator read the patched design.
 
-==================  ============================================================
-patch               what it changes
-==================  ============================================================
-``rtl.patch``       ``cfg_dec`` loads 8 into ``retry_limit`` at reset
-``bench.patch``     the reference model, one bench run and the new run
-                    ``test=retry_limit_reset`` in ``tb/`` and ``design.json``
-==================  ============================================================
+``make eco-layout`` then runs a second make in ECO mode with
+``BUILD=build/NAME``. It synthesizes the patched top with the release's
+script and constraints and runs the functional ECO in place of the stages
+up to ``5_3_eco``:
 
-The bench patch changes the model and the bench as follows:
+#. The cone step (``scripts/eco_cones.py``) simulates the release's netlist
+   and the patched one on the same random values of their start points,
+   finds the registers whose next state differs, and cuts each patched cone
+   where a net computes the same function as a net that the layout already
+   has. A cut stands only where every value of its start points gives the
+   same result. The step fails when no register's next state differs.
+#. ``flow/functional_eco.tcl`` adds the new gates to the release's database,
+   sweeps the gates that feed nothing any more, places the new cells with
+   every other cell locked and routes only the nets whose pins changed.
 
-* ``RETRY_LIMIT_RESET`` is 8 in ``lanecodec_ref_pkg``.
-* The model took a RETRY_LIMIT packet in its own cycle, so a failure seen in
-  that cycle met the new limit. The Ukulele-LaneCodec interface (section
-  Registers) and the RTL apply it from the cycle after the packet, and the
-  model now does the same. No run of release 1.0 reached the difference,
-  because its packets in a failure cycle never changed the outcome of that
-  failure. The new run does reach it, and fails with the old model.
-* ``write_errors_max`` waited a fixed quarter of the run for channel 3's
-  stuck burst to fault. At ERR_LATENCY 48 each failure takes 55 cycles, so
-  the eighth comes after that quarter, and the run now waits for the fault
-  up to 8 times (ERR_LATENCY + 8) cycles more.
-* ``tb/README.rst`` stays release 1.0's, so its table of runs does not list
-  the new run. This section describes it instead.
+The fill, GDS, hand-off and view steps follow as in the release. The
+partition is the release's own, through the link
+``build/NAME/lanecodec_chan``, and make takes its files as they stand.
 
-The new run
-~~~~~~~~~~~
+The release's database is named by two settings:
 
-``+test=retry_limit_reset +seed=12`` is the twelfth run of the copy's
-``design.json``. In each round, every channel writes one burst, and the
-device flags each send of that burst until ``sch_fault`` rises. A round ends
-with ``dfi_rst_n``. The bench watches the burst at the ports alone: its
-symbols on ``phy_tx``, its tag on ``sch_wrp``, the flag on ``phy_err`` and
-``sch_fault``. It counts failures as flags in the cycle ERR_LATENCY after a
-send, and on every channel it checks that
+======================  ===================================================  ===========
+setting                 meaning                                              default
+======================  ===================================================  ===========
+``ECO_NAME``            the folder under ``eco/`` that holds the patches     empty
+``ECO_RELEASE_BUILD``   the build folder of the release                      ``build``
+``ECO_RELEASE_STAGE``   the stage of the release's top that the ECO edits    ``final``
+======================  ===================================================  ===========
 
-* ``sch_fault`` rises exactly 2 cycles after the flag of the failure that
-  reaches the expected limit, and never before it,
-* the burst was sent as many times as that limit, and offered on ``sch_wrp``
-  one time fewer.
+The top's netlist at ``final`` is the hand-off netlist ``final.v``. At any
+other stage it is written from that stage's database. The stage must be
+routed (``5_3_eco`` or ``final``), because the ECO routes only what it
+touched. A release in this checkout's build is brought up to date before the
+ECO. A release in another folder is taken as it stands and must be complete
+up to its hand-off views. Every ECO target fails with a message when
+``ECO_NAME`` is empty.
 
-The rounds follow the power-up reset:
+======================  ==============================================================
+target                  what it does
+======================  ==============================================================
+``eco-source``          the patched copy under ``build/NAME/src``
+``eco-function``        the sign-off command's function checks of the patched design
+``eco-layout``          the ECO'd top, its GDS and its views in ``build/NAME``
+``check-eco-lef``       the ECO'd top's LEF against the release's, by pins and outline
+``eco-measure``         the project's measurements on the ECO'd top, each logged to
+                        ``build/signoff/NAME-TARGET.log``
+======================  ==============================================================
 
-=========  ==================================================================
-round      RETRY_LIMIT packet, and the failure at which the fault must come
-=========  ==================================================================
-0          none since the power-up reset: failure 8, after seven replays
-1, 3,      one value per channel, so that the four rounds send every value
-5, 7       from 0 to 15 once (see below)
-2, 4,      none since the ``dfi_rst_n`` that ended the round before, which
-6, 8       had set a value other than 8: failure 8. Rounds 4 and 8 first
-           send a LANE_OFFSET packet and ERR_LATENCY 1 or 48
-=========  ==================================================================
+``check-eco-lef`` runs ``scripts/lef_pins.py`` on both LEF files. The
+script lists the outline and every pin's direction, use, layers and
+rectangles, and fails on any line that differs.
 
-In the packet rounds, 0 and 1 are sent before the burst. Value 0 is out of
-range and leaves 8, and value 1 faults at the first failure with no replay.
-The even values 2 to 6 are sent in the flag cycle just before failure n =
-value, so the fault comes at that failure only if the new limit holds from
-the next cycle. The odd values 3 to 7 are sent in the cycle in which failure
-n = value is seen, where the old limit of 8 still applies, so the fault comes
-one failure later. Values 8 to 15 are sent before the second failure and
-fault at failure value, which shows a limit above the reset value. Each
-round prints one line for each channel, for example::
+Setting up the next ECO
+-----------------------
 
-    retry round 1 channel 3: RETRY_LIMIT 3 in the cycle of failure 3, sch_fault after failure 4, expected after 4
+#. Make the change in a work tree, then write it as unified diffs against
+   the release into ``eco/NAME/``, for example ``rtl.patch`` for the RTL and
+   ``bench.patch`` for the bench, the model and ``design.json``'s runs. Keep
+   a bench run that fails on the release's RTL and passes on the patched
+   copy, and a case in ``tests/cases`` that shows it failing.
+#. Write ``signoff/lanecodec_NAME.toml`` as a copy of the top's
+   configuration with ``design = "build/NAME/src/design.json"`` and the
+   ``[files]`` of ``build/NAME/lanecodec``. Its ``[frozen]`` table starts
+   from the release's ``final.def`` and keeps the ports, pins, pin order,
+   outline, clock tree, placement and the M8 and M9 supply mesh, with the
+   removed gates as its only exceptions and the reason for them. Its goals
+   bound ``cells_added``, ``cells_removed``, ``cells_resized``,
+   ``cells_moved`` and ``nets_rerouted`` with the figures of the cone step
+   (``build/NAME/lanecodec/eco/cones.txt``).
+#. Run ``make eco-function ECO_NAME=NAME``, then ``make eco-layout`` and
+   ``make eco-measure`` with the same setting, and ``signoff run`` on the
+   new configuration. Set ``ECO_RELEASE_BUILD`` and ``ECO_RELEASE_STAGE``
+   when the release's database is not this checkout's final top.
+#. Add the configuration to ``SIGNOFF_CONFIGS`` and ``eco-measure`` to the
+   sign-off measurements while the ECO'd top is the one handed off.
 
-The run takes about 0.2 s in Verilator and 0.5 s in the simulator, and the
-twelve runs take about 2 s together, against the budget of 40 s.
+Cases
+-----
 
-Failing case
-~~~~~~~~~~~~
-
-``make test-eco-cases`` runs the patched bench in the simulator on release
-1.0's RTL (``rtl/`` with the copy's ``tb/``). Each case in
-``tests/cases/eco1_*`` names a run of the copy's ``design.json`` in
-``run.txt``, which must fail there and print the line in ``expected.txt``.
-The case ``eco1_release_rtl`` expects the new run's own check, not the
-model's, to fail first:
-
-.. code-block:: text
-
-    PASS eco1_release_rtl (fails with: ERROR cycle 127 channel 0: retry limit: sch_fault rose after 4 failures of burst 7e0000, expected after 8)
-    1 passed, 0 failed
-
-The script fails when the copy is missing, when the run is not in the copy's
-``design.json``, when the run passes, or when it fails otherwise. It was seen
-to fail on a run that passed (the patched RTL in place of release 1.0's) and
-on a wrong expected line. ``make ci`` runs the target.
-
-Results
-~~~~~~~
-
-``make eco-source`` and ``make function-lanecodec_eco1`` ran on the sources
-of commit 3d6ced0, with the sign-off command on 4 cores (about 15 minutes).
-``make function-lanecodec``, release 1.0's bench on release 1.0's RTL, ran
-from commit 8ceef04, whose release sources are the same, for comparison
-(about 10 minutes). Both verdicts are
-``SIGNOFF PARTIAL``, as for every ``--only`` run, with every check passed:
-
-==========  ===================================  =====================================
-check       release 1.0                          ECO 1
-==========  ===================================  =====================================
-lock        pass, 2 of 2 items                   pass, 1 of 1 item
-design      pass, 14 of 14 items                 pass, 14 of 14 items
-bench       pass, 11 runs (19 of 19 items)       pass, 12 runs (20 of 20 items)
-coverage    lines 100% (437 of 437), branches    lines 100% (437 of 437), branches
-            100% (174 of 174)                    100% (174 of 174)
-mutants     30 of 30, control 19 of 20           30 of 30, control 19 of 20
-==========  ===================================  =====================================
-
-In both runs one more mutant of each draw was replaced as proved equivalent.
-
-The control survivor is release 1.0's: ``~need_req`` stuck at 1 in
-``cfg_dec`` (``ack_fell`` of channel 1). ``make prove-need-req`` proved it
-equivalent at the top's ports on release 1.0's RTL. The ECO touches only the
-reset value of ``retry_limit``, which is outside that logic, but the proof
-was not run again on the patched RTL. ``mutants.csv`` gives the new run as
-the catching run of four mutants, among them the RETRY_LIMIT address compare
-of channel 0 stuck at 0, so that no packet is taken there.
-
-The draw holds no mutant of the new reset value. We therefore ran the new
-run by hand on edited copies of the patched ``cfg_dec``, and every copy
-failed it:
-
-===============================================  =========================================
-edit                                             first failure
-===============================================  =========================================
-reset value 9, 10 or 12                          ``sch_fault`` low after failure 8
-reset value 0                                    ``sch_fault`` rose after 1 failure
-no reset of ``retry_limit``                      ``sch_fault`` unknown (X) in the simulator
-8 restored at reset only before any packet       ``sch_fault`` rose after 1 failure, round 2
-packet takes effect a cycle late                 ``sch_fault`` low after failure 2, round 1
-packet takes effect in its own cycle             ``sch_fault`` rose after 3 failures,
-                                                 expected 4
-===============================================  =========================================
-
-These copies are not kept as cases.
-
-Not covered
-~~~~~~~~~~~
-
-* The Ukulele-LaneCodec interface (section Registers) still gives 4 as the
-  reset value. The ECO's patches reach only ``rtl/``, ``tb/`` and
-  ``design.json``, so the documents of release 1.1 need their own change.
-* ``make random-start`` and ``make xcheck`` run release 1.0's bench and RTL.
-  Neither runs the patched bench.
-* The bench's device drives the flags from the model's view of which sends
-  are recorded. The checks of the new run read only the ports.
+``make test-eco-layout-cases`` runs in CI on the placed top. The cone step
+must fail with "no register's next state differs" on the top's own
+``synth.v`` against the scan netlist of ``3_place.odb`` and its DEF.
+``make check-lef-release``, which runs in ``make signoff``, compares the
+top's hand-off LEF with ``tests/reference/lanecodec_lef_pins_1.1.txt``, the
+listing of release 1.1's hand-off LEF. The case gives the check that listing
+with ``dfi_clk`` moved by one grid step (0.001 um), and the check must fail
+on that pin alone. The listing itself must pass.

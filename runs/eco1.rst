@@ -6,7 +6,9 @@ on release 1.0's routed top. The figures below come from the ECO'd top that
 ``make eco-layout`` built at commit a09814d from the release 1.0 databases of
 commit e9184a8's design, and from its sign-off run (excerpt in
 ``runs/signoff-eco1.txt``). The flow's own timing comes from
-``build/eco1/lanecodec/logs/5_3_eco.log``.
+``build/eco1/lanecodec/logs/5_3_eco.log``. ECO 1 was folded into the
+sources for release 2.0, and its patches and sign-off configuration left the
+tree then. They are in the history up to release 1.1.
 
 The patch
 ---------

@@ -5,7 +5,7 @@ The released RTL, bench and design.json are copied as they stand into
 OUTPUT, and the ECO's patches are applied to the copy in name order. The
 copy's design.json then names its own files, relative to the project's
 root, so that the sign-off command and the bench read the patched design
-while rtl/ and tb/ keep release 1.0.
+while rtl/ and tb/ keep the release.
 
 A patch that does not apply cleanly, or that touches a file outside the
 copied folders, stops the step.
@@ -62,7 +62,7 @@ def main():
         sys.stdout.write(result.stdout)
         if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
             sys.stderr.write(result.stderr)
-            sys.exit(f"eco: {patch} does not apply cleanly to release 1.0's sources")
+            sys.exit(f"eco: {patch} does not apply cleanly to the release's sources")
         print(f"eco: applied {patch}")
 
     # the copy's design.json names the copy's files
