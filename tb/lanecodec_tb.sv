@@ -964,6 +964,16 @@ module lanecodec_tb;
     if (wr_latency_count == 0) fail_now("no write latency was measured");
   endtask
 
+  // full-rate writes on every channel again, then drained
+  task automatic resume_writes();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      policy[ch] = full_rate();
+      policy[ch].rx_pct = 50;
+    end
+    cycles(100);
+    drain();
+  endtask
+
   // ERR_LATENCY at its least or greatest
   task automatic run_write_errors(int latency, int length);
     configure_all(ADDR_ERR_LATENCY, latency);
@@ -1013,12 +1023,7 @@ module lanecodec_tb;
     // dfi_rst_n clears the fault, then every channel writes again
     drive_dfi_reset(8);
     settle();
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      policy[ch] = full_rate();
-      policy[ch].rx_pct = 50;
-    end
-    cycles(100);
-    drain();
+    resume_writes();
     for (int ch = 0; ch < CHANNELS; ch++) begin
       if (wm[ch].failures == 0) report(cycle, ch, "no failure was injected");
       if (wm[ch].accepted_in_failure == 0) report(cycle, ch, "no write was accepted in a failure cycle");
@@ -1513,13 +1518,7 @@ module lanecodec_tb;
       retry_round(2 * round + 2);
     end
 
-    // writes resume on every channel
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      policy[ch] = full_rate();
-      policy[ch].rx_pct = 50;
-    end
-    cycles(100);
-    drain();
+    resume_writes();
   endtask
 
   // ---------------------------------------------------------------------------
