@@ -80,7 +80,8 @@ Setting up the next ECO
    the release into ``eco/NAME/``, for example ``rtl.patch`` for the RTL and
    ``bench.patch`` for the bench, the model and ``design.json``'s runs. Keep
    a bench run that fails on the release's RTL and passes on the patched
-   copy, and a case in ``tests/cases`` that shows it failing.
+   copy. When the ECO is folded into the sources, a case in ``tests/cases``
+   keeps that failure, as the ``retry_limit_*`` cases do for ECO 1.
 #. Write ``signoff/lanecodec_NAME.toml`` as a copy of the top's
    configuration with ``design = "build/NAME/src/design.json"`` and the
    ``[files]`` of ``build/NAME/lanecodec``. Its ``[frozen]`` table starts
