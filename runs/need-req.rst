@@ -139,6 +139,32 @@ took 58 to 115 s per channel, and an earlier run of the same proofs gave
 times within 15 s of these. The last row is a separate run of
 ``prove.sh`` with ``RX_RESET_EDGES=3``.
 
+Release 2.0's RTL
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 folds ECO 1 into the sources, so ``cfg_dec`` now resets
+``retry_limit`` to 8 (commit 3ab30f9). That register is outside the logic of
+``ack_fell``, and we ran ``make prove-need-req`` again on the new RTL to
+confirm it. Every channel was proved again and both cases failed on
+``cfg_req`` as before:
+
+=================================  ==================  =================================  ======
+run                                environment         result                             time
+=================================  ==================  =================================  ======
+survivor, channel 0                legal               proved                             66 s
+survivor, channel 1                legal               proved                             121 s
+survivor, channel 2                legal               proved                             90 s
+survivor, channel 3                legal               proved                             231 s
+case ``need_req_short_rx_reset``   rx reset 2 edges    ``cfg_req`` differs, trace of      87 s
+                                                       232 steps
+case ``need_req_wait_ack``         legal, p = 1        ``cfg_req`` differs, trace of      119 s
+                                                       214 steps
+=================================  ==================  =================================  ======
+
+The whole target took 12 minutes with one thread, at a load of about 5 on
+15 cores. Channel 3 took three times as long as in the first run, with the
+same result. The run with ``RX_RESET_EDGES=3`` was not repeated.
+
 Cases
 -----
 
