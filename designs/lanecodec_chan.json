@@ -73,7 +73,8 @@
       "+test=resets_alone +seed=8",
       "+test=resets_together +seed=9",
       "+test=rx_slow +seed=10",
-      "+test=replay_scenarios +seed=11"
+      "+test=replay_scenarios +seed=11",
+      "+test=retry_limit_reset +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
