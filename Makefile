@@ -357,6 +357,8 @@ signoff-early-%: $(BUILD)/%/3_place.odb signoff/%.toml
 
 # Sign-off one level at a time, the partition first since the top's check
 # of levels reads its result, then the project's measurements on the top.
+# The sign-off runs stay on a line without $(MAKE), so that make -n only
+# prints them.
 .PHONY: layout signoff
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CHAN_VIEWS) $(TOP_VIEWS)
 SIGNOFF_FLAGS ?=
@@ -364,12 +366,13 @@ SIGNOFF_CONFIGS = lanecodec_chan lanecodec
 SIGNOFF_MEASUREMENTS := measure xcheck scan-shift-final check-handoff check-lef-release
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run $(SIGNOFF_FLAGS) signoff/$$config.toml > $(BUILD)/signoff/$$config.log 2>&1 || status=1; \
-	  echo "$$config: $$(tail -n 1 $(BUILD)/signoff/$$config.log)"; done; \
-	for target in $(SIGNOFF_MEASUREMENTS); do \
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run $(SIGNOFF_FLAGS) signoff/$$config.toml > $(BUILD)/signoff/$$config.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/$$config.status; echo "$$config: $$(tail -n 1 $(BUILD)/signoff/$$config.log)"; done
+	@status=0; for target in $(SIGNOFF_MEASUREMENTS); do \
 	  $(MAKE) --no-print-directory $$target > $(BUILD)/signoff/$$target.log 2>&1 || status=1; \
 	  echo "$$target: $$(tail -n 1 $(BUILD)/signoff/$$target.log)"; done; \
+	for config in $(SIGNOFF_CONFIGS); do test "$$(cat $(BUILD)/signoff/$$config.status)" = 0 || status=1; done; \
 	exit $$status
 
 .PHONY: ci ci-chan ci-top test-floorplan-cases
