@@ -77,7 +77,8 @@ The stage was tried once after the fold, with a patch that sets the reset
 value of RETRY_LIMIT back to 4, against release 1.1's ECO'd top in another
 build folder. The cone step found the 8 retry-limit registers, with 16 new
 cells and 16 dead ones, and the layout step ended at +5.8 ps of setup at SS
-in the flow's own timing, after moving three new cells to SLVT. The
+in the flow's own timing, after eleven new cells took LVT and three of
+those SLVT. The
 release's databases were left as they were. That layout was not signed off.
 
 Setting up the next ECO
