@@ -85,3 +85,17 @@ prove-need-req:
 	@status=0; for case in $(NEED_REQ_CASES); do \
 	  formal/need_req/prove.sh $(NEED_REQ)/cases/$$(basename $$case) $$case/replace.txt $$(cat $$case/expected.txt) \
 	    $$(cat $$case/parameters.txt 2>/dev/null) || status=1; done; exit $$status
+
+# The rx_demap survivor (out_valid without its reset) against the RTL, by a
+# proof that the partition's buffer sees the same writes under legal clocks
+# and resets, then its cases, each of which must fail: a change that does
+# show, and a reset too short
+DEMAP_VALID := $(BUILD)/demap_valid
+DEMAP_VALID_CASES = $(sort $(wildcard tests/cases/demap_valid_*))
+.PHONY: prove-demap-valid
+prove-demap-valid:
+	formal/demap_valid/prove.sh $(DEMAP_VALID)/survivor formal/demap_valid/survivor.txt PASS
+	@test -n "$(DEMAP_VALID_CASES)" || { echo "demap_valid: no case under tests/cases"; exit 1; }
+	@status=0; for case in $(DEMAP_VALID_CASES); do \
+	  formal/demap_valid/prove.sh $(DEMAP_VALID)/cases/$$(basename $$case) $$case/replace.txt $$(cat $$case/expected.txt) \
+	    $$(cat $$case/parameters.txt 2>/dev/null) || status=1; done; exit $$status

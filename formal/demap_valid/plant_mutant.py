@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Copy rx_demap as rx_demap_under_test, with one line replaced.
+
+The replacement file holds the line as written in the RTL and then the line
+that takes its place. Surrounding spaces don't count.
+"""
+
+import argparse
+import sys
+
+
+def replace_once(source, old, new, path):
+    found = [index for index, line in enumerate(source) if line.strip() == old]
+    if len(found) != 1:
+        sys.exit(f"plant_mutant: '{old}' is in {path} {len(found)} times, not once")
+    line = source[found[0]]
+    source[found[0]] = line[: len(line) - len(line.lstrip())] + new
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source")
+    parser.add_argument("replace")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    with open(args.replace) as handle:
+        lines = [line.strip() for line in handle if line.strip()]
+    if len(lines) != 2:
+        sys.exit(f"plant_mutant: {args.replace} must hold two lines, the old one and the new one")
+    if not all(line.startswith("out_valid <=") for line in lines):
+        sys.exit(f"plant_mutant: {args.replace} may change only an assignment of out_valid, the one output that the check compares")
+
+    with open(args.source) as handle:
+        source = handle.read().split("\n")
+    replace_once(source, lines[0], lines[1], args.source)
+    replace_once(source, "module rx_demap (", "module rx_demap_under_test (", args.source)
+
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(source))
+
+
+if __name__ == "__main__":
+    main()
