@@ -127,12 +127,19 @@ because the reader flattens the design and the environment's ``gclk`` was
 still a separate alias. No reset was ever released, which a search for a
 released reset confirmed. With that fixed (``opt_clean`` before the
 selection, and a minimum count of the environment's flops, which
-``prove.sh`` keeps), PDR had reached frame 4 of the survivor after 677 s,
-and a search of limited depth took about 70 s for each of the first three
-steps of the early-write case. Each frame holds both copies' data paths with
-their multipliers, which the solver must show equal through flops that are
-equal only by assumption. We stopped these runs and took the smaller proof
-above.
+``prove.sh`` keeps), neither run gave an answer within its limit of 900 s.
+
+=================================  ==========================================
+run of the miter                   state at the limit
+=================================  ==========================================
+survivor, legal                    PDR at frame 1 after 758 s
+survivor, rx reset of 1 edge       PDR at frame 4 after 677 s
+early-write case, bounded search   3 steps searched in about 70 s, stopped
+=================================  ==========================================
+
+Each frame holds both copies' data paths with their multipliers, which the
+solver must show equal through flops that are equal only by assumption. We
+took the smaller proof above instead.
 
 The same alias question applies to ``formal/need_req/prove.sh``: its
 selection of the environment's flops (``w:gclk %co:+[CLK] t:$dff %i``, after
