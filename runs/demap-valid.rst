@@ -121,8 +121,8 @@ and the pairs were asserted equal as steps of the proof. The merge of the
 cells that both copies share took out the transmit path and the receive input
 register.
 
-The first run proved it in 698 s, and so did the early-write case, which
-must fail. The environment's flops had not been moved to the global clock,
+The first run proved it in 698 s, and the early-write case, which must
+fail, was proved as well (166 s). The environment's flops had not been moved to the global clock,
 because the reader flattens the design and the environment's ``gclk`` was
 still a separate alias. No reset was ever released, which a search for a
 released reset confirmed. With that fixed (``opt_clean`` before the
