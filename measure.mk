@@ -148,6 +148,8 @@ test-measure-cases:
 # the plan's limits (MAX:P95 in um)
 SPARE_LIMIT_lanecodec_chan ?= 18:15
 SPARE_LIMIT_lanecodec ?= 22:18
+# The strip under the top's row holds no spares (the plan, section Spare cells).
+SPARE_APART ?= lanecodec=0:0:473.904:3.072
 spare-reach: export PYTHONDONTWRITEBYTECODE = 1
 .PHONY: spare-reach test-spare-reach-cases
 spare-reach:
@@ -155,6 +157,7 @@ spare-reach:
 	  --design $(foreach level,$(MEASURE_LEVELS),$(level)=$(BUILD)/$(level)/$(call measure_stage,$(level)).def) \
 	  --stage $(foreach level,$(MEASURE_LEVELS),$(level)=$(call measure_stage,$(level))) \
 	  --limit $(foreach level,$(MEASURE_LEVELS),$(level)=$(SPARE_LIMIT_$(level))) --lef $(MEASURE_LEFS) \
+	  $(if $(SPARE_APART),--apart $(SPARE_APART)) \
 	  --liberty tt $(LIBERTY_TT) --liberty ss $(LIBERTY_SS) --json $(MEASURE)/spare_reach.json)
 
 # the spare-reach check must fail on a level whose spares stand far from its registers

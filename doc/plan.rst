@@ -576,26 +576,36 @@ The partition takes a grid of 5 by 5 over its whole core, 15.55 um across and
 leaves to the top on M4 to M6 takes clusters too, since cells there route on
 M2 and M3.
 
-The top's standard-cell area has three parts in each channel, and each gets
-a grid of its own:
+The top's standard-cell area has three parts in each channel. The band and
+the column under the data SRAM get a grid each:
 
 ======================================= ======== ================ ========
 part (each of four channels)            clusters pitch (um)       reach
 ======================================= ======== ================ ========
 band above the partition and its gap    4 x 2    20.3 x 11.15     15.7 um
 column under the data SRAM              2 x 3    16.6 x 14.4      15.5 um
-strip under the row                     5 x 1    23.5             13.0 um
 ======================================= ======== ================ ========
 
 The band is 81.2 um across and 22.3 um high, since the data SRAM stands at
 the north end of its column. The reach is half the pitch across plus half
 the pitch up. The 2.2 um strip east of the last data SRAM gets three more
 clusters, at 25, 55 and 80 um up, because it holds part of channel 3's write
-input registers. The top then has 79 clusters.
+input registers. The top then has 59 clusters.
+
+The strip under the row has no spares. Its rows end 1 um below the
+partitions, so only five rows of 2.5 um are free for cells, and it carries
+every PHY wire of its channel. Five clusters per channel there (and three in
+a second try) tripled the global-route overflow in channel 0's strip and over
+partition 0 beside it, and global routing or detailed routing then failed
+(the record Spare cells, section What failed). Its 732 registers, most of
+them ``rx_cap``'s, are up to 89 um from a spare, so a change to them is not a
+metal-only change. The spare-reach check shows them apart and does not judge
+them.
 
 Applied to release 1.1's final layouts, these grids put every register of
 the partition within 14.5 um of a cluster's centre (12.2 um for 95% of them)
-and every register of the top within 16.5 um (13.0 um). The limits of the
+and every register of the top outside the strip within 16.5 um (13.0 um).
+The limits of the
 spare-reach check allow about 3 um more for the spare's place within its
 cluster and for the cluster's place near its grid point:
 
@@ -638,22 +648,22 @@ level            clusters spare area routed cells   share      leakage TT/SS
                           (um2)      in 1.1 (um2)              (nW)
 ================ ======== ========== ============== ========== ==============
 ``lanecodec_chan`` 25     37.9       3,035.2        1.25%      390 / 3,690
-``lanecodec``    79       119.8      6,836.7        1.75%      1,240 / 11,640
+``lanecodec``    59       89.5       6,836.7        1.31%      930 / 8,700
 ================ ======== ========== ============== ========== ==============
 
 The leakage is the kit's Liberty figure for each cell with its inputs low,
 summed over both supply pins, and for the flop averaged over its stored
 value. The LVT cells leak about ten times what RVT cells would, and the
-whole block's spares (four partitions and the top) leak about 26 uW at SS
-and 2.8 uW at TT, against the top's 122 mW. The power figures of release 2.0
+whole block's spares (four partitions and the top) leak about 23 uW at SS
+and 2.5 uW at TT, against the top's 122 mW. The power figures of release 2.0
 show it.
 
 The outline stays frozen, so the spares take their area from the placement
 margin. They are placed after global placement, so the utilization targets
 at the floorplan (54% and 52%) still count the synthesized netlist with its
 scan swap and port buffers as before. With the spares counted the same way
-the partition would stand at 54.6% and the top at 52.4%. After routing they
-raise utilization by about 0.7 and 0.5 points, to about 58% and 60%.
+the partition would stand at 54.6% and the top at 52.3%. After routing they
+raise utilization by about 0.7 and 0.4 points, to about 58% and 60%.
 
 Spares are counted in routed utilization and in the denominators of the cell
 shares (hold cells, SLVT). They are never hold cells, since hold cells are

@@ -80,10 +80,14 @@ def percentile(values, share):
     return ordered[min(len(ordered) - 1, int(share * len(ordered)))]
 
 
-def measure(def_path, masters, sequential, corners, skip_kinds):
+def inside(point, boxes):
+    return any(x0 <= point[0] <= x1 and y0 <= point[1] <= y1 for x0, y0, x1, y1 in boxes)
+
+
+def measure(def_path, masters, sequential, corners, skip_kinds, apart):
     design = read_def(def_path)
     units = design["units"]
-    registers, spares = [], {}
+    registers, spares, outside = [], {}, []
     area = 0.0
     count = 0
     clusters = set()
@@ -109,17 +113,21 @@ def measure(def_path, masters, sequential, corners, skip_kinds):
             if kind.group(1) not in skip_kinds:
                 spares.setdefault(kind.group(1), []).append(center(component, master, units))
         elif master_name in sequential:
-            registers.append(center(component, master, units))
+            place = center(component, master, units)
+            (outside if inside(place, apart) else registers).append(place)
     if not registers:
         raise Missing(f"{def_path} has no registers")
     if not spares:
         raise Missing(f"{def_path} has no spares")
-    reach = {}
+    reach, apart_reach = {}, {}
     for kind, places in sorted(spares.items()):
         distances = [min(abs(x - sx) + abs(y - sy) for sx, sy in places) for x, y in registers]
         reach[kind] = {"count": len(places), "max_um": round(max(distances), 2),
                        "p95_um": round(percentile(distances, 0.95), 2)}
-    return {"def": def_path, "registers": len(registers), "clusters": len(clusters),
+        if outside:
+            apart_reach[kind] = round(max(min(abs(x - sx) + abs(y - sy) for sx, sy in places) for x, y in outside), 2)
+    return {"def": def_path, "registers": len(registers), "registers_apart": len(outside),
+            "apart_max_um": apart_reach, "clusters": len(clusters),
             "spares": count, "spare_area_um2": round(area, 3),
             "leakage_nw": {corner: round(value * 1e9, 1) for corner, value in leakage.items()}, "reach": reach}
 
@@ -132,11 +140,22 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", action="append", required=True,
                         help="CORNER FILE...; the first corner's files also tell the registers")
+    parser.add_argument("--apart", nargs="*", default=[],
+                        help="LEVEL=X0:Y0:X1:Y1 in um, an area that the plan leaves without spares; its registers "
+                        "are shown apart and not judged")
     parser.add_argument("--skip-kind", nargs="*", default=["TIELO"], help="kinds that are the clusters' own ties")
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
     designs, limits, stages = pairs(args.design), pairs(args.limit), pairs(args.stage)
+    apart = {}
+    for value in args.apart:
+        level, _, box = value.partition("=")
+        try:
+            x0, y0, x1, y1 = (float(number) for number in box.split(":"))
+        except ValueError:
+            sys.exit(f"spare_reach: can't read the area {value!r}")
+        apart.setdefault(level, []).append((x0, y0, x1, y1))
     faults = []
     figures = {"levels": {}, "faults": faults}
     try:
@@ -159,7 +178,7 @@ def main():
             continue
         most, p95 = (float(value) for value in limits[level].split(":"))
         try:
-            found = measure(def_path, masters, sequential, corners, set(args.skip_kind))
+            found = measure(def_path, masters, sequential, corners, set(args.skip_kind), apart.get(level, []))
         except Missing as problem:
             faults.append(f"{level}: {problem}")
             continue
@@ -189,6 +208,12 @@ def main():
                 + [f"leakage {c} nW" for c in corners], summary))
     print("\nSpare cells include the clusters' tie cells, which the reach leaves out. Leakage is the "
           "Liberty figure of each spare with its inputs low.")
+    for level, found in figures["levels"].items():
+        if found["registers_apart"]:
+            farthest = max(found["apart_max_um"].values())
+            print(f"{level}: {found['registers_apart']} registers stand in areas that the plan leaves without "
+                  f"spares ({', '.join(':'.join(f'{v:g}' for v in box) for box in apart[level])}), up to "
+                  f"{farthest:.1f} um from a spare; they are not judged.")
     write_json(args.json, figures)
     for fault in faults:
         print(f"FAIL {fault}")

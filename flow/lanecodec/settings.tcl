@@ -120,10 +120,11 @@ array set place_settings {
 }
 
 # spares
-# Per channel a 4 x 2 grid over the band above the partition and its gap, 2 x 3
-# under the data SRAM and 5 x 1 in the strip under the row, and three
-# clusters in the strip east of the last data SRAM (the plan, section Spare
-# cells).
+# Per channel a 4 x 2 grid over the band above the partition and its gap and
+# 2 x 3 under the data SRAM, and three clusters in the strip east of the last
+# data SRAM (the plan, section Spare cells). The strip under the row has
+# none, because clusters there made channel 0's PHY wiring fail global
+# routing.
 set spare_settings(cells) {
     {SDFHx1_ASAP7_75t_L 1 a} {XOR2x2_ASAP7_75t_L 1 a} {AO22x1_ASAP7_75t_L 1 a} {BUFx2_ASAP7_75t_L 1 a}
     {TIELOx1_ASAP7_75t_L 1 a}
@@ -137,7 +138,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
     set x0 [expr {2.304 + 117.504 * $channel}]
     set sram [expr {$x0 + 82.224}]
     lappend spare_settings(grids) [list $x0 71.922 [expr {$x0 + 81.224}] 94.23 4 2] \
-        [list $sram 3.072 [expr {$sram + 33.25}] 46.204 2 3] [list $x0 0.54 [expr {$x0 + 117.504}] 3.072 5 1]
+        [list $sram 3.072 [expr {$sram + 33.25}] 46.204 2 3]
 }
 set spare_settings(points) {{472.4 25.0} {472.4 55.0} {472.4 80.0}}
 
@@ -197,6 +198,7 @@ array set route_settings {
     adjustment 0.15
     congestion_iterations 100
     end_iteration 64
+    cleanup_rounds 2
     eco_rounds 4
     eco_setup_margin 9
     eco_hold_margin 5

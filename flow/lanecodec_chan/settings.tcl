@@ -121,6 +121,7 @@ array set route_settings {
     adjustment 0.25
     congestion_iterations 100
     end_iteration 64
+    cleanup_rounds 2
     eco_rounds 3
     eco_setup_margin 0
     eco_hold_margin 5
