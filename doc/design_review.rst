@@ -132,7 +132,7 @@ numbers against release 1.1's layouts.
    * - SP1
      - The top's band grid ran over the data SRAMs, which reach the core's north edge, so 20 of 86 cluster centres fell on a macro and the stated reach counted clusters that can't be placed. Without them a register of ``u_wr_in3`` in the strip east of the last SRAM is 35.9 um from a spare.
      - serious
-     - The band grid spans the partition and its gap alone (4 x 2), and the east strip has three clusters: 79 at the top, 16.5 um of reach on release 1.1's registers.
+     - The band grid spans the partition and its gap alone (4 x 2), and the east strip has three clusters, 16.5 um of reach on release 1.1's registers outside the strip under the row.
      - ``make spare-reach`` on the final DEFs in ``make signoff``. The spare step also stops when a grid point has no free site within 8 um, as it did at the first top placement.
    * - SP2
      - The partition's 10 um east strip is left to the top on M4 to M6, so an M4 or M5 wire of a metal-only change to one of its five clusters would clash with the top's wires, seen only in the merged top's checks.
@@ -171,6 +171,6 @@ numbers against release 1.1's layouts.
      - ``make spare-reach`` (INVx2 LVT at TT reads 1,040.85 pW with its input low).
    * - SP9
      - One strip cluster per channel stands where the strip under the row is 70 to 97% full, where extra cells once made global routing fail.
-     - minor
-     - The top's global route with the spares is read for overflow at the strip clusters.
-     - The top's global route in ``make signoff`` (``runs/spares.rst``).
+     - serious
+     - The finding held for the whole strip, not one point. Five and then three clusters per channel there made channel 0's PHY wiring fail routing, so the strip holds no spares, and its 732 registers are not in reach of a metal-only change.
+     - The global routes of the trials (the record Spare cells). ``make spare-reach`` shows the strip's registers apart. Open: a change to ``rx_cap``'s strip registers needs new cells.

@@ -60,6 +60,24 @@ if {[info exists ct(late_pins)]} {
 # register behind it.
 set_dont_touch [get_cells $ct(fixed_cells)]
 
+# Registers whose leaves are all low-threshold buffers run ahead of those
+# behind the RVT clock gates at SS and behind them at FF. Where the settings
+# name such registers, each of their leaf nets gets one RVT buffer in front of
+# them, whose delay scales over the corners as the gates' does.
+if {[info exists ct(same_kind_pins)]} {
+    lassign $ct(same_kind_pins) pattern master
+    set groups {}
+    foreach pin [get_pins $pattern] {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    foreach net [dict keys $groups] {
+        set name [string map {/ _ . _ [ _ ] _} $net]_late
+        insert_buffer -buffer_cell $master -load_pins [get_pins [dict get $groups $net]] \
+            -buffer_name ${name}_buffer -net_name $name
+    }
+    puts "cts: [dict size $groups] leaves of $pattern behind $master"
+}
+
 # The spare flops stay free until the tree is built, since a dont_touch flop
 # stops the tree builder.
 set_dont_touch [get_cells spare_*_SDFH*]
