@@ -2,6 +2,7 @@
 """Insertion delay, skew and clock-network slew of the flat design, from the record file of each corner."""
 
 import argparse
+import re
 import fnmatch
 import os
 import sys
@@ -9,6 +10,7 @@ from collections import defaultdict
 
 from flat_tables import Missing, check_fields, header, number, ps, read_records, session_faults, table, write_json
 
+SPARE_CLOCK = re.compile(r"(^|/)spare_\d+_SDFH\w*/CLK$")
 CLOCK_FIELDS = {"clock": 4, "sink": 7, "unclocked": 5, "slew_limit": 5, "slew": 7, "slew_pins": 3}
 
 
@@ -144,11 +146,16 @@ def main():
             found = result["modes"].setdefault(mode, {"clocks": {}, "slew": None})
 
             # A register that no clock reaches has no insertion delay to meet.
-            found["unclocked"] = len(unclocked[mode])
-            if unclocked[mode]:
-                levels = sorted({sink["level"] for sink in unclocked[mode]})
-                faults.append(f"{mode} {name}: {len(unclocked[mode])} registers without a clock, in "
-                              f"{' '.join(levels)}, such as {unclocked[mode][0]['pin']}")
+            # Unused spare flops are the one kind allowed: their clock is tied
+            # low until a metal-only change puts them to use.
+            spares = [sink for sink in unclocked[mode] if SPARE_CLOCK.search(sink["pin"])]
+            others = [sink for sink in unclocked[mode] if not SPARE_CLOCK.search(sink["pin"])]
+            found["unclocked"] = len(others)
+            found["unclocked_spares"] = len(spares)
+            if others:
+                levels = sorted({sink["level"] for sink in others})
+                faults.append(f"{mode} {name}: {len(others)} registers without a clock, in "
+                              f"{' '.join(levels)}, such as {others[0]['pin']}")
 
             for clock in clocks[mode]:
                 flops = [s for s in sinks[mode] if s["clock"] == clock and s["kind"] == "flop"]
@@ -331,6 +338,10 @@ def main():
     elif figures["corners"]:
         print("\nThe SDCs set no clock-path slew limit (set_max_transition -clock_path), so clock-network slew is not checked.")
     figures["clock_slew_limited"] = slew_limited
+    spare_counts = {mode["unclocked_spares"] for data in figures["corners"].values() for mode in data["modes"].values()}
+    if spare_counts - {0}:
+        print(f"\n{max(spare_counts)} unused spare flops have no clock, since their clocks are tied low, and are "
+              "left out of every figure.")
 
     sessions = [data["session"] for data in figures["corners"].values()]
     if sessions:

@@ -191,17 +191,18 @@ set cts_settings(root_pitch) 60
 
 # routing
 # The ECO's margins are the largest amount by which the flow's timing read
-# better than sign-off's on the same routed top (runs/correlation.rst, ECO
-# margins): 8.1 ps of setup, on input-port paths in shift, and 4.8 ps of
-# hold, each rounded up to a whole ps.
+# better than sign-off's on release 2.0's routed top (make correlation, the
+# record Spare cells): 3.5 ps of setup, and 11.1 ps of hold at FF on the PHY
+# inputs into rx_cap in shift, each rounded up to a whole ps. Hold at SS reads
+# up to 18.7 ps better there, but SS keeps 7 ps or more of hold at sign-off.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
     end_iteration 64
     cleanup_rounds 2
-    eco_rounds 4
-    eco_setup_margin 9
-    eco_hold_margin 5
+    eco_rounds 6
+    eco_setup_margin 4
+    eco_hold_margin 12
     eco_slew_buffer BUFx2_ASAP7_75t_R
     repair 0
 }
