@@ -49,6 +49,8 @@ while {([failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow])
     global_route -start_incremental
     foreach name $slow {
         set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+        set loads [lmap pin $loads { expr {[[$block findInst [get_full_name [$pin instance]]] isDoNotTouch] ? [continue] : $pin} }]
+        if {![llength $loads]} continue
         set location [lmap value [[$block findInst $name] getLocation] { dbu_to_microns $value }]
         insert_buffer -buffer_cell $rt(eco_slew_buffer) -load_pins $loads -location $location \
             -buffer_name ${name}_drive -net_name ${name}_drive_net
@@ -85,6 +87,45 @@ while {([failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow])
     report_scenes "eco $round"
     set slow [slow_hold_buffers]
     puts "eco $round: [llength $slow] hold buffers over the slew limit"
+}
+
+# Where the settings name endpoints whose hold the flow reads better than
+# sign-off by more than the ECO's margin, each one still under its own margin
+# gets a delay cell in front of it, and only the nets that changed are laid
+# again.
+if {[info exists rt(eco_hold_pins)]} {
+    lassign $rt(eco_hold_pins) pattern margin cell
+    set before [lmap inst [$block getInsts] { $inst getName }]
+    global_route -start_incremental
+    set added 0
+    foreach pin [get_pins $pattern] {
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack >= $margin} continue
+        set name hold_port_[string map {/ _ . _ [ _ ] _ $ _} [get_full_name $pin]]
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+        incr added
+    }
+    detailed_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $before} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    connect_supplies
+    puts "eco: $added delay cells before $pattern under $margin ps of hold"
+    lassign [split $pl(signal_layers) -] bottom top
+    detailed_route -output_drc $results/reports/5_3_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+        -droute_end_iter $rt(end_iteration) -verbose 1
+    estimate_wires extracted
+    report_scenes "eco ports"
 }
 
 check_placement -verbose

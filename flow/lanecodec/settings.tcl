@@ -190,22 +190,25 @@ set cts_settings(root_ways) {scan_clk u_dfi_clk_mux.u_clock_select/B1}
 set cts_settings(root_pitch) 60
 
 # routing
-# The ECO's margins are the largest amount by which the flow's timing read
-# better than sign-off's on release 2.0's routed top (make correlation, the
-# record Spare cells): 3.5 ps of setup, and 11.1 ps of hold at FF on the PHY
-# inputs into rx_cap in shift, each rounded up to a whole ps. Hold at SS reads
-# up to 18.7 ps better there, but SS keeps 7 ps or more of hold at sign-off.
+# The ECO's margins cover the most by which the flow's timing read better
+# than sign-off's on release 2.0's routed top (make correlation, the record
+# Spare cells): 3.5 ps of setup, within the 9 ps kept from release 1.0, and
+# at most 2.6 ps of hold on every path but the PHY inputs into rx_cap in
+# shift, where it read 11.1 ps better at FF. A hold margin of 12 ps on every
+# path took the ECO to -223 ps of setup in its first round, so those inputs
+# alone get a delay cell each where the flow reads under 12 ps of hold.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
     end_iteration 64
     cleanup_rounds 2
-    eco_rounds 6
-    eco_setup_margin 4
-    eco_hold_margin 12
+    eco_rounds 4
+    eco_setup_margin 9
+    eco_hold_margin 5
     eco_slew_buffer BUFx2_ASAP7_75t_R
     repair 0
 }
+set route_settings(eco_hold_pins) {u_rx_cap*.rx_sym*/D 12 HB1xp67_ASAP7_75t_R}
 
 # fill
 set fill_settings(cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
