@@ -150,9 +150,10 @@ set spare_settings(points) {{472.4 25.0} {472.4 55.0} {472.4 80.0}}
 #
 # In shift the rx_cap registers hang off the dfi_clk trunk through their
 # test mux, 75 to 125 ps behind its input in flat timing of the routed top.
-# That input goes on a branch 250 ps ahead of the mean register, so rx_cap
-# shifts 50 to 140 ps early and the PHY inputs need no delay cells for hold
-# in shift. This leaves scan_clk about 160 ps of skew in shift. A branch only
+# That input goes on a branch 280 ps ahead of the mean register, so rx_cap
+# shifts early and the PHY inputs need no delay cells for hold in shift. At
+# 250 ps sign-off read -5.1 ps of hold at FF on channel 0's inputs, 11 ps
+# less than the flow. This leaves scan_clk about 160 ps of skew in shift. A branch only
 # 120 ps ahead added about 1,000 hold cells in the strip under the
 # partitions, and global routing then failed there.
 array set cts_settings {
@@ -170,7 +171,7 @@ array set cts_settings {
 set cts_settings(early_pins) {
     u_replay*.u_data_ram.u_ram/clk 80 own
     u_replay*.u_tag_ram.u_ram/clk 80 own
-    u_rx_cap*.u_rx_clk_mux.u_clock_select/B1 250 all
+    u_rx_cap*.u_rx_clk_mux.u_clock_select/B1 280 all
 }
 # In the functional mode the rx_cap registers of each channel sit behind
 # their test mux, which the tree builder balances against the partition's
@@ -194,9 +195,10 @@ set cts_settings(root_pitch) 60
 # than sign-off's on release 2.0's routed top (make correlation, the record
 # Spare cells): 3.5 ps of setup, within the 9 ps kept from release 1.0, and
 # at most 2.6 ps of hold on every path but the PHY inputs into rx_cap in
-# shift, where it read 11.1 ps better at FF. A hold margin of 12 ps on every
-# path took the ECO to -223 ps of setup in its first round, so those inputs
-# alone get a delay cell each where the flow reads under 12 ps of hold.
+# shift, where it read 11.1 ps better at FF. The rx_cap shift branch runs 30
+# ps further ahead for those (see the clock tree). A hold margin of 12 ps on
+# every path cost the ECO 223 ps of setup, and delay cells on those inputs
+# alone found no room in channel 0's strip and cost as much.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
@@ -208,7 +210,6 @@ array set route_settings {
     eco_slew_buffer BUFx2_ASAP7_75t_R
     repair 0
 }
-set route_settings(eco_hold_pins) {u_rx_cap*.rx_sym*/D 12 HB1xp67_ASAP7_75t_R}
 
 # fill
 set fill_settings(cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
