@@ -195,10 +195,10 @@ set cts_settings(root_pitch) 60
 # than sign-off's on release 2.0's routed top (make correlation, the record
 # Spare cells): 3.5 ps of setup, within the 9 ps kept from release 1.0, and
 # at most 2.6 ps of hold on every path but the PHY inputs into rx_cap in
-# shift, where it read 11.1 ps better at FF. The rx_cap shift branch runs 30
-# ps further ahead for those (see the clock tree). A hold margin of 12 ps on
-# every path cost the ECO 223 ps of setup, and delay cells on those inputs
-# alone found no room in channel 0's strip and cost as much.
+# shift, where it read 11.1 ps better at FF. A hold margin of 12 ps on every
+# path cost the ECO 223 ps of setup. With the rx_cap shift branch further
+# ahead (see the clock tree), the few of those inputs still under 12 ps of
+# flow hold get a delay cell each.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
@@ -210,6 +210,7 @@ array set route_settings {
     eco_slew_buffer BUFx2_ASAP7_75t_R
     repair 0
 }
+set route_settings(eco_hold_pins) {u_rx_cap*.rx_sym*/D 12 HB1xp67_ASAP7_75t_R}
 
 # fill
 set fill_settings(cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
