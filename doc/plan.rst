@@ -643,13 +643,13 @@ power mesh and stay as they are, as they did in ECO 1.
 Budget
 ~~~~~~
 
-================ ======== ========== ============== ========== ==============
-level            clusters spare area routed cells   share      leakage TT/SS
-                          (um2)      in 1.1 (um2)              (nW)
-================ ======== ========== ============== ========== ==============
-``lanecodec_chan`` 25     37.9       3,035.2        1.25%      390 / 3,690
-``lanecodec``    59       89.5       6,836.7        1.31%      930 / 8,700
-================ ======== ========== ============== ========== ==============
+================== ======== ========== ============== ========== ==============
+level              clusters spare area routed cells   share      leakage TT/SS
+                            (um2)      in 1.1 (um2)              (nW)
+================== ======== ========== ============== ========== ==============
+``lanecodec_chan`` 25       37.9       3,035.2        1.25%      390 / 3,690
+``lanecodec``      59       89.5       6,836.7        1.31%      930 / 8,700
+================== ======== ========== ============== ========== ==============
 
 The leakage is the kit's Liberty figure for each cell with its inputs low,
 summed over both supply pins, and for the flop averaged over its stored
