@@ -458,6 +458,12 @@ class Checker:
                 if inst != "PIN" and self.is_output(components.get(inst, {}).get("master", ""), pin):
                     output_net[inst] = net
         port_net = {pin: net for net, pins in self.design["nets"].items() for inst, pin in pins if inst == "PIN"}
+
+        # Unused spare flops keep their scan input on their cluster's tie and
+        # stand on no chain; a spare that a change has put to use counts.
+        spares = {n for n in flops if n.startswith("spare_") and self.pin_net.get((n, "SI"), "").startswith("spare_")}
+        self.figures["unused_spare_flops"] = len(spares)
+        flops -= spares
         exclude = tcl_list(scan.get("end_exclude", ""))
         seen = set()
         lengths = []
