@@ -4,37 +4,37 @@ lanecodec,bench_rd_latency_cycles,11
 lanecodec,bench_sustained_end_ns,2446
 lanecodec,bench_sustained_start_ns,1446
 lanecodec,bench_wr_latency_cycles,5
-lanecodec,cell_area_um2,6836.74
+lanecodec,cell_area_um2,6955.23
 lanecodec,core_area_um2,44319.1
 lanecodec,die_area_um2,44911.9
-lanecodec,excepted_endpoints,466
+lanecodec,excepted_endpoints,464
 lanecodec,exceptions,14
-lanecodec,hold_slack_ns,0.002611
+lanecodec,hold_slack_ns,0.000191
 lanecodec,max_delays_ns,1
 lanecodec,period_ns,1
-lanecodec,power_mw,122.355
-lanecodec,setup_slack_ns,0.00904
-lanecodec,synth_cells,24111
-lanecodec,timed_endpoints,54182
-lanecodec,wire_length_um,650526
+lanecodec,power_mw,123.066
+lanecodec,setup_slack_ns,0.003046
+lanecodec,synth_cells,23904
+lanecodec,timed_endpoints,54180
+lanecodec,wire_length_um,661683
 lanecodec_chan,bench_bursts_per_kcycle,1000
 lanecodec_chan,bench_rd_latency_cycles,11
 lanecodec_chan,bench_sustained_end_ns,2446
 lanecodec_chan,bench_sustained_start_ns,1446
 lanecodec_chan,bench_wr_latency_cycles,5
-lanecodec_chan,cell_area_um2,3035.25
+lanecodec_chan,cell_area_um2,3097.17
 lanecodec_chan,core_area_um2,5269.8
 lanecodec_chan,die_area_um2,5413.26
 lanecodec_chan,excepted_endpoints,634
 lanecodec_chan,exceptions,18
-lanecodec_chan,hold_slack_ns,0.006468
+lanecodec_chan,hold_slack_ns,0.008405
 lanecodec_chan,max_delays_ns,1
 lanecodec_chan,period_ns,1
-lanecodec_chan,power_mw,12.3928
-lanecodec_chan,setup_slack_ns,0.041562
+lanecodec_chan,power_mw,12.458
+lanecodec_chan,setup_slack_ns,0.039879
 lanecodec_chan,synth_cells,16355
 lanecodec_chan,timed_endpoints,17346
-lanecodec_chan,wire_length_um,109038
+lanecodec_chan,wire_length_um,109846
 lanecodec_eco1,bench_bursts_per_kcycle,1000
 lanecodec_eco1,bench_rd_latency_cycles,11
 lanecodec_eco1,bench_sustained_end_ns,2446
