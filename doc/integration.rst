@@ -662,3 +662,28 @@ static drop of the top           1.40% VDD, 1.24% VSS     1.40% VDD, 1.24% VSS
 signal metal near the edges      as in Keep-out           as 1.0, same LEF
 unjudged DRC markers             67,773                   67,779
 ================================ ======================== ==============================================
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a full-layer respin of both levels in release 1.1's outline,
+pins, floorplan and clock structure. For the chip it changes the following.
+
+* RETRY_LIMIT resets to 8, as in release 1.1. ECO 1 is now part of the RTL,
+  so the top is synthesized and laid out from it like any other release.
+* Both levels carry spare cells for a change in metal alone (the plan,
+  section Spare cells): 25 clusters of 15 cells in each partition and 59 in
+  the top, 375 and 885 cells. A metal-only change of the top may use M1 to M7
+  and leaves M8 and M9 as they are.
+* The spares are LVT and add their leakage. From the kit's Liberty they leak
+  0.39 uW in each partition and 0.93 uW in the top at TT, 2.5 uW in all (23
+  uW at SS). Sign-off reads the top's whole leakage as 1,074.1 uW at TT, against
+  1,068.8 uW in release 1.1.
+* The top's LEF keeps release 1.1's pins and outline, which ``make
+  check-lef-release`` compares (5,315 pins). Release 2.0's LEF is byte for
+  byte release 1.1's.
+* Every timing view, the netlist, the parasitics and the GDS are new. The
+  top's sign-off reads +3.0 ps of setup at SS and +0.2 ps of hold (at FF in
+  shift, on a PHY input), against +7.2 and +2.6 ps in release 1.1, so the
+  top has less margin than before. The views are checked against the
+  routed top's own timing at each corner (``make check-handoff``).

@@ -669,7 +669,8 @@ Spares are counted in routed utilization and in the denominators of the cell
 shares (hold cells, SLVT). They are never hold cells, since hold cells are
 those that hold repair names and the kit's HB delay cells, and spares are
 neither. They are not in the synthesized cell counts, which are taken from
-synthesis, and the routed counts give them on a line of their own.
+synthesis. The routed counts include them (375 cells in the partition, 885 at
+the top).
 
 Electrical rules
 ~~~~~~~~~~~~~~~~

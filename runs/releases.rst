@@ -1,0 +1,65 @@
+Releases
+========
+
+Each release is rebuilt from its own commit. A clean checkout of that commit,
+with ``build/`` empty (a link to an empty folder outside the repository
+serves), runs the command in the table, which builds both levels to GDS and
+runs the sign-off command on each configuration. The figures of each release
+are in the README of its commit.
+
+======= ======== ==========================================================
+release commit   what it is
+======= ======== ==========================================================
+1.0     c0779a2  the first signed-off release
+1.1     8303607  release 1.0 with ECO 1 (RETRY_LIMIT resets to 8), a
+                 functional ECO on release 1.0's routed top
+2.0     8bff4c3  a full-layer respin with spare cells at both levels and
+                 ECO 1 in the RTL
+======= ======== ==========================================================
+
+The sections below give each release's rebuild command.
+
+Release 1.0
+-----------
+
+From a clean checkout of c0779a2, ``make signoff SIGNOFF_FLAGS=--release
+THREADS=8`` rebuilt both levels to GDS and gave SIGNOFF PASS with the release
+bars on the partition (28 checks) and the top (30 checks), and every project
+measurement passed, in 40 minutes. RTL freeze was declared at commit a4ce0c6,
+which froze the outline (die 473.904 x 94.77 um, partition 78.624 x 68.85
+um). Excerpts: ``release-chan.txt`` and ``release-top.txt``. To rebuild it,
+check out c0779a2 and run ``make signoff SIGNOFF_FLAGS=--release THREADS=8``.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, in which RETRY_LIMIT resets to 8
+instead of 4. Its commit carries the ECO as patches in ``eco/eco1``, which
+make applies to a copy of the sources under ``build/eco1/src``, and a
+functional ECO of release 1.0's routed top (16 cells in, 12 out, 78 nets
+rerouted, no spare cells). From a clean checkout of 8303607, ``make signoff
+THREADS=8`` rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS on the
+partition (28 checks), release 1.0's top (30) and the ECO'd top (31), with
+every measurement passing, in 70 minutes. ``signoff run --release`` then
+passed on the partition and on ``signoff/lanecodec_eco1.toml``. Excerpts:
+``release11-chan.txt`` and ``release11-eco1.txt``. The record ``eco1.rst``
+gives the ECO. To rebuild it, check out 8303607 and run ``make signoff
+THREADS=8``, then ``signoff run --release`` on
+``signoff/lanecodec_chan.toml`` and ``signoff/lanecodec_eco1.toml``.
+
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer respin of both levels with spare cells (the plan,
+section Spare cells), in release 1.1's outline, pins, floorplan and clock
+structure, with ECO 1 folded into the RTL and the bench. From a clean
+checkout of 3cd5488, with ``build/`` empty, ``make signoff THREADS=14
+SIGNOFF_FLAGS=--record`` built both levels to GDS, gave SIGNOFF PASS on the
+partition (27 checks) and the top (29 checks) and passed every project
+measurement, in 48 minutes. Commit 8bff4c3 adds the figures it recorded in
+``signoff.csv``, and at that commit ``signoff run --release`` passed on
+``signoff/lanecodec_chan.toml`` and ``signoff/lanecodec.toml``. Excerpts:
+``release20-chan.txt`` and ``release20-top.txt``. The record ``spares.rst``
+gives the spares and how the top was closed. To rebuild it, check out
+8bff4c3 and run ``make signoff THREADS=14``, then ``signoff run --release``
+on both configurations.
