@@ -392,7 +392,7 @@ layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CHAN_VIEWS) $(T
 SIGNOFF_FLAGS ?=
 # The ECO that the release carries is applied to this build's final top and
 # signed off with its own configuration and measurements.
-SIGNOFF_ECO ?= eco2
+SIGNOFF_ECO ?=
 SIGNOFF_CONFIGS = lanecodec_chan lanecodec $(if $(SIGNOFF_ECO),lanecodec_$(SIGNOFF_ECO))
 SIGNOFF_MEASUREMENTS := measure xcheck scan-shift-final check-handoff check-lef-release spare-reach \
   $(if $(SIGNOFF_ECO),eco-measure)

@@ -108,7 +108,7 @@
       "+test=resets_together +seed=9",
       "+test=rx_slow +seed=10",
       "+test=replay_scenarios +seed=11",
-      "+test=retry_limit_reset +seed=12"
+      "+test=retry_limit_off +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -17,6 +17,10 @@ package lanecodec_ref_pkg;
   localparam int ERR_LATENCY_RESET = 16;
   localparam int RETRY_LIMIT_RESET = 8;
 
+  // The count of failures in a row is 4 bits wide. While RETRY_LIMIT is 0
+  // nothing stops it, so it wraps.
+  localparam int FAIL_COUNTS = 16;
+
   // A reset acts on every dfi_clk output within this many cycles of its
   // assertion: two synchronizer stages, two pipeline stages and the output
   // register, and one cycle of margin.
@@ -440,6 +444,7 @@ package lanecodec_ref_pkg;
     int err_latency;
     int retry_limit;
     int retry_limit_next;
+    bit retry_limit_load;
     logic [39:0] lane_offset;
 
     // replay buffer
@@ -525,6 +530,7 @@ package lanecodec_ref_pkg;
       err_latency = ERR_LATENCY_RESET;
       retry_limit = RETRY_LIMIT_RESET;
       retry_limit_next = 0;
+      retry_limit_load = 0;
       lane_offset = '0;
       entry_data.delete();
       entry_tag.delete();
@@ -746,8 +752,8 @@ package lanecodec_ref_pkg;
           end
         end
         ADDR_RETRY_LIMIT: begin
-          value = int'(data[3:0]);
-          if (value >= 1) retry_limit_next = value;
+          retry_limit_next = int'(data[3:0]);
+          retry_limit_load = 1;
         end
         default: ;
       endcase
@@ -797,11 +803,10 @@ package lanecodec_ref_pkg;
         if (d.entry != ack)
           error(cycle, $sformatf("model: tap of entry %0d with the acknowledge pointer at %0d", d.entry, ack));
         if (failed) begin
-          fails++;
           failures++;
           unrecorded_until = cycle;
           if (mode == MODE_REPLAY) restarts++;
-          if (fails >= retry_limit) begin
+          if (retry_limit != 0 && fails + 1 >= retry_limit) begin
             mode = MODE_FAULT;
             exp_fault = 1;
             faults++;
@@ -809,6 +814,7 @@ package lanecodec_ref_pkg;
             mode = MODE_REPLAY;
             rp = ack;
           end
+          fails = (fails + 1) % FAIL_COUNTS;
         end else begin
           if (ack >= device_next)
             error(cycle, $sformatf("entry %0d acknowledged but the device holds writes only up to %0d", ack, device_next));
@@ -820,9 +826,9 @@ package lanecodec_ref_pkg;
       if (!failed && mode == MODE_REPLAY && notice_xfer && rp >= wr) mode = MODE_NORMAL;
 
       // A failure in the packet's own cycle still meets the old limit.
-      if (retry_limit_next > 0) begin
+      if (retry_limit_load) begin
         retry_limit = retry_limit_next;
-        retry_limit_next = 0;
+        retry_limit_load = 0;
       end
 
       // Every departure so far has had its flag, so the record is cleared: a

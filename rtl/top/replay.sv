@@ -75,7 +75,11 @@ module replay #(
 
     assign acked = tap & ~err_flag;
     assign failed = tap & err_flag;
-    assign limit_hit = failed & ({1'b0, fail_count} + 5'd1 >= {1'b0, retry_limit});
+    // A limit of 0 turns the limit off (ECO 2): a failing burst is replayed
+    // however often it fails, and the count of failures in a row goes on,
+    // modulo 16, until a burst is acknowledged. A non-zero limit written later
+    // is compared with that count at the next failure.
+    assign limit_hit = failed & (retry_limit != 4'd0) & ({1'b0, fail_count} + 5'd1 >= {1'b0, retry_limit});
 
     // notices
     logic take;
