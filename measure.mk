@@ -24,6 +24,11 @@ CLOCK_FIGURES ?= scan_clk:shift
 CLOCK_LEADS ?= u_rx_cap*:rx_clk*:dfi_clk:shift
 CLOCK_FIGURE_REASON ?= No limit: the rx_cap branch runs ahead by design in shift, and flat shift timing at SS, TT and FF judges it.
 
+# Flat timing keeps the margins that the sign-off configurations set as
+# goals at each level, in every mode and corner.
+FLAT_SETUP_BOUND ?= 10
+FLAT_HOLD_BOUND ?= 5
+
 HOLD_LIMIT_lanecodec_chan ?= 8
 HOLD_LIMIT_lanecodec ?= 10
 SLVT_LIMIT ?= 35
@@ -84,6 +89,7 @@ endef
 # $(call flat_timing_report,FOLDER)
 flat_timing_report = $(call measure_report,flat_timing,$(PYTHON) scripts/flat_report.py --records $(1) \
   --corners $(MEASURE_CORNERS) --modes $(MEASURE_MODES) --hold-group-corners $(HOLD_GROUP_CORNERS) \
+  --setup-bound $(FLAT_SETUP_BOUND) --hold-bound $(FLAT_HOLD_BOUND) \
   --json $(MEASURE)/flat_timing.json)
 # $(call clock_tree_report,FOLDER)
 clock_tree_report = $(call measure_report,clock_tree,$(PYTHON) scripts/clock_report.py --records $(1) \
@@ -148,8 +154,9 @@ test-measure-cases:
 # the plan's limits (MAX:P95 in um)
 SPARE_LIMIT_lanecodec_chan ?= 18:15
 SPARE_LIMIT_lanecodec ?= 22:18
-# The strip under the top's row holds no spares (the plan, section Spare cells).
-SPARE_APART ?= lanecodec=0:0:473.904:3.072
+# An area that the plan leaves without spares, shown apart: none since
+# release 3.0, whose strip under the row holds clusters too.
+SPARE_APART ?=
 spare-reach: export PYTHONDONTWRITEBYTECODE = 1
 .PHONY: spare-reach test-spare-reach-cases
 spare-reach:

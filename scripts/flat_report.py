@@ -95,6 +95,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--hold-group-corners", nargs="*", default=[], help="corners whose hold by path group is shown")
+    parser.add_argument("--setup-bound", type=float, default=0.0, help="least setup slack that passes, in ps")
+    parser.add_argument("--hold-bound", type=float, default=0.0, help="least hold slack that passes, in ps")
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
@@ -121,11 +123,14 @@ def main():
             setup, hold = found["setup"], found["hold"]
             rows.append([corner.upper(), mode, ps(setup["wns_ps"]), f"{setup['tns_ps']:.1f}", setup["failing_endpoints"],
                          ps(hold["wns_ps"]), f"{hold['tns_ps']:.1f}", hold["failing_endpoints"]])
-            for check in ("setup", "hold"):
+            for check, bound in (("setup", args.setup_bound), ("hold", args.hold_bound)):
                 if found[check]["wns_ps"] < 0:
                     faults.append(f"{mode} {corner.upper()} {check}: WNS {found[check]['wns_ps']:.1f} ps, "
                                   f"{found[check]['failing_endpoints']} endpoints")
-    print("Flat timing (ps)\n")
+                elif found[check]["wns_ps"] < bound:
+                    faults.append(f"{mode} {corner.upper()} {check}: WNS {found[check]['wns_ps']:.1f} ps, "
+                                  f"under the bound of {bound:g} ps")
+    print(f"Flat timing (ps), bounds {args.setup_bound:g} ps of setup and {args.hold_bound:g} ps of hold\n")
     print(table(["corner", "mode", "setup WNS", "setup TNS", "fails", "hold WNS", "hold TNS", "fails"], rows))
 
     rows = []
@@ -168,9 +173,10 @@ def main():
                     faults.append(f"{mode} {corner.upper()} {group}: no hold path {entry['paths']}")
                     rows.append([corner.upper(), mode, group, "none", "", "", "missed"])
                     continue
-                verdict = "met" if path["slack_ps"] >= 0 else "missed"
+                verdict = "met" if path["slack_ps"] >= args.hold_bound else "missed"
                 if verdict == "missed":
-                    faults.append(f"{mode} {corner.upper()} {group}: hold {path['slack_ps']:.1f} ps")
+                    faults.append(f"{mode} {corner.upper()} {group}: hold {path['slack_ps']:.1f} ps"
+                                  + (f", under the bound of {args.hold_bound:g} ps" if path["slack_ps"] >= 0 else ""))
                 rows.append([corner.upper(), mode, group, ps(path["slack_ps"]), f"{path['launch']} > {path['capture']}",
                              f"{path['from']} > {path['to']}", verdict])
     if args.hold_group_corners:

@@ -6,6 +6,18 @@ synth = "build/lanecodec_chan/synth.v"
 def = "build/lanecodec_chan/final.def"
 gds = "build/lanecodec_chan/final.gds"
 
+# Margin goals from release 3.0. The top closed release 2.1 at +4.7 ps of
+# setup and +0.1 ps of hold, so any later change could fail where the flow
+# does not look. Each level keeps 10 ps of setup and 5 ps of hold in every
+# mode and corner, and flat timing across both levels is held to the same.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lanecodec_chan.func.sdc"]
