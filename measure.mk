@@ -135,6 +135,23 @@ cell-counts:
 	  --partition $(MEASURE_PARTITION) --top $(MEASURE_TOP) --lef $(MEASURE_LEFS) --plan $(CELL_PLAN) \
 	  --json $(MEASURE)/cell_counts.json)
 
+# the top's cells by kind after each stage, with their area, and their power
+# where AREA_POWER names sign-off's table of instance power for the last stage
+AREA_STAGES ?= 3_place 4_1_tree 4_cts 5_1_grt 5_3_eco final
+AREA_POWER ?=
+.PHONY: area-record test-cell-kinds-cases
+area-record: export PYTHONDONTWRITEBYTECODE = 1
+area-record:
+	@$(call measure_report,cell_kinds,$(PYTHON) scripts/cell_kinds.py \
+	  --stage $(foreach stage,$(AREA_STAGES),$(stage)=$(BUILD)/$(MEASURE_TOP)/$(stage).def) \
+	  --netlist $(BUILD)/$(MEASURE_TOP)/synth.v --lef $(MEASURE_LEFS) --partition $(MEASURE_PARTITION) \
+	  $(if $(AREA_POWER),--power $(AREA_POWER)) --json $(MEASURE)/cell_kinds.json)
+
+# the record must fail on an instance that no step of the flow names
+test-cell-kinds-cases:
+	MEASURE_CASES='measure_cell_kinds_*' tests/cases/measure_cases.sh $(MEASURE)/cases
+ci: test-cell-kinds-cases
+
 # all five, each run even if another fails
 measure:
 	@status=0; for target in channels cell-shares cell-counts flat-timing clock-tree; do \
