@@ -144,7 +144,7 @@ layout flow through placement of both levels with their checks and failing
 cases (constraints, macros, supplies, unclocked registers, floorplan and
 scan targets), the equivalence proof of the partition's placed netlist, the
 ECO stages' failing cases (functional and metal-only), the spare-reach
-cases, and `signoff run --early` on both levels.
+and cell-kind cases, and `signoff run --early` on both levels.
 
 `make signoff`, outside CI, builds both levels to GDS and their hand-off
 views, runs the sign-off command on the partition and then the top, and runs
