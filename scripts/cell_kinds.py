@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Cells of one level by kind after each layout stage, with their area.
-
-Every instance of a stage's DEF is put in exactly one kind, from its name and
-master. A name that the synthesized netlist holds is logic or a scan flop,
-and its master is compared with the netlist's to count resized cells. Other
-names come from the flow's own steps (port buffers, repair, hold, clock
-tree, scan, spares), and one that fits no rule fails the run.
-"""
+"""Every instance of a level's stage DEFs in one kind, by name and master, with area and power."""
 
 import argparse
 import re
