@@ -3,12 +3,7 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-set read {}
-foreach corner $::flow_corners {
-    foreach lib [corner_libraries $corner] {
-        if {$lib ni $read} { read_liberty $lib; lappend read $lib }
-    }
-}
+read_corner_libraries
 read_db $::env(START_DATABASE)
 source $::env(PATCH)
 array set pl [array get place_settings]

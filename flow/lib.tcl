@@ -106,19 +106,27 @@ proc set_wire_values {} {
     }
 }
 
-# The SDCs count port budgets from the tree's mean arrival, which they
-# measure while they are read, so wires are estimated first and again after.
-proc load_scenes {stage {parasitics placement}} {
+# Every corner's libraries, each file once
+proc read_corner_libraries {} {
     set read {}
     foreach corner $::flow_corners {
         foreach lib [corner_libraries $corner] {
             if {$lib ni $read} { read_liberty $lib; lappend read $lib }
         }
     }
-    read_db $::results/$stage.odb
+}
+
+# The SDCs count port budgets from the tree's mean arrival, which they
+# measure while they are read, so wires are estimated first and again after.
+# The scenes are defined once in a session, and a later call only
+# estimates the wires again.
+set scenes_defined 0
+proc time_scenes {parasitics} {
     set_wire_values
     estimate_wires $parasitics
     set ::clock_tree_built 1
+    if {$::scenes_defined} return
+    set ::scenes_defined 1
     foreach mode $::flow_modes {
         set_mode $mode
         foreach corner $::flow_corners {
@@ -131,6 +139,12 @@ proc load_scenes {stage {parasitics placement}} {
         set_propagated_clock [all_clocks]
     }
     estimate_wires $parasitics
+}
+
+proc load_scenes {stage {parasitics placement}} {
+    read_corner_libraries
+    read_db $::results/$stage.odb
+    time_scenes $parasitics
 }
 
 proc estimate_wires {parasitics} {
@@ -174,27 +188,9 @@ proc snap {value pitch {offset 0.0}} {
     expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
 
-# Both modes at every corner on extracted wires, for the ECO stages. The
-# scenes are defined once and the wires extracted again at each call.
-set eco_scenes_defined 0
+# Both modes at every corner on extracted wires, for the ECO stages, which
+# extract again at each call
 proc load_eco_timing {tag} {
-    set_wire_values
-    estimate_wires extracted
-    set ::clock_tree_built 1
-    if {!$::eco_scenes_defined} {
-        set ::eco_scenes_defined 1
-        foreach mode $::flow_modes {
-            set_mode $mode
-            foreach corner $::flow_corners {
-                define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
-            }
-        }
-        foreach mode $::flow_modes {
-            read_mode_constraints $mode
-            set_mode $mode
-            set_propagated_clock [all_clocks]
-        }
-        estimate_wires extracted
-    }
+    time_scenes extracted
     report_scenes $tag
 }
