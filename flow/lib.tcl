@@ -138,6 +138,13 @@ proc estimate_wires {parasitics} {
         placement { estimate_parasitics -placement }
         global_routing { estimate_parasitics -global_routing }
         extracted {
+            # Cut layers take their resistance in ohms, as in sign-off's
+            # extraction. setRC.tcl sets it in the session's unit, which is
+            # 1000 times too small before any Liberty is read, and leaves V9
+            # at zero.
+            set tech [ord::get_db_tech]
+            foreach {layer ohms} $::route_settings(cut_resistance) { [$tech findLayer $layer] setResistance $ohms }
+            define_process_corner -ext_model_index 0 rules
             extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
             file mkdir $::results/parasitics
             set spef $::results/parasitics/[pid].spef

@@ -123,5 +123,10 @@ array set route_settings {
     repair 1
 }
 
+# extraction
+# Cut resistance in ohms for the routed extraction, the kit's values from
+# setRC.tcl and 6.3 on V9, as sign-off's extraction takes them.
+set route_settings(cut_resistance) {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # fill
 set fill_settings(cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
