@@ -279,3 +279,140 @@ own DEF read back gives its parasitics exactly, so the shift comes from
 those nets' wires and their coupling to others. The hold difference on the
 PHY inputs into ``u_rx_cap0`` stays 14.2 ps at FF in shift, and sign-off's
 margin there is +0.1 ps.
+
+Extraction calibration
+----------------------
+
+We looked for the setting that makes the flow's extraction differ from
+sign-off's, on the top of release 2.1's release build (``make signoff`` from
+a clean checkout of 0ccc69b), whose layout before ECO 2 is release 2.0's,
+against that build's sign-off run of release 2.0's top. Sign-off's
+extraction script was run again by itself on the same DEF and gave its SPEF
+byte for byte, apart from the date.
+
+None of the settings is the cause. Each was changed in the flow's session
+alone and the SPEF compared net by net over the 52,263 nets that both hold:
+
+=========================================== ============ ============= ==================
+flow's extraction                           total (pF)   coupling (pF) resistance (kohm)
+=========================================== ============ ============= ==================
+as in the flow                              116.39       42.56         19,982
+with sign-off's cut resistances             116.39       42.56         19,982
+with ``define_process_corner`` index 0      116.39       42.56         19,982
+from the DEF instead of ``final.odb``       116.39       42.56         19,982
+coupling threshold 0.01 fF                  116.39       57.43         19,982
+``-context_depth 1``                        111.08       43.87         19,982
+sign-off                                    109.02       61.51         20,273
+=========================================== ============ ============= ==================
+
+The cut resistances already agree. ``setRC.tcl`` puts them on the database
+in the session's unit, and after the Liberty files they come out at 17.2 to
+6.3 ohm as in sign-off, V9 aside, which no signal net uses. Before any
+Liberty is read the same lines leave them 1000 times too small, and the
+resistance then falls by 39%. The rules file holds one model, so the process
+corner changes nothing, and the threshold only moves capacitance between
+coupling and ground, which both timers add up alike. What remains is the
+extraction engine itself. The flow's extraction is the layout tool's own
+and sign-off's is OpenRCX, and on the same rules file the flow finds 10.6%
+more capacitance on the median net (1.2% to 35% on nine nets in ten), 23%
+more on nets under 0.25 fF and 8.7% more on the clock nets. No per-net
+pattern in pins, vias or net size explains it. A shallower context brings the
+sum within 1.9% but does not match net by net, and it moves the wrong way on
+the setup path into data SRAM 1: the flow then reads 15.0 ps there against
+3.0 ps in sign-off. We therefore did not calibrate the capacitance.
+
+The flow now sets the cut resistances in ohms from ``route_settings(cut_resistance)``
+and selects model 0 before it extracts, as sign-off does. That keeps the via
+resistance independent of the session's unit. On this layout the SPEF and
+every endpoint's slack came out unchanged.
+
+The differences were then split on the same layout. The flow's session (all
+six scenes, constraints read between two extractions) was run three times:
+on its own extraction, on sign-off's SPEF read in its place, and on sign-off's
+SPEF with the constraints that sign-off wrote out for each mode and corner.
+Those constraints fix sign-off's reference registers. The flow's session
+picks one reference register for each mode, the one nearest the mean at all
+three corners at once. Sign-off times each corner alone and picks one for
+each corner. In shift these are ``u_rd_out2.read_data[188]`` at SS,
+``u_replay2.tx_in_data[221]`` at TT and ``u_replay2.tx_in_data[109]`` at FF,
+while the flow takes ``u_rd_out3.sch_rd_data[205]`` at all three. The
+slack, in ps:
+
+========================= ======== ===== ====== ======== ========== ======== ========== ========= =========
+endpoint                  scene    check flow   sign-off and its    sign-off extraction reference remainder
+                                                SPEF     references
+========================= ======== ===== ====== ======== ========== ======== ========== ========= =========
+``u_rx_cap0.rx_sym[107]`` shift FF hold  +16.3  +13.9    +3.1       +2.2     +2.4       +10.8     +0.9
+``u_rx_cap0.rx_sym[87]``  shift FF hold  +14.0  +12.0    +1.2       +0.2     +2.0       +10.8     +1.0
+``u_rx_cap0.rx_sym[110]`` shift TT hold  +24.5  +20.4    +9.5       +8.1     +4.1       +10.9     +1.4
+``u_rx_cap0.rx_sym[110]`` shift SS hold  +37.8  +31.3    +19.5      +16.6    +6.5       +11.8     +2.9
+data SRAM 1 ``ce_in``     func SS  setup +8.7   +6.5     +4.8       +3.0     +2.2       +1.7      +1.8
+data SRAM 1 ``ce_in``     func TT  setup +105.4 +105.2   +104.3     +103.5   +0.2       +0.9      +0.8
+========================= ======== ===== ====== ======== ========== ======== ========== ========= =========
+
+The columns are the flow's session on its own extraction, on sign-off's SPEF,
+and on sign-off's SPEF with sign-off's reference registers, then sign-off.
+The rx_cap endpoints are the D pins, and the path into ``ce_in`` starts at
+``sch_wrp1_ready``. On the hold path at FF the reference comes
+10.8 ps earlier in sign-off (283.3 against 294.1 ps on the same SPEF), which
+is most of the 14.1 ps. The extraction gives 2.4 ps of it, as the flow's
+reference arrives 4.0 ps earlier and its capture clock 3.9 ps earlier on
+the larger load. The remainder, 0.9 ps, covers the two timers, their clock
+arrivals and sign-off's copies of the sequential libraries. With sign-off's
+SPEF and reference registers the flow reads at most 3.2 ps more slack than
+sign-off at any endpoint of the scenes compared (setup at SS and TT, hold at
+all three corners), and at most 1.8 ps at TT and FF.
+
+What remains for the flow's margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's timing is unchanged by the calibration, so these figures hold
+for it as it is. Each is the largest flow-minus-sign-off difference of its
+group among the endpoints whose sign-off slack lies within 25 ps of the
+scene's worst, with the largest over all of the group's endpoints in
+parentheses, in ps. A dash means no endpoint of the group lies in that
+window.
+
+========= ===== ============== =============== ============== ==============
+scene     check PHY inputs     scheduler into  other port     register to
+                into rx_cap    SRAMs           paths          register
+========= ===== ============== =============== ============== ==============
+func SS   setup \- (+3.1)      +5.7 (+5.7)     +3.5 (+10.6)   \- (+4.7)
+func TT   setup \- (+1.6)      +1.9 (+1.9)     \- (+9.4)      \- (+6.0)
+shift SS  setup \- (-7.0)      \- (-4.8)       +2.4 (+12.9)   \- (+4.7)
+shift TT  setup \- (-8.3)      \- (-6.3)       +2.1 (+13.1)   \- (+6.0)
+func SS   hold  +4.9 (+20.9)   \- (+3.8)       \- (+11.4)     +0.4 (+14.0)
+func TT   hold  +4.7 (+15.6)   \- (+3.3)       +4.9 (+9.1)    +5.0 (+9.5)
+func FF   hold  +3.4 (+10.1)   \- (+3.8)       +7.2 (+7.9)    +4.6 (+6.7)
+shift SS  hold  +21.2 (+34.8)  \- (+13.8)      +14.3 (+21.5)  +0.4 (+14.0)
+shift TT  hold  +18.1 (+27.6)  \- (+11.2)      +13.2 (+17.0)  +2.7 (+9.5)
+shift FF  hold  +16.4 (+22.2)  \- (+10.6)      +14.0 (+14.7)  +4.6 (+7.2)
+========= ===== ============== =============== ============== ==============
+
+A margin for each group would then be:
+
+* PHY inputs into rx_cap, hold in shift: 17 ps at FF, where sign-off's
+  hold is tightest (+16.4 ps, ``phy_rx3_sym[135]`` into ``u_rx_cap3``). The
+  delay cells' 12 ps threshold is 4.4 ps short of that. In func, 5 ps
+  (+4.9 ps at SS, ``phy_rx1_sym[89]``).
+* Scheduler inputs into the SRAMs, setup: 6 ps (+5.7 ps into data SRAM 1's
+  ``ce_in`` from ``sch_wrp1_ready``, func SS).
+* Other port paths: 4 ps of setup (+3.5 ps, ``sch_wr1_tag[9]`` into
+  ``u_wr_in1.sch_wr_ready``, func SS) and 15 ps of hold in shift (+14.3 ps
+  at SS from ``sch_wr3_data[38]``, +14.0 ps at FF from
+  ``sch_wr2_data[214]``), 8 ps in func (+7.2 ps at FF, the same input).
+* Register to register: 5 ps of setup (+4.7 ps over all endpoints, none
+  near the worst) and 5 ps of hold (+5.0 ps, func TT, into
+  ``u_rd_out0.g_fifo[2].slot_data[235]``).
+
+Each hold difference of 10 ps and more on the port paths in shift is the
+reference register, because every input that counts from dfi_clk in shift
+shares the one register. Picking the reference for each corner in the flow
+as sign-off does would bring these groups near the 3.2 ps above, and is the
+better fix than a 17 ps margin. The ECO's margins were not changed here.
+
+The comparison was made on release 2.0's top alone. The partition, the
+ECO'd top and a layout routed with the new setting were not run, and
+``make correlation`` was not run again. The study sessions that swap in
+sign-off's SPEF and constraints were run by hand and are not a target. The
+engines' difference in capacitance was not traced further.
