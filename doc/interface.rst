@@ -47,10 +47,12 @@ these holds:
 * an ERR_LATENCY packet has transferred and the replay buffer is not yet empty;
 * the channel fault is set.
 
-The scheduler may raise and lower ``sch_wr{c}_valid`` at will. Because the
-ready output is a register, a failure seen in cycle t can't lower it before cycle
-t+1, so one write can be accepted in cycle t. That write proceeds at the normal
-latency and is covered by the replay.
+The scheduler may raise and lower ``sch_wr{c}_valid`` at will. An offer that
+does not transfer has no effect, with one exception: a RETRY_LIMIT packet
+offered while the limit is 0 (see Registers). Because the ready output is a
+register, a failure seen in cycle t can't lower it before cycle t+1, so one
+write can be accepted in cycle t. That write proceeds at the normal latency and
+is covered by the replay.
 
 Write replay notice
 ~~~~~~~~~~~~~~~~~~~
@@ -150,47 +152,42 @@ SRAM causes a mismatch.
 
 A RETRY_LIMIT of 0 turns the limit off. A failing burst is then replayed
 however often it fails, failures never raise the fault, and the count goes on
-modulo 16, wrapping to 0 after 15. The notice check still raises the fault. A
-scheduler ends such an endless replay in one of two ways:
+modulo 16, wrapping to 0 after 15. The notice check still raises the fault.
 
-* It writes a non-zero RETRY_LIMIT while the write port is open between two
-  replay rounds. The new limit is compared with the count at the next failure
-  (see Registers).
-* It asserts ``dfi_rst_n``, which ends the replay, clears the count and sets
-  RETRY_LIMIT back to 8.
+While the limit is 0 and the device keeps flagging, the replay never ends by
+itself. Under a light load the port opens between two replay rounds. This
+happens when a round replays at most ERR_LATENCY + 5 bursts and the scheduler
+takes every notice in the cycle in which it is offered, because the round's
+last notice then transfers before the failure of its first burst is seen,
+ERR_LATENCY + 5 cycles after that burst's notice. Under any heavier load
+(writes at full rate, a notice that waits, a full buffer), or behind an
+ERR_LATENCY packet, which waits for the buffer to empty, ``sch_wr{c}_ready``
+stays low from one round to the next and ``sch_fault{c}`` stays low.
 
-A replay round offers every unacknowledged burst once, oldest first. When the
-device flags the round's first burst again, that failure is seen
-ERR_LATENCY + 5 cycles after the burst's notice has transferred, and it starts
-the next round. The port opens between two rounds only when the round's last
-notice transfers before that failure is seen. This holds when the round replays
-at most ERR_LATENCY + 5 bursts and the scheduler takes every notice in the
-cycle in which it is offered. Then ``sch_wr{c}_ready`` rises in the cycle after
-the last notice and stays high up to the cycle in which the failure is seen,
-ERR_LATENCY + 6 - n cycles for a round of n bursts. With exactly
-ERR_LATENCY + 5 bursts the port is open for that one cycle, and a RETRY_LIMIT
-packet taken there holds from the failure after it.
+The scheduler ends such a replay in the same way in every case. It offers a
+RETRY_LIMIT packet with a non-zero ``data[3:0]`` as its next burst and keeps
+it offered. While the limit is 0, the offer takes effect even though ready is
+low (see Registers). The new limit L meets the count at the next failure. With
+the count at L - 1 or above the fault rises at that failure, and otherwise at
+failure L - c after the packet, where c is the count when the packet took
+effect. So the fault comes at the latest at the 15th failure after the packet,
+and ``sch_fault{c}`` ends the replay as with any non-zero limit. If the device
+acknowledges the bursts first, the replay ends normally, ready rises and the
+offered packet transfers, setting the same limit again.
 
-With more unacknowledged bursts, or a notice that waits, the failure restarts
-the round before its last notice has transferred or in the same cycle. While
-the device keeps flagging, the port then never opens, and only ``dfi_rst_n``
-ends the replay. No port shows this state, because ``sch_fault{c}`` stays low
-and the notices go on. An ERR_LATENCY packet holds the port in the same way,
-because it waits for the replay buffer to empty, and that never happens while
-the limit is 0 and the device keeps flagging the bursts.
+For example, at ERR_LATENCY 16 a scheduler that writes at full rate with the
+limit at 0 leaves 23 bursts unacknowledged, and if every send is flagged the
+port stays closed from the first failure on. After 18 failures the count
+stands at 2. A RETRY_LIMIT packet of 3 offered now raises the fault at the
+next failure, and one of 8 at the sixth failure after it.
 
-A scheduler that writes a RETRY_LIMIT of 0, for example during bring-up, must
-keep to these rules while the limit is 0:
+``dfi_rst_n`` also ends the replay. It clears the count and sets RETRY_LIMIT
+back to 8, so a scheduler that runs with the limit at 0, for example during
+bring-up, must write 0 again after every ``dfi_rst_n`` before its first write.
 
-* It takes every notice in the cycle in which it is offered.
-* It writes at most ERR_LATENCY + 5 bursts in a group. It starts each group,
-  the first included, only after ERR_LATENCY + 6 cycles in which neither a
-  write nor a notice has transferred, and only while ``sch_wr{c}_ready`` is
-  high. Every burst written before the gap has then been acknowledged.
-* It writes a non-zero RETRY_LIMIT before any ERR_LATENCY packet, or ends the
-  held port with ``dfi_rst_n``.
-* It writes 0 again after every ``dfi_rst_n``, before its first write, because
-  the reset sets the limit back to 8.
+In release 2.1 an offer while ready was low had no effect, so a replay that
+held the port could only be ended with ``dfi_rst_n``, and the scheduler had to
+keep to a light load while the limit was 0.
 
 PHY transmit
 ~~~~~~~~~~~~
@@ -292,8 +289,19 @@ address register     bits    reset   meaning
   of 0 turns the limit off (see Channel fault), and so does 16 or any other
   multiple of 16, while 17 sets 1. Release 2.0 and earlier refused a packet
   whose ``data[3:0]`` was 0, and the limit stayed as it was.
-* RETRY_LIMIT written later: a non-zero limit L meets the count as it stands
-  at the next failure, by the rule in Channel fault. The packet does not clear
+* RETRY_LIMIT offered while ready is low: while the channel's limit is 0, a
+  RETRY_LIMIT packet on ``sch_wr{c}`` with valid high and ready low takes
+  effect without a transfer. It takes effect from the cycle after the first
+  cycle in which it is offered, exactly as a taken packet would, and only
+  ``data[3:0]`` is read. An offer whose ``data[3:0]`` is 0 changes nothing.
+  The valid/ready rule is unchanged, so the packet has not transferred. It
+  transfers when ready rises and sets the same value again. If the scheduler
+  withdraws it first, the new limit stays. While the limit is not 0 an offer
+  changes nothing, because a replay then ends after at most RETRY_LIMIT
+  failures, and so does every later offer once one has set a limit. The limit
+  is 8 in reset and after it, until a packet transfers.
+* RETRY_LIMIT written later: a non-zero limit L, taken or offered, meets the
+  count as it stands at the next failure, by the rule in Channel fault. The packet does not clear
   the count, only an acknowledged burst or ``dfi_rst_n`` does. A limit written
   when the count already stands at L - 1 or above therefore raises the fault at
   the very next failure. One written after the count has wrapped below L - 1
@@ -327,7 +335,16 @@ in the same cycle
                                                  the current offsets; ready stays low until then
 ``dfi_rst_n`` during a replay                    unacknowledged writes are lost; the scheduler
                                                  treats them as never written
-ERR_LATENCY packet while RETRY_LIMIT is 0 and    ready stays low until ``dfi_rst_n`` (see
-bursts keep failing                              Channel fault)
+ERR_LATENCY packet while RETRY_LIMIT is 0 and    ready stays low while the replay goes on; a
+bursts keep failing                              RETRY_LIMIT packet offered behind it ends the
+                                                 replay with the fault (see Channel fault)
+RETRY_LIMIT packet offered, the limit at 0, in   that failure meets the limit of 0 and restarts
+the cycle in which a failure is seen             the replay; the next failure meets the new limit
+RETRY_LIMIT packet offered while the limit is    changes nothing; the packet transfers when ready
+not 0, or with ``data[3:0]`` at 0                rises
+RETRY_LIMIT packet offered, then withdrawn       the limit it set stays
+before ready rises
+``dfi_rst_n`` while a RETRY_LIMIT packet is      the limit is 8 from the reset on; the offer has
+offered                                          no effect until the scheduler writes 0 again
 port in reset                                    no transfer: valid and ready outputs low
 =============================================== ==============================================
