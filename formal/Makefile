@@ -22,19 +22,20 @@ $(BUILD):
 	mkdir -p $@
 
 # wider configurations
-$(BUILD)/replay_messages_wide.m: replay_messages.m | $(BUILD)
+$(BUILD)/replay_messages_wide.m: $(BUILD)/replay_messages.m
 	sed -e 's/^  ENTRIES : 3;/  ENTRIES : 4;/' \
 	    -e 's/^  WRITES : 4;/  WRITES : 8;/' \
 	    -e 's/^  FIFO_DEPTH : 8;/  FIFO_DEPTH : 12;/' $< > $@
 	grep -q '^  WRITES : 8;' $@
 
-$(BUILD)/replay_pipeline_wide.m: replay_pipeline.m | $(BUILD)
+$(BUILD)/replay_pipeline_wide.m: $(BUILD)/replay_pipeline.m
 	sed -e 's/^  ENTRIES : 4;/  ENTRIES : 8;/' \
 	    -e 's/^  LATENCY_MAX : 4;/  LATENCY_MAX : 3;/' $< > $@
 	grep -q '^  ENTRIES : 8;' $@
 
-$(BUILD)/%.m: %.m | $(BUILD)
-	cp $< $@
+# each model with the rules that both share
+$(BUILD)/%.m: %.m replay_common.m | $(BUILD)
+	cat $^ > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --output $@ $<

@@ -82,6 +82,11 @@ var
   behind : boolean;
   calm : boolean;
 
+  -- RETRY_LIMIT offered while the port is held, and the failures since it
+  -- took effect or since the last acknowledgement after it
+  offer_value : limit_t;
+  since : fails_t;
+
 procedure withdraw_notice();
 begin
   notice.valid := false;
@@ -98,6 +103,8 @@ begin
   undefine rp;
   fails := 0;
   behind := false;
+  offer_value := 0;
+  since := 0;
   extra := false;
   recording := true;
   withdraw_notice();
@@ -162,9 +169,25 @@ begin
   undefine rp;
   undefine fails;
   behind := false;
+  offer_value := 0;
+  since := 0;
   extra := false;
   withdraw_notice();
   undefine recording;
+end;
+
+-- sch_wr_ready: high in normal operation with room for a write, and for the
+-- one write after a failure
+function port_open() : boolean;
+begin
+  return (mode = NORMAL & wr - ack < ENTRIES) | (mode = REPLAY & extra);
+end;
+
+-- A new limit meets the count at the next failure.
+procedure set_limit(value : limit_t);
+begin
+  behind := value != 0 & fails + 1 >= value;
+  limit := value;
 end;
 
 -- replay message: start or restart from ack
@@ -218,6 +241,7 @@ begin
     ack := ack + 1;
     fails := 0;
     behind := false;
+    since := 0;
   else
     error "acknowledge after the fault";
   end;
@@ -249,6 +273,9 @@ begin
       if behind & fails >= limit then
         cover "fault at the first failure after a limit below the count" true;
       end;
+      if offer_value != 0 then
+        cover "fault after an offered limit" true;
+      end;
       assert limit != 0 & failures[id] % FAIL_COUNTS + 1 >= limit "fault before one burst failed retry_limit times";
       enter_fault();
     else
@@ -256,6 +283,9 @@ begin
       assert !behind "limit at or past the count without a fault at the next failure";
       failures[id] := (failures[id] + 1) % (2 * FAIL_COUNTS);
       fails := (fails + 1) % FAIL_COUNTS;
+      if offer_value != 0 then
+        since := since + 1;
+      end;
       replay();
     end;
   else
@@ -275,7 +305,7 @@ end;
 -- sch_wr: a normal write is accepted while ready, or as the one write that
 -- the registered ready still lets through after a failure.
 rule "sch_wr"
-  wr < WRITES & ((mode = NORMAL & wr - ack < ENTRIES) | (mode = REPLAY & extra))
+  wr < WRITES & port_open()
 ==>
 begin
   assert wr - ack < ENTRIES "write into an unacknowledged entry";
@@ -298,7 +328,7 @@ end;
 -- next flag
 ruleset value : limit_t do
   rule "RETRY_LIMIT"
-    (mode = NORMAL & wr - ack < ENTRIES) | (mode = REPLAY & extra)
+    port_open()
   ==>
   begin
     if limit = 0 & value != 0 & ack < wr then
@@ -307,9 +337,29 @@ ruleset value : limit_t do
         cover "limit written after the count wrapped" true;
       end;
     end;
-    behind := value != 0 & fails + 1 >= value;
-    limit := value;
+    set_limit(value);
+    offer_value := 0;
+    since := 0;
     extra := false;
+  end;
+end;
+
+-- RETRY_LIMIT offered while the port is held. With the limit off it takes
+-- effect without a transfer, and the scheduler keeps it offered until it
+-- transfers. Offers with the limit on, or of 0, change nothing.
+ruleset value : limit_t do
+  rule "RETRY_LIMIT offer"
+    value != 0 & limit = 0 & offer_value = 0 & mode != FAULT & !port_open()
+  ==>
+  begin
+    if mode = REPLAY then
+      cover "limit offered during a replay" true;
+    elsif wr - ack = ENTRIES then
+      cover "limit offered with a full buffer" true;
+    end;
+    set_limit(value);
+    offer_value := value;
+    since := 0;
   end;
 end;
 
@@ -416,18 +466,6 @@ begin
   end;
 end;
 
--- dfi_rst_n, and whatever RETRY_LIMIT the scheduler writes before its next
--- write
-ruleset start : limit_t do
-  rule "dfi_rst_n"
-    mode = FAULT
-  ==>
-  begin
-    limit := start;
-    reset_channel();
-  end;
-end;
-
 -- Every write is acknowledged and the channel is idle: start the next batch.
 rule "next batch"
   mode = NORMAL & ack = WRITES & pipe_count = 0 & result_count = 0
@@ -435,14 +473,6 @@ rule "next batch"
 begin
   assert device = WRITES "device lost or reordered a write";
   reset_channel();
-end;
-
--- From here on the device flags nothing.
-rule "calm"
-  !calm
-==>
-begin
-  calm := true;
 end;
 
 invariant "ack never passes wr"

@@ -78,6 +78,11 @@ var
 
   -- a limit written when the count already stood at it or past it
   behind : boolean;
+
+  -- RETRY_LIMIT offered while ready is low, and the failures since it took
+  -- effect or since the last acknowledgement after it
+  offer_value : limit_t;
+  since : fails_t;
   notice : notice_t;
   data_ram : array [slot_t] of count_t;
   tag_ram : array [slot_t] of tag_word_t;
@@ -155,6 +160,8 @@ begin
   ack := 0;
   fails := 0;
   behind := false;
+  offer_value := 0;
+  since := 0;
   recording := true;
   inflight := 0;
   issued := 0;
@@ -183,6 +190,8 @@ begin
   undefine ack;
   undefine fails;
   behind := false;
+  offer_value := 0;
+  since := 0;
   undefine issued;
   undefine device;
   if !LITERAL_RECORDING then
@@ -202,11 +211,13 @@ end;
 
 -- One clock cycle with the scheduler's sch_wr (a write, or a RETRY_LIMIT
 -- packet and its value), sch_wrp_ready and the device's CRC flag as free
--- inputs.
+-- inputs. While ready is low the scheduler may offer a RETRY_LIMIT packet.
+-- Only a non-zero one with the limit off has an effect, so the others are
+-- left out.
 ruleset offer : offer_t; value : limit_t; wrp_ready : boolean; flag : boolean do
   rule "cycle"
     (offer = LIMIT | value = 0)
-    & (offer = IDLE | ready)
+    & (offer = IDLE | ready | (offer = LIMIT & limit = 0 & value != 0))
     & (!wrp_ready | notice.valid)
     & (!flag | (line[latency].valid & !calm))
   ==>
@@ -262,6 +273,9 @@ ruleset offer : offer_t; value : limit_t; wrp_ready : boolean; flag : boolean do
       cover "fault" true;
       if behind & fails >= limit then
         cover "fault at the first failure after a limit below the count" true;
+      end;
+      if offer_value != 0 then
+        cover "fault after an offered limit" true;
       end;
       if accept then
         cover "write accepted in the fault cycle" true;
@@ -329,12 +343,16 @@ ruleset offer : offer_t; value : limit_t; wrp_ready : boolean; flag : boolean do
         ack := next_count(ack);
         fails := 0;
         behind := false;
+        since := 0;
       end;
 
       -- replay engine
       if failed then
         fails := (fails + 1) % FAIL_COUNTS;
         behind := false;
+        if offer_value != 0 then
+          since := since + 1;
+        end;
         mode := REPLAY;
         rp := ack;
         withdraw_notice();
@@ -437,18 +455,32 @@ ruleset offer : offer_t; value : limit_t; wrp_ready : boolean; flag : boolean do
     end;
 
     -- The packet holds from the next cycle, so a failure in its own cycle
-    -- still meets the old limit.
-    if offer = LIMIT then
-      if limit = 0 & value != 0 & mode = NORMAL & fails > 0 then
+    -- still meets the old limit. Offered while ready is low, it holds only
+    -- if the limit is off.
+    if offer = LIMIT & (ready | limit = 0) then
+      if limit = 0 & value != 0 & mode = NORMAL & fails > 0 & ready then
         cover "limit written between replay rounds while the limit is off" true;
       end;
       if failed & !faulting & limit = 0 & value != 0 then
-        cover "limit written in the cycle of a failure while the limit is off" true;
+        if ready then
+          cover "limit written in the cycle of a failure while the limit is off" true;
+        else
+          cover "limit offered in the cycle of a failure" true;
+        end;
       end;
       limit := value;
       if mode != FAULT & !faulting then
         behind := value != 0 & fails + 1 >= value;
       end;
+    end;
+    if offer = LIMIT & !ready & offer_value = 0 then
+      if mode = REPLAY then
+        cover "limit offered during a replay" true;
+      else
+        cover "limit offered with the port held outside a replay" true;
+      end;
+      offer_value := value;
+      since := 0;
     end;
 
     -- registered ready
@@ -463,28 +495,12 @@ ruleset offer : offer_t; value : limit_t; wrp_ready : boolean; flag : boolean do
         cover "buffer full" true;
       end;
       ready := mode = NORMAL & pending + 1 <= ENTRIES;
+      if ready then
+        offer_value := 0;
+        since := 0;
+      end;
     end;
   end;
-end;
-
--- dfi_rst_n, and whatever RETRY_LIMIT the scheduler writes before its next
--- write
-ruleset start : limit_t do
-  rule "dfi_rst_n"
-    mode = FAULT
-  ==>
-  begin
-    limit := start;
-    reset_channel();
-  end;
-end;
-
--- From here on the device flags nothing.
-rule "calm"
-  !calm
-==>
-begin
-  calm := true;
 end;
 
 invariant "ack never passes wr"

@@ -22,8 +22,9 @@ mutant() {
   shift 4
   local base="$out/$name"
 
-  sed -e "$script" "$here/$model.m" > "$base.m"
-  if cmp -s "$base.m" "$here/$model.m"; then
+  cat "$here/$model.m" "$here/replay_common.m" > "$base.joined.m"
+  sed -e "$script" "$base.joined.m" > "$base.m"
+  if cmp -s "$base.m" "$base.joined.m"; then
     echo "$name: the edit did not apply"
     missed=$((missed + 1))
     return
@@ -122,6 +123,12 @@ mutant pipeline_limit_off_faults replay_pipeline \
   "fault while the limit is off" \
   's/faulting := failed & limit != 0 & fails + 1 >= limit;/faulting := failed \& fails + 1 >= limit;/'
 
+# pipeline: exit from a replay with the limit off, as in release 2.1, where an
+# offer while ready is low changed nothing
+mutant pipeline_offer_ignored replay_pipeline \
+  "offered limit ends the replay within its failures" \
+  's/if offer = LIMIT & (ready | limit = 0) then/if offer = LIMIT \& ready then/'
+
 # pipeline: buffer sizing, one entry tighter than the derived bound
 mutant pipeline_sizing replay_pipeline \
   "full rate never fills the buffer" \
@@ -180,6 +187,11 @@ mutant messages_fails_kept replay_messages \
 mutant messages_count_saturates replay_messages \
   "failure count differs from the burst's failures" \
   's/fails := (fails + 1) % FAIL_COUNTS;/if fails + 1 < FAIL_COUNTS then fails := fails + 1; end;/'
+
+# messages: exit from a replay with the limit off
+mutant messages_offer_ignored replay_messages \
+  "offered limit ends the replay within its failures" \
+  '/^  rule "RETRY_LIMIT offer"/,/^  end;/{/set_limit(value);/d}'
 
 echo "$caught passed, $missed failed"
 [ "$missed" -eq 0 ]
