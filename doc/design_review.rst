@@ -200,13 +200,13 @@ run is not kept in the project, so E2-3 asks for its cases in the bench.
    * - E2-1
      - The change says the write port opens between replay rounds, so a non-zero RETRY_LIMIT ends an endless replay. With notices taken in every cycle, a round of n notices ends n-1 cycles after its first notice, and that burst's failure is seen ERR_LATENCY + 5 cycles after it, so the port opens only when n is at most ERR_LATENCY + 5. A scheduler that writes in every cycle leaves ERR_LATENCY + 7 bursts unacknowledged at the first failure (23 at the reset latency of 16). With RETRY_LIMIT 0 and every burst flagged, ``sch_wr0_ready`` then stayed low from the first failure to the end of the run: 128 failures and 2,810 notices in 2,900 cycles, the RETRY_LIMIT 8 packet never taken and ``sch_fault0`` never set. The limit is 21 bursts at ERR_LATENCY 16 (22 hang) and 6 at ERR_LATENCY 1 (7 hang). A full buffer (64) hangs at every latency.
      - serious
-     - The interface document, section Channel fault, now says that the port opens between rounds only when a round replays at most ERR_LATENCY + 5 bursts and every notice is taken at once, and that otherwise only ``dfi_rst_n`` ends the replay, with no port showing it. It gives the bring-up rule: while the limit is 0, every notice is taken at once, and groups of at most ERR_LATENCY + 5 bursts each start after ERR_LATENCY + 6 cycles with no write and no notice. The RTL is unchanged, so a load beyond the rule still hangs. An exit under any load needs an RTL change beyond this ECO's spares.
-     - ``test=retry_limit_off``, rounds 13 to 15. In round 13, groups of ERR_LATENCY + 5 bursts at ERR_LATENCY 1, 16 and 48 (and of 4 at 5) under random flags open the port after every replay round and end with every burst acknowledged. In round 14 every burst is flagged, and a RETRY_LIMIT packet goes in as the port opens after the first round, in the cycle of failure 2 for ERR_LATENCY + 5 bursts. In round 15, 22 bursts at ERR_LATENCY 16, 7 at 1 and 54 at 48 keep ``sch_wr{c}_ready`` low for 10 rounds with no fault and the RETRY_LIMIT packet never taken, until ``dfi_rst_n``. A sweep with the same scheduler, not kept in the project, found ERR_LATENCY + 5 bursts open and ERR_LATENCY + 6 held at ERR_LATENCY 1, 2, 3, 8, 16, 31, 47 and 48. A gap of ERR_LATENCY + 6 never let a round overrun at ERR_LATENCY 1, 2, 5, 16 and 48 (3 seeds, flag odds of 10, 30 and 60%), and a gap of ERR_LATENCY + 5 did at ERR_LATENCY 1, 2 and 5.
+     - The interface document, section Channel fault, now says that the port opens between rounds only when a round replays at most ERR_LATENCY + 5 bursts and every notice is taken at once, and that otherwise only ``dfi_rst_n`` ends the replay, with no port showing it. It gives the bring-up rule: while the limit is 0, every notice is taken at once, and groups of at most ERR_LATENCY + 5 bursts each start after ERR_LATENCY + 6 cycles with no write and no notice. The RTL is unchanged, so a load beyond the rule still hangs. An exit under any load needs an RTL change beyond this ECO's spares. Fixed in release 3.0 by the offer (R3-1 to R3-12): while the limit is 0, a RETRY_LIMIT packet offered while ``sch_wr{c}_ready`` is low acts from the next cycle without a transfer, so the next failures meet the new limit and ``sch_fault{c}`` rises under any load. Channel fault gives the scheduler the exit and drops the bring-up load rule.
+     - Release 3.0: exit rounds 14 and 15 of ``test=retry_limit_off``, written by the testbench engineer. Round 14 ends E2-1's full-rate hangs at ERR_LATENCY 1, 5, 16 and 48 with an offer, and the fault comes at the failure that the count and the new limit give. Both Murphi models check that an offered limit raises the fault within its value's failures, or the replay ends, from every state with the port held and the limit at 0 (``offered limit ends the replay within its failures``). The check fails on copies that ignore the offer as release 2.1 does (``messages_offer_ignored`` and ``pipeline_offer_ignored`` in the models' selftest). Release 2.1: ``test=retry_limit_off``, rounds 13 to 15. In round 13, groups of ERR_LATENCY + 5 bursts at ERR_LATENCY 1, 16 and 48 (and of 4 at 5) under random flags open the port after every replay round and end with every burst acknowledged. In round 14 every burst is flagged, and a RETRY_LIMIT packet goes in as the port opens after the first round, in the cycle of failure 2 for ERR_LATENCY + 5 bursts. In round 15, 22 bursts at ERR_LATENCY 16, 7 at 1 and 54 at 48 keep ``sch_wr{c}_ready`` low for 10 rounds with no fault and the RETRY_LIMIT packet never taken, until ``dfi_rst_n``. A sweep with the same scheduler, not kept in the project, found ERR_LATENCY + 5 bursts open and ERR_LATENCY + 6 held at ERR_LATENCY 1, 2, 3, 8, 16, 31, 47 and 48. A gap of ERR_LATENCY + 6 never let a round overrun at ERR_LATENCY 1, 2, 5, 16 and 48 (3 seeds, flag odds of 10, 30 and 60%), and a gap of ERR_LATENCY + 5 did at ERR_LATENCY 1, 2 and 5.
    * - E2-2
      - An ERR_LATENCY packet holds the port until the buffer is empty and no replay runs. While the limit is 0 and the device flags every burst, that never happens. Three writes followed by ERR_LATENCY 20 gave 128 failures, ``sch_wr0_ready`` low in every cycle after the first failure and the RETRY_LIMIT packet behind it never taken. Release 2.0 ended the same case with ``sch_fault`` after 8 failures, which the scheduler can see. Release 2.1 hangs silently.
      - serious
-     - Channel fault now says that an ERR_LATENCY packet holds the port until ``dfi_rst_n`` while the limit is 0 and the bursts keep failing, because it waits for an empty buffer. The scheduler writes a non-zero RETRY_LIMIT before any ERR_LATENCY packet, or ends the held port with ``dfi_rst_n``. The case is also listed in Where requests meet.
-     - ``test=retry_limit_off``, round 15, channel 2: three bursts and an ERR_LATENCY 20 packet at ERR_LATENCY 16, every burst flagged. ``sch_wr2_ready`` stays low for 10 rounds with no fault and the RETRY_LIMIT packet behind it never taken, until ``dfi_rst_n``. Round 16 then runs at the latency of 16.
+     - Channel fault now says that an ERR_LATENCY packet holds the port until ``dfi_rst_n`` while the limit is 0 and the bursts keep failing, because it waits for an empty buffer. The scheduler writes a non-zero RETRY_LIMIT before any ERR_LATENCY packet, or ends the held port with ``dfi_rst_n``. The case is also listed in Where requests meet. Fixed in release 3.0 by the offer, as for E2-1: a RETRY_LIMIT packet offered behind the ERR_LATENCY packet acts while the port is held and ends the wait with ``sch_fault{c}``, which leaves the old latency in use (R3-8).
+     - Release 3.0: exit round 15 of ``test=retry_limit_off``, written by the testbench engineer, ends E2-2's case with an offer on channels 0, 2 and 3 (fault at the failure that the count and the limit give), and on channel 1 the device acknowledges, the new latency takes effect and the packet transfers as ready rises. The Murphi exit check covers the held port, though the models leave the ERR_LATENCY packet out. Release 2.1: ``test=retry_limit_off``, round 15, channel 2: three bursts and an ERR_LATENCY 20 packet at ERR_LATENCY 16, every burst flagged. ``sch_wr2_ready`` stays low for 10 rounds with no fault and the RETRY_LIMIT packet behind it never taken, until ``dfi_rst_n``. Round 16 then runs at the latency of 16.
    * - E2-3
      - ``eco/eco2`` holds no bench patch. The bench still sends RETRY_LIMIT 0 as an out-of-range packet, and its model ignores values below 1. On the patched copy, ``test=retry_limit_reset`` (seed 12) fails with "cycle 457 channel 0: retry limit: sch_fault low after failure 8 of burst 7e0100, expected high". The first sign-off try of the ECO's configuration fails it in the same way. No run fails on release 2.0 and passes on 2.1, which the ECO's own steps require.
      - serious
@@ -266,3 +266,128 @@ These cases were tried and held, or are open without a fault shown:
    * - E2-15
      - Scan
      - No spare flop is used. The 16 ``retry_limit`` QN nets that now also drive the AND2 spares are scan links (``_09857_`` goes to ``latency_next[1]``'s SI), with 25.2 ps or more of hold across both modes. The cone step holds ``scan_en`` low and ignores SI sinks, so it can't see a broken link. ``make scan-shift-final`` in ``eco-measure`` shifts a pattern through every chain of the ECO'd top's final netlist and passes (runs/eco2.rst).
+
+Release 3.0 review
+------------------
+
+Release 3.0 ends an endless replay with RETRY_LIMIT 0 (E2-1 and E2-2): while
+the limit is 0, a RETRY_LIMIT packet that the scheduler offers while
+``sch_wr{c}_ready`` is low acts without a transfer, so the next failures meet
+the new limit and ``sch_fault{c}`` rises. The same release moves the four
+partitions up by 2.88 um and puts spare clusters in the strip under them. The
+proposed change was reviewed against the interface document and the plan of
+release 2.1 and design review rows E2-1 and E2-2, before the RTL, the
+testbench and the models were read. Rows R3-13 to R3-20 concern the
+floorplan and stay with the layout. The exit rounds named below are rounds of
+``test=retry_limit_off`` that the testbench notes (section The exit rounds)
+describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The exit needs the scheduler to put the RETRY_LIMIT packet ahead of a write that it already offers. In E2-1's case a scheduler that keeps its next write offered while ready is low never offers the packet, and its 23 bursts replay for ever, as in release 2.1. No port tells an endless replay from a long one, so the scheduler has no reason to pre-empt its write.
+     - serious
+     - Channel fault now gives the scheduler the exit as a procedure: it counts the failures of one burst on ``sch_wrp{c}`` (a round whose first notice repeats the tag of the round before), lowers valid on its write after as many as its own policy allows, and offers the packet in its place. It also says that the write port must be able to put a configuration packet ahead of an offered write while ready is low, and that a scheduler that can't is left with ``dfi_rst_n``.
+     - Exit round 18: channel 0 never puts a packet ahead of its write and hangs for 12 failures until ``dfi_rst_n``; channel 1 offers 15 once the oldest burst has been offered again twice, and the fault follows. The models let the scheduler offer in every state in which the port is held.
+   * - R3-2
+     - An offer that never transfers changes the limit. An arbiter that puts RETRY_LIMIT 3 on the port for one cycle and then a normal write leaves the limit at 3, which no port shows. With data 3 and then 5 under a steady valid, the limit is 3.
+     - serious
+     - The offer is binding: Ports, Scheduler write and Channel fault say that the scheduler keeps valid, tag and data steady from its first offer until the packet transfers or ``sch_fault{c}`` rises. Registers says that a withdrawn offer leaves the limit it set. The RTL has no two-cycle filter, so that the load stays as short as the take's.
+     - Exit rounds 14 (channel 0) and 15 (channel 2) withdraw the offer after one cycle and round 18 (channel 3) changes the data under a steady valid, and the first value holds. In the pipeline model the offer is a single cycle's input, and the exit check holds with the packet withdrawn. Open: an assertion of the rule in the bench's scheduler.
+   * - R3-3
+     - The offer acts whatever holds ready low. RETRY_LIMIT 1 queued behind a LANE_OFFSET packet with the limit at 0 acts during the handshake, and a failure seen there raises the fault, where release 2.1 replayed the burst and took the packet afterwards. The same holds in an ERR_LATENCY wait and in the open cycle between two rounds.
+     - moderate
+     - Kept as proposed, and stated: Channel fault says that the offer acts whatever holds ready low, so that a scheduler with the limit at 0 that does not mean to end a replay keeps every RETRY_LIMIT packet off the port until ready is high. Where requests meet lists the offer in a handshake, between rounds and in an ERR_LATENCY wait. The review's other fix, an offer only while a replay runs, would need one more term from the replay controller in the load and would change nothing for the hangs, because each has a replay running in every round.
+     - Exit round 20: a packet of 1 behind a LANE_OFFSET packet raises the fault at failure 1 inside the handshake, and a packet of 2 behind an ERR_LATENCY packet at failure 2. Open: an offer during the repeated handshake after ``rx_rst{c}_n`` alone, and after a fault of the notice check, which the bench can't raise.
+   * - R3-4
+     - The proposal's item 6 speaks of a failure "in the cycle in which the offer takes effect", one cycle later than the taken-packet rule and the RTL sketch. The RTL and the bench model would be written from different sentences.
+     - moderate
+     - Registers gives the rule in cycles: an offer first made in cycle t sets the limit from cycle t+1, so a failure seen in t meets the old limit and one seen in t+1 or later the new one, as for a packet taken in t.
+     - Exit round 14 offers with the count at the new limit less 1 in cycles f-1, f and f+1 against a failure seen in f, and only f-1 raises the fault at that failure. The pipeline model's cover "limit offered in the cycle of a failure" and its check "limit at or past the count without a fault at the next failure".
+   * - R3-5
+     - A packet held through the fault transfers after ``dfi_rst_n`` and leaves the channel with the exit value, 1 in the fastest exit, against the write-retry policy of 8.
+     - moderate
+     - Channel fault tells the scheduler to withdraw the offer when ``sch_fault{c}`` rises, before ``dfi_rst_n``, and recommends 8, the reset value, as the exit value. Where requests meet lists ``dfi_rst_n`` with an offer held.
+     - Exit round 18: channel 1 keeps its packet of 15 through ``dfi_rst_n``, and round 19 sees the fault at failure 15 there and at 8 on the other channels. Both models drop the offer at the fault.
+   * - R3-6
+     - The exit is a fault, and only ``dfi_rst_n`` brings the channel back, which resets all four channels.
+     - moderate
+     - Channel fault says that the offer turns the hang into the fault, that the interrupted replay's writes are lost (up to 64 entries), and that ``dfi_rst_n`` resets every channel. Release 3.0 has no way back for one channel alone, since that needs a pin or a packet that a faulted channel accepts and the pins are frozen.
+     - Every exit round ends with ``dfi_rst_n`` on all four channels, and the model checks the restart of each channel's read numbering.
+   * - R3-7
+     - The proposal bounds the wait by nothing, and a port held by a handshake that waits for ``rx_rst{c}_n`` gives neither the fault nor ready.
+     - moderate
+     - Channel fault gives the round period of ERR_LATENCY + 7 cycles (the first notice 2 cycles after the failure, the burst's failure ERR_LATENCY + 5 cycles after its notice, one more after a write), the bound of L x (ERR_LATENCY + 8) cycles from the first offer, and ``dfi_rst_n`` when the bound runs out, with the handshake as the example.
+     - The period follows from the write replay models' timing table, and E2-1's directed run gave 128 failures in 2,900 cycles at ERR_LATENCY 16 (23 for each). Every exit round prints the cycles from the first offer to the fault, and with seed 12 each is within the bound where it applies, for example 274 cycles against 360 for 15 at ERR_LATENCY 16 (round 18) and 53 against 56 for 1 at ERR_LATENCY 48 (round 15). Open: the bench does not check the bound itself, and no round holds a handshake open with ``rx_rst{c}_n``.
+   * - R3-8
+     - An ERR_LATENCY wait ends either in the fault, which leaves the channel at its old latency, or with the packets taken, and Registers does not say whether a configuration packet is the "next write" before which the device's latency changes.
+     - minor
+     - Registers now says "before its next normal write". Channel fault says that a fault during an ERR_LATENCY wait leaves the new latency unused, and 16 after ``dfi_rst_n``. Where requests meet lists the offer in an ERR_LATENCY wait.
+     - Exit round 15: channel 0 faults in the wait, and on channel 1 the device acknowledges, the latency takes effect, the RETRY_LIMIT packet transfers as ready rises, and the next failure is seen at the new latency.
+   * - R3-9
+     - ``dfi_rst_n`` and a held offer can meet in one cycle while the limit still holds 0. If the load came before the reset, the limit would leave reset at the offered value.
+     - minor
+     - Registers states that ``dfi_rst_n`` wins over a take or an offer in the same cycle. In ``cfg_dec`` the reset branch of ``retry_limit`` comes before both loads.
+     - Exit round 18: channel 0 offers 3 from the assertion of ``dfi_rst_n`` for 6 cycles with its limit at 0, and round 19 sees the fault at failure 8. Open: one offset of the reset only, and the mutant with the priority swapped is not in a run.
+   * - R3-10
+     - The load of ``retry_limit`` now also depends on ``sch_wr{c}_ready`` low and on the limit, from input ports with 55% of the period taken outside, on a top with 6.5 ps of setup slack at SS. The plan puts configuration decode in the send stage.
+     - moderate
+     - The offer's path from the ports is the take's: valid and the decode of tag and address, which both share, while ready and the limit's zero test come from flops. The load stays in the packet's own cycle, as for a taken packet (E2-9), without an internal copy of the ready register. The plan's sections Pipelines and latency and Configuration name RETRY_LIMIT as the exception.
+     - Open: layout. The setup slack at SS and the hold at FF on every path to ``retry_limit``, against release 2.1, and the equivalence check on the final netlist come with the release's sign-off run.
+   * - R3-11
+     - The proposal names no test, and round 15 of ``test=retry_limit_off`` (the E2-1 and E2-2 hangs with an offered packet never taken) and ``test=config`` change their results under it.
+     - moderate
+     - The bench's model learns the offer, and ``test=retry_limit_off`` gets the exit rounds (14, 15 and 18 to 20). The review's list of cases is the plan, and the testbench notes list the cases that no round covers.
+     - The exit rounds. ``make test-retry-off-cases`` keeps a failure on release 2.1's RTL (case ``retry_off_release21``, round 14, channel 0). Open: the mutants of the new terms, and ``test=config``'s random offers.
+   * - R3-12
+     - The interface says in several places that only a transfer counts, and has no row for an offer. A packet of 16 has ``data[3:0]`` at 0 and can't end a replay.
+     - minor
+     - Ports, Scheduler write, Channel fault, Registers and Where requests meet now carry the offer, with rows for a failure cycle, between rounds, a handshake, an ERR_LATENCY wait, reset, a withdrawn offer and ``dfi_rst_n``, and the note that release 2.1 ignored offers. Registers says that an offer with ``data[3:0]`` at 0, such as 16, changes nothing and can't end a replay. The plan's sections Pipelines and latency, Write replay and Configuration name the offer.
+     - Exit rounds 14 (channel 3) and 18 (channel 0) offer 16 and 48, which change nothing.
+   * - R3-13
+     - Three spare clusters per channel in the strip made channel 0's PHY wiring fail routing in the trials of SP9, and the taller strip adds rows but no vertical tracks.
+     - serious
+     - Open: floorplan. A global route of the new floorplan with the clusters placed, overflow per layer in each strip and over each partition against release 2.1, and a detailed route of channel 0's strip, before the floorplan is frozen.
+     - Not run.
+   * - R3-14
+     - The PHY wires do not cross the strip straight, since ``phy_rx`` and the flag end at ``rx_cap`` and ``phy_tx`` passes a port buffer, and a placer can spread them over 16 rows.
+     - moderate
+     - Open: floorplan. Bound ``rx_cap`` and the port buffers to their pin columns and report the spread of wire length.
+     - Not run.
+   * - R3-15
+     - A taller strip with spares changes the ``rx_cap`` tree, its insertion and its lead in shift, on which the PHY inputs' hold without buffers and the 8.4 ps of shift hold at FF rest.
+     - moderate
+     - Open: floorplan. Limits on hold cells on the PHY inputs and on ``rx_cap`` insertion and skew, compared with release 2.1.
+     - Not run.
+   * - R3-16
+     - The band above the partitions loses 13% of its height (22.31 to 19.43 um) while its logic stays, and the tag SRAM's fit with its halo is not shown.
+     - moderate
+     - Open: floorplan. The tag SRAM's height and halo in the floorplan check script, and a placement trial with the band's density and overflow.
+     - Not run.
+   * - R3-17
+     - The plan has no metal-only rules for the strip, where M5 carries the PHY wiring, a spare flop joins the ``rx_cap`` tree and an added stage needs hold cells that a BUFx2 can't give.
+     - moderate
+     - Open: floorplan. The plan's section Spare cells to restrict a change in the strip to M1 to M3 and to name the classes of change that metal can make there.
+     - Not run.
+   * - R3-18
+     - The move changes where the top's straps meet the partitions' M6 supply pins, and the strip's new rows need their rails connected.
+     - moderate
+     - Open: floorplan. The mesh connection rebuilt for the new position, with the via count on each partition supply pin and the static IR drop against release 2.1.
+     - Not run.
+   * - R3-19
+     - The proposal counts 734 registers in the strip, against 732 in SP9, and calls them every channel's ``rx_cap`` registers. The plan's spare figures move with the added clusters, and ``make spare-reach`` does not judge the strip.
+     - minor
+     - Open: floorplan. Name the build behind the count, update the plan's sections Distribution and Budget, and let ``make spare-reach`` judge the strip with the top's limits.
+     - Not run.
+   * - R3-20
+     - A byte-equal top LEF holds only if the obstructions are written as whole layers by a deterministic writer, and the partitions' LEF is not named.
+     - minor
+     - Open: floorplan. State how the top's LEF is written, compare both LEFs and the DEF's pin section with release 2.1 in the floorplan check, and issue a new timing model for the top.
+     - Not run.

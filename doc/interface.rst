@@ -9,8 +9,10 @@ the channel's ``rx_clk{c}``, and the resets and test pins.
 
 A transfer on a valid/ready port happens at a rising edge of the port's clock at
 which both valid and ready are high. We say that a transfer happens "in cycle
-k" when it happens at the edge that ends cycle k. Every output is driven from a
-register.
+k" when it happens at the edge that ends cycle k. Only a transfer has an
+effect, with one exception: a RETRY_LIMIT packet offered on ``sch_wr{c}``
+while ready is low and the limit is 0 (see Registers). Every output is driven
+from a register.
 
 Ports
 -----
@@ -47,9 +49,8 @@ these holds:
 * an ERR_LATENCY packet has transferred and the replay buffer is not yet empty;
 * the channel fault is set.
 
-The scheduler may raise and lower ``sch_wr{c}_valid`` at will. An offer that
-does not transfer has no effect, with one exception: a RETRY_LIMIT packet
-offered while the limit is 0 (see Registers). Because the ready output is a
+The scheduler may raise and lower ``sch_wr{c}_valid`` at will, except while it
+holds a RETRY_LIMIT offer (see Channel fault). Because the ready output is a
 register, a failure seen in cycle t can't lower it before cycle t+1, so one
 write can be accepted in cycle t. That write proceeds at the normal latency and
 is covered by the replay.
@@ -155,35 +156,80 @@ however often it fails, failures never raise the fault, and the count goes on
 modulo 16, wrapping to 0 after 15. The notice check still raises the fault.
 
 While the limit is 0 and the device keeps flagging, the replay never ends by
-itself. Under a light load the port opens between two replay rounds. This
-happens when a round replays at most ERR_LATENCY + 5 bursts and the scheduler
-takes every notice in the cycle in which it is offered, because the round's
-last notice then transfers before the failure of its first burst is seen,
-ERR_LATENCY + 5 cycles after that burst's notice. Under any heavier load
-(writes at full rate, a notice that waits, a full buffer), or behind an
-ERR_LATENCY packet, which waits for the buffer to empty, ``sch_wr{c}_ready``
-stays low from one round to the next and ``sch_fault{c}`` stays low.
+itself. Every failure starts a new round with the oldest unacknowledged burst.
+Under a light load the port opens between two rounds. This happens when a
+round replays at most ERR_LATENCY + 5 bursts and the scheduler takes every
+notice in the cycle in which it is offered, because the round's last notice
+then transfers before the failure of its first burst is seen, ERR_LATENCY + 5
+cycles after that burst's notice. Under any heavier load (writes at full rate,
+a notice that waits, a full buffer), or behind an ERR_LATENCY packet, which
+waits for the buffer to empty, ``sch_wr{c}_ready`` stays low from one round
+to the next and ``sch_fault{c}`` stays low.
 
-The scheduler ends such a replay in the same way in every case. It offers a
-RETRY_LIMIT packet with a non-zero ``data[3:0]`` as its next burst and keeps
-it offered. While the limit is 0, the offer takes effect even though ready is
-low (see Registers). The new limit L meets the count at the next failure. With
-the count at L - 1 or above the fault rises at that failure, and otherwise at
-failure L - c after the packet, where c is the count when the packet took
-effect. So the fault comes at the latest at the 15th failure after the packet,
-and ``sch_fault{c}`` ends the replay as with any non-zero limit. If the device
-acknowledges the bursts first, the replay ends normally, ready rises and the
-offered packet transfers, setting the same limit again.
+The scheduler ends such a replay with a RETRY_LIMIT offer. It lowers valid on
+the write it offers, if any, offers a RETRY_LIMIT packet with a non-zero
+``data[3:0]`` in its place and holds it. The offer is binding. The scheduler
+keeps valid, tag and data steady until the packet transfers or
+``sch_fault{c}`` rises, and withdraws it when the fault rises, before it
+asserts ``dfi_rst_n``. The scheduler's write port must therefore be able to
+put a configuration packet ahead of a write that it already offers while
+ready is low. A scheduler that can't do this is left with ``dfi_rst_n``, as in
+release 2.1.
+
+The offer acts from the cycle after the one in which it is first offered (see
+Registers). The new limit L meets the count at the next failure. With the
+count at L - 1 or above the fault rises at that failure, and otherwise at
+failure L - c, where c is the count when the offer acted. If the device
+acknowledges the bursts first, the count is cleared, the replay ends
+normally, ready rises and the held packet transfers, setting the same limit
+again. We recommend 8, the reset value, as the value of the offer. The fault
+then follows the system's write-retry policy, and a packet that still
+transfers after a ``dfi_rst_n`` leaves the limit at its reset value.
+
+The offer acts whatever holds ready low, not only a replay. A RETRY_LIMIT
+packet that waits behind a LANE_OFFSET packet, or behind an ERR_LATENCY
+packet, is offered while ready is low and acts at once, so a failure during
+the handshake or the wait already meets the new limit. A scheduler that runs
+with the limit at 0 and does not mean to end a replay therefore keeps every
+RETRY_LIMIT packet off the port until ready is high.
+
+The scheduler decides for itself when a replay has gone on long enough, since
+no port tells an endless replay from a long one. It can count the failures of
+one burst on ``sch_wrp{c}``: a round whose first notice carries the same tag
+as the first notice of the round before means that this burst has failed
+again. While every send fails and every notice is taken in the cycle in which
+it is offered, failures come ERR_LATENCY + 7 cycles apart, because the first
+notice of a round is offered 2 cycles after the failure and the failure of
+that burst is seen ERR_LATENCY + 5 cycles after its notice (one cycle more
+for the first round after a write). The fault therefore rises within
+L x (ERR_LATENCY + 8) cycles of the first offer, plus the cycles in which the
+scheduler let a notice wait. An acknowledged burst clears the count and
+starts this bound again. If neither ``sch_fault{c}`` nor ready has risen
+within the bound, no replay holds the port. A lane-offset handshake that waits
+for ``rx_rst{c}_n`` is one example, and the scheduler then asserts
+``dfi_rst_n``.
 
 For example, at ERR_LATENCY 16 a scheduler that writes at full rate with the
 limit at 0 leaves 23 bursts unacknowledged, and if every send is flagged the
 port stays closed from the first failure on. After 18 failures the count
-stands at 2. A RETRY_LIMIT packet of 3 offered now raises the fault at the
-next failure, and one of 8 at the sixth failure after it.
+stands at 2. A RETRY_LIMIT packet of 3 offered in the next round raises the
+fault at the next failure, and one of 8 at the sixth failure after it, within
+6 x 24 = 144 cycles of the offer.
 
-``dfi_rst_n`` also ends the replay. It clears the count and sets RETRY_LIMIT
-back to 8, so a scheduler that runs with the limit at 0, for example during
-bring-up, must write 0 again after every ``dfi_rst_n`` before its first write.
+The offer turns the endless replay into the channel fault. It does not bring
+the channel back, and the writes of the interrupted replay are lost as for any
+fault, up to all 64 buffer entries. A fault during an ERR_LATENCY wait also
+leaves the new latency unused, and after ``dfi_rst_n`` the latency is 16.
+Only ``dfi_rst_n`` brings the channel back, and it resets every channel, so
+the other three channels also lose their unacknowledged writes, their
+registers and their read numbering, and run their handshakes again. Release
+3.0 has no way back for one channel alone, because that would need a pin or a
+packet that a faulted channel accepts.
+
+``dfi_rst_n`` also ends the replay by itself. It clears the count and sets
+RETRY_LIMIT back to 8, so a scheduler that runs with the limit at 0, for
+example during bring-up, must write 0 again after every ``dfi_rst_n`` before
+its first write.
 
 In release 2.1 an offer while ready was low had no effect, so a replay that
 held the port could only be ended with ``dfi_rst_n``, and the scheduler had to
@@ -281,7 +327,8 @@ address register     bits    reset   meaning
 * ERR_LATENCY: takes effect once every unacknowledged burst has been
   acknowledged and no replay is in progress, with ``sch_wr{c}_ready`` low from
   the cycle after the packet until then. The scheduler must change the device's
-  own flag latency after ``sch_wr{c}_ready`` rises and before its next write.
+  own flag latency after ``sch_wr{c}_ready`` rises and before its next normal
+  write.
 * RETRY_LIMIT: only ``data[3:0]`` is read and the higher data bits are
   ignored, so every packet is taken. It takes effect in the cycle after the
   packet, so a failure seen in the packet's own cycle still meets the old
@@ -290,16 +337,22 @@ address register     bits    reset   meaning
   multiple of 16, while 17 sets 1. Release 2.0 and earlier refused a packet
   whose ``data[3:0]`` was 0, and the limit stayed as it was.
 * RETRY_LIMIT offered while ready is low: while the channel's limit is 0, a
-  RETRY_LIMIT packet on ``sch_wr{c}`` with valid high and ready low takes
-  effect without a transfer. It takes effect from the cycle after the first
-  cycle in which it is offered, exactly as a taken packet would, and only
-  ``data[3:0]`` is read. An offer whose ``data[3:0]`` is 0 changes nothing.
-  The valid/ready rule is unchanged, so the packet has not transferred. It
-  transfers when ready rises and sets the same value again. If the scheduler
-  withdraws it first, the new limit stays. While the limit is not 0 an offer
-  changes nothing, because a replay then ends after at most RETRY_LIMIT
-  failures, and so does every later offer once one has set a limit. The limit
-  is 8 in reset and after it, until a packet transfers.
+  RETRY_LIMIT packet on ``sch_wr{c}`` with valid high and ready low acts
+  without a transfer, whatever holds ready low. An offer first made in cycle
+  t sets the limit from cycle t+1, exactly as a packet taken in cycle t
+  would. A failure seen in cycle t meets the old limit, and one seen in cycle
+  t+1 or later meets the new one. Only ``data[3:0]`` is read, so an offer
+  whose ``data[3:0]`` is 0 (16, for example) changes nothing and can't end a
+  replay. The valid/ready rule is unchanged, so the packet has not
+  transferred. It transfers when ready rises and sets the same value again.
+  If the scheduler breaks the rule of Channel fault and withdraws it first,
+  the limit it set stays.
+* An offer changes nothing while the limit is not 0, because a replay then
+  ends after at most RETRY_LIMIT failures, so every later offer changes
+  nothing once one has acted. The limit is 8 in reset, and ``dfi_rst_n`` wins
+  over a take or an offer in the same cycle, so the limit always leaves reset
+  at 8. After a fault of the notice check with the limit at 0, an offer loads
+  a limit that no port shows, because the fault stays until ``dfi_rst_n``.
 * RETRY_LIMIT written later: a non-zero limit L, taken or offered, meets the
   count as it stands at the next failure, by the rule in Channel fault. The packet does not clear
   the count, only an acknowledged burst or ``dfi_rst_n`` does. A limit written
@@ -338,13 +391,21 @@ in the same cycle
 ERR_LATENCY packet while RETRY_LIMIT is 0 and    ready stays low while the replay goes on; a
 bursts keep failing                              RETRY_LIMIT packet offered behind it ends the
                                                  replay with the fault (see Channel fault)
-RETRY_LIMIT packet offered, the limit at 0, in   that failure meets the limit of 0 and restarts
+RETRY_LIMIT offered, the limit at 0, first in   that failure meets the limit of 0 and restarts
 the cycle in which a failure is seen             the replay; the next failure meets the new limit
-RETRY_LIMIT packet offered while the limit is    changes nothing; the packet transfers when ready
-not 0, or with ``data[3:0]`` at 0                rises
-RETRY_LIMIT packet offered, then withdrawn       the limit it set stays
-before ready rises
-``dfi_rst_n`` while a RETRY_LIMIT packet is      the limit is 8 from the reset on; the offer has
-offered                                          no effect until the scheduler writes 0 again
+RETRY_LIMIT offered, the limit at 0, between     acts from the next cycle; the next failure meets
+two rounds (a full buffer)                       the new limit
+RETRY_LIMIT offered, the limit at 0, during a    acts from the next cycle; a failure during the
+LANE_OFFSET or ``rx_rst{c}_n`` handshake         handshake meets the new limit
+RETRY_LIMIT offered, the limit at 0, in an       acts from the next cycle; a fault leaves the old
+ERR_LATENCY wait                                 latency, and the new one is never used
+RETRY_LIMIT offered while the limit is not 0,    changes nothing; the packet transfers when ready
+or with ``data[3:0]`` at 0                       rises
+RETRY_LIMIT offered in reset                     changes nothing; the limit is 8 after reset
+RETRY_LIMIT offer withdrawn before it transfers  breaks the scheduler's rule; a limit that it set
+                                                 stays
+``dfi_rst_n`` while a RETRY_LIMIT packet is      the limit is 8 from the reset on; a packet still
+offered                                          offered transfers after the handshake and sets
+                                                 its value
 port in reset                                    no transfer: valid and ready outputs low
 =============================================== ==============================================

@@ -86,6 +86,10 @@ k+4   CRC and split        chan  CRC-8 of the burst, split of groups 1 to 23
 k+5   output               chan  split of group 0, trits, ``phy_tx`` register
 ===== ==================== ===== ===============================================
 
+RETRY_LIMIT is the exception to the table. Its packet loads the register at the
+end of its own cycle, taken or offered, straight from the port, so that a new
+limit holds from the next cycle (interface document, section Registers).
+
 A replayed burst enters the send stage in the cycle after its notice transfers,
 so it reaches the PHY port 4 cycles after the notice. The send stage carries one
 burst a cycle, normal or replayed, never both, because ``sch_wr_ready`` is low
@@ -375,6 +379,13 @@ system's write-retry policy takes a channel out of service only after eight
 failed sends of one burst in a row. The range of 1 to 15 and the packet that
 sets it are unchanged.
 
+While RETRY_LIMIT is 0, a RETRY_LIMIT packet that the scheduler offers while
+``sch_wr_ready`` is low loads the limit without a transfer, so that the
+scheduler can end an endless replay while the port is held. The write input
+decodes the offer from the port as it decodes a taken packet, and the
+configuration decoder loads the limit only while it is 0, so a second offer
+changes nothing.
+
 ``sch_wr_ready`` is lowered early enough that every accepted write proceeds at
 the normal latency. The write accepted in the cycle in which a failure is seen
 is written into the buffer in the first cycle of the replay, and the replay's
@@ -402,8 +413,10 @@ Configuration
 -------------
 
 Configuration packets are writes whose tag has ``tag[23:8]`` all ones. They are
-consumed at the send stage, take no PHY slot and are not kept for replay. The
-registers are in the interface document, section Registers.
+consumed at the send stage, take no PHY slot and are not kept for replay, but
+RETRY_LIMIT loads at the port, and also from an offer while ``sch_wr_ready`` is
+low and the limit is 0. The registers are in the interface document, section
+Registers.
 
 Sizing
 ------
