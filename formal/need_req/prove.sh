@@ -40,7 +40,8 @@ for channel in $channels; do
     c=$channel
     cat > "$job/bind.sv" <<BIND
 bind lanecodec need_req_check #(.FACTS ($facts)) u_check$c (
-$(for port in clk rst_n take_lane_offset take_err_latency take_retry_limit port_value in_lane_offset in_data \
+$(for port in clk rst_n take_lane_offset take_err_latency take_retry_limit offer_retry_limit port_value \
+    in_lane_offset in_data \
     cfg_lane_offset cfg_req cfg_ack rx_in_reset replay_idle err_latency err_latency_load retry_limit \
     cfg_hold rx_back restart_done; do echo "    .$port (u_cfg_dec$c.$port),"; done)
     .rx_clk (rx_clk$c), .rx_rst_n (rx_rst${c}_n),
@@ -52,7 +53,8 @@ BIND
     write_sby "$job/need_req.sby" need_req_proof 4 "${files[@]}" "$job/bind.sv"
     cat >> "$job/need_req.sby" <<SBY
 delete t:replay_data_ram t:replay_tag_ram
-cutpoint $(printf "w:u_top.u_cfg_dec$channel.%s " take_lane_offset take_err_latency take_retry_limit in_lane_offset in_data replay_idle restart_done)
+cutpoint $(printf "w:u_top.u_cfg_dec$channel.%s " take_lane_offset take_err_latency take_retry_limit offer_retry_limit \
+    in_lane_offset in_data replay_idle restart_done)
 setundef -undriven -anyseq
 opt_clean
 SBY

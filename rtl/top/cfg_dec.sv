@@ -14,6 +14,7 @@ module cfg_dec (
     input  logic        take_lane_offset,
     input  logic        take_err_latency,
     input  logic        take_retry_limit,
+    input  logic        offer_retry_limit,
     input  logic [5:0]  port_value,
     input  logic        in_lane_offset,
     input  logic [39:0] in_data,
@@ -127,11 +128,14 @@ module cfg_dec (
     end
 
     // Eight failed sends of one burst before the fault, as the system's
-    // write-retry policy asks (ECO 1).
+    // write-retry policy asks (ECO 1). While the limit is 0 a packet that is
+    // only offered, with the port held, loads it too, so that the scheduler
+    // can end a replay that never opens the port. Later offers change nothing
+    // because the limit is no longer 0, and the reset wins over both loads.
     always_ff @(posedge clk) begin
         if (!rst_n)
             retry_limit <= 4'd8;
-        else if (take_retry_limit)
+        else if (take_retry_limit | (offer_retry_limit & (retry_limit == 4'd0)))
             retry_limit <= port_value[3:0];
     end
 

@@ -169,6 +169,7 @@ module lanecodec #(
     logic         take0_lane_offset;
     logic         take0_err_latency;
     logic         take0_retry_limit;
+    logic         offer0_retry_limit;
     logic         in0_normal;
     logic         in0_lane_offset;
     logic [255:0] in0_data;
@@ -221,6 +222,7 @@ module lanecodec #(
         .take_lane_offset (take0_lane_offset),
         .take_err_latency (take0_err_latency),
         .take_retry_limit (take0_retry_limit),
+        .offer_retry_limit (offer0_retry_limit),
         .in_normal        (in0_normal),
         .in_lane_offset   (in0_lane_offset),
         .in_data          (in0_data),
@@ -233,6 +235,7 @@ module lanecodec #(
         .take_lane_offset (take0_lane_offset),
         .take_err_latency (take0_err_latency),
         .take_retry_limit (take0_retry_limit),
+        .offer_retry_limit (offer0_retry_limit),
         .port_value       (sch_wr0_data[5:0]),
         .in_lane_offset   (in0_lane_offset),
         .in_data          (in0_data[39:0]),
@@ -327,6 +330,7 @@ module lanecodec #(
     logic         take1_lane_offset;
     logic         take1_err_latency;
     logic         take1_retry_limit;
+    logic         offer1_retry_limit;
     logic         in1_normal;
     logic         in1_lane_offset;
     logic [255:0] in1_data;
@@ -379,6 +383,7 @@ module lanecodec #(
         .take_lane_offset (take1_lane_offset),
         .take_err_latency (take1_err_latency),
         .take_retry_limit (take1_retry_limit),
+        .offer_retry_limit (offer1_retry_limit),
         .in_normal        (in1_normal),
         .in_lane_offset   (in1_lane_offset),
         .in_data          (in1_data),
@@ -391,6 +396,7 @@ module lanecodec #(
         .take_lane_offset (take1_lane_offset),
         .take_err_latency (take1_err_latency),
         .take_retry_limit (take1_retry_limit),
+        .offer_retry_limit (offer1_retry_limit),
         .port_value       (sch_wr1_data[5:0]),
         .in_lane_offset   (in1_lane_offset),
         .in_data          (in1_data[39:0]),
@@ -485,6 +491,7 @@ module lanecodec #(
     logic         take2_lane_offset;
     logic         take2_err_latency;
     logic         take2_retry_limit;
+    logic         offer2_retry_limit;
     logic         in2_normal;
     logic         in2_lane_offset;
     logic [255:0] in2_data;
@@ -537,6 +544,7 @@ module lanecodec #(
         .take_lane_offset (take2_lane_offset),
         .take_err_latency (take2_err_latency),
         .take_retry_limit (take2_retry_limit),
+        .offer_retry_limit (offer2_retry_limit),
         .in_normal        (in2_normal),
         .in_lane_offset   (in2_lane_offset),
         .in_data          (in2_data),
@@ -549,6 +557,7 @@ module lanecodec #(
         .take_lane_offset (take2_lane_offset),
         .take_err_latency (take2_err_latency),
         .take_retry_limit (take2_retry_limit),
+        .offer_retry_limit (offer2_retry_limit),
         .port_value       (sch_wr2_data[5:0]),
         .in_lane_offset   (in2_lane_offset),
         .in_data          (in2_data[39:0]),
@@ -643,6 +652,7 @@ module lanecodec #(
     logic         take3_lane_offset;
     logic         take3_err_latency;
     logic         take3_retry_limit;
+    logic         offer3_retry_limit;
     logic         in3_normal;
     logic         in3_lane_offset;
     logic [255:0] in3_data;
@@ -695,6 +705,7 @@ module lanecodec #(
         .take_lane_offset (take3_lane_offset),
         .take_err_latency (take3_err_latency),
         .take_retry_limit (take3_retry_limit),
+        .offer_retry_limit (offer3_retry_limit),
         .in_normal        (in3_normal),
         .in_lane_offset   (in3_lane_offset),
         .in_data          (in3_data),
@@ -707,6 +718,7 @@ module lanecodec #(
         .take_lane_offset (take3_lane_offset),
         .take_err_latency (take3_err_latency),
         .take_retry_limit (take3_retry_limit),
+        .offer_retry_limit (offer3_retry_limit),
         .port_value       (sch_wr3_data[5:0]),
         .in_lane_offset   (in3_lane_offset),
         .in_data          (in3_data[39:0]),

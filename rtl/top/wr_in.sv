@@ -20,6 +20,9 @@ module wr_in (
     output logic         take_err_latency,
     output logic         take_retry_limit,
 
+    // RETRY_LIMIT packet offered while ready is low
+    output logic         offer_retry_limit,
+
     // input register
     output logic         in_normal,
     output logic         in_lane_offset,
@@ -33,6 +36,7 @@ module wr_in (
 
     logic take;
     logic is_config;
+    logic retry_limit_packet;
     logic lane_offset_ok;
     logic err_latency_ok;
 
@@ -54,7 +58,9 @@ module wr_in (
     assign take_lane_offset = take & is_config & (sch_wr_tag[7:0] == LANE_OFFSET) & lane_offset_ok;
     assign take_err_latency = take & is_config & (sch_wr_tag[7:0] == ERR_LATENCY) & err_latency_ok;
     // Every RETRY_LIMIT value is in range: 0 turns the limit off (ECO 2).
-    assign take_retry_limit = take & is_config & (sch_wr_tag[7:0] == RETRY_LIMIT);
+    assign retry_limit_packet = is_config & (sch_wr_tag[7:0] == RETRY_LIMIT);
+    assign take_retry_limit = take & retry_limit_packet;
+    assign offer_retry_limit = sch_wr_valid & ~sch_wr_ready & retry_limit_packet;
 
     // input register
     always_ff @(posedge clk) begin
