@@ -340,7 +340,7 @@ describe.
      - The load of ``retry_limit`` now also depends on ``sch_wr{c}_ready`` low and on the limit, from input ports with 55% of the period taken outside, on a top with 6.5 ps of setup slack at SS. The plan puts configuration decode in the send stage.
      - moderate
      - The offer's path from the ports is the take's: valid and the decode of tag and address, which both share, while ready and the limit's zero test come from flops. The load stays in the packet's own cycle, as for a taken packet (E2-9), without an internal copy of the ready register. The plan's sections Pipelines and latency and Configuration name RETRY_LIMIT as the exception.
-     - Open: layout. The setup slack at SS and the hold at FF on every path to ``retry_limit``, against release 2.1, and the equivalence check on the final netlist come with the release's sign-off run.
+     - Static timing of the synthesized top at SS, with ideal clocks and no wires: the worst path to ``retry_limit`` runs from ``sch_wr0_tag[23]`` through the tag decode that take and offer share and five more cells, and arrives at 840.0 ps with 119.1 ps of slack, against 835.6 ps and 102.5 ps on release 2.1's RTL. Synthesis adds 28 cells to the top. Open: layout. The setup slack at SS and the hold at FF with the clock tree and wires, against release 2.1, and the equivalence check on the final netlist come with the release's sign-off run.
    * - R3-11
      - The proposal names no test, and round 15 of ``test=retry_limit_off`` (the E2-1 and E2-2 hangs with an offered packet never taken) and ``test=config`` change their results under it.
      - moderate
