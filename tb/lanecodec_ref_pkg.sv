@@ -495,6 +495,7 @@ package lanecodec_ref_pkg;
     // counts
     int writes;
     int packets;
+    int offers;
     int failures;
     int restarts;
     int notices;
@@ -512,6 +513,7 @@ package lanecodec_ref_pkg;
       notice_xfer_q = 0;
       writes = 0;
       packets = 0;
+      offers = 0;
       failures = 0;
       restarts = 0;
       notices = 0;
@@ -783,6 +785,15 @@ package lanecodec_ref_pkg;
         schedule(cycle + 4, rp, cycle, 1);
         rp++;
         notices++;
+      end
+
+      // A RETRY_LIMIT packet offered while ready is low loads the limit
+      // without a transfer, but only while the limit is off.
+      if (i.wr_valid === 1 && o.wr_ready === 0 && i.wr_tag == config_tag(ADDR_RETRY_LIMIT)
+          && retry_limit == 0 && i.wr_data[3:0] != 0) begin
+        retry_limit_next = int'(i.wr_data[3:0]);
+        retry_limit_load = 1;
+        offers++;
       end
 
       if (accept) begin

@@ -1006,8 +1006,8 @@ module lanecodec_tb;
 
   task automatic summary();
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      $display("channel %0d: %0d writes, %0d packets, %0d failures, %0d restarts, %0d notices, %0d faults, %0d flags ignored, longest notice wait %0d",
-               ch, writes[ch], wm[ch].packets, wm[ch].failures, wm[ch].restarts, wm[ch].notices, wm[ch].faults,
+      $display("channel %0d: %0d writes, %0d packets, %0d limit offers, %0d failures, %0d restarts, %0d notices, %0d faults, %0d flags ignored, longest notice wait %0d",
+               ch, writes[ch], wm[ch].packets, wm[ch].offers, wm[ch].failures, wm[ch].restarts, wm[ch].notices, wm[ch].faults,
                wm[ch].flags_ignored, wm[ch].max_notice_wait);
       $display("channel %0d: %0d bursts received, %0d returned, %0d reissued in %0d requests, %0d restarts, up to %0d read states",
                ch, rx_sent[ch], returns[ch], reissued[ch], requests[ch], restarts_seen[ch], rm[ch].max_states);
