@@ -182,8 +182,7 @@ module lanecodec_tb;
 
   // A scheduler that writes groups of bursts at full rate while RETRY_LIMIT is
   // 0 and starts a group only after load_gap cycles with no write and no
-  // notice. A RETRY_LIMIT packet of load_limit goes in at the first notice,
-  // and an ERR_LATENCY packet of load_latency behind the first group.
+  // notice.
   bit      load_on [CHANNELS] = '{default: 0};
   int      load_group [CHANNELS];
   int      load_gap [CHANNELS];
@@ -191,18 +190,51 @@ module lanecodec_tb;
   int      load_written [CHANNELS];
   int      load_quiet [CHANNELS];
   int      load_tags [CHANNELS] = '{default: 0};
-  int      load_limit [CHANNELS] = '{default: -1};
-  int      load_latency [CHANNELS] = '{default: 0};
-  bit      load_held [CHANNELS] = '{default: 0};
   tag_t    load_newest_tag [CHANNELS];
   int      load_newest_cycle [CHANNELS];
-  int      load_first_notice [CHANNELS];
   int      load_rounds [CHANNELS];
   int      load_notices [CHANNELS];
   int      load_notice_cycle [CHANNELS];
-  int      load_packet_cycle [CHANNELS];
-  int      load_fault_rounds [CHANNELS];
-  int      load_opened [CHANNELS];
+  bit      load_fault_seen [CHANNELS];
+
+  // A scheduler that has held its port in an endless replay with the limit
+  // at 0 and ends it with a RETRY_LIMIT packet offered while sch_wr_ready is
+  // low. The oldest burst is watched, so its failures give the count.
+  typedef enum int { EXIT_WITHDRAW, EXIT_KEEP, EXIT_RESET_OFFER } exit_after_t;
+
+  typedef struct {
+    int          bursts;
+    int          latency;
+    bit          wait_notice;
+    bit          decoys;
+    int          early_value;
+    int          value;
+    int          failure;
+    bit          on_restart;
+    int          delay;
+    int          length;
+    int          next_value;
+    int          stop;
+    bit          ack;
+    exit_after_t after;
+  } exit_plan_t;
+
+  bit         exit_on [CHANNELS] = '{default: 0};
+  exit_plan_t exit_plan [CHANNELS];
+  int         exit_limit [CHANNELS] = '{default: 0};
+  int         exit_written [CHANNELS];
+  bit         exit_latency_sent [CHANNELS];
+  int         exit_offer_cycle [CHANNELS];
+  int         exit_taken_cycle [CHANNELS];
+  int         exit_open_cycle [CHANNELS];
+  int         exit_fault_cycle [CHANNELS];
+  int         exit_fault_failure [CHANNELS];
+  int         exit_opened [CHANNELS];
+  int         exit_late_notices [CHANNELS];
+  int         exit_late_sends [CHANNELS];
+  bit         exit_resetting [CHANNELS] = '{default: 0};
+  int         exit_reset_cycle [CHANNELS];
+  int         exit_reset_taken [CHANNELS];
 
   // ready patterns: sch_rd, sch_rrq, sch_wrp
   bit ready_now [CHANNELS][3];
@@ -530,6 +562,7 @@ module lanecodec_tb;
     failing = wm[ch].failure_now(c);
 
     if (watch_packet(ch, c, o, i)) return;
+    if (exit_write(ch, c, o, i)) return;
 
     if (failing && failure_packet_armed[ch] && o.wr_ready === 1) begin
       i.wr_valid = 1;
@@ -572,6 +605,7 @@ module lanecodec_tb;
   endfunction
 
   function automatic bit notice_ready(int ch, int c, write_out_t o);
+    bit ready;
     if (hold_last_notice[ch] && o.wrp_valid === 1 && wm[ch].notice_is_last()) begin
       if (wm[ch].failure_now(c)) begin
         last_notice_failures[ch]++;
@@ -579,6 +613,7 @@ module lanecodec_tb;
       end
       return 0;
     end
+    if (exit_notice_ready(ch, c, o, ready)) return ready;
     return next_ready(ch, 2);
   endfunction
 
@@ -624,57 +659,204 @@ module lanecodec_tb;
     if (load_written[ch] == load_group[ch]) begin
       load_written[ch] = 0;
       load_groups[ch]--;
-      if (load_latency[ch] > 0) packets[ch].push_back(value_packet(ADDR_ERR_LATENCY, load_latency[ch]));
-      load_latency[ch] = 0;
     end
     return 1;
   endfunction
 
-  // sch_wr_ready must rise in the cycle after the newest burst's notice
-  // unless the port is held until dfi_rst_n. sch_fault must rise only after
-  // a RETRY_LIMIT packet.
+  // sch_wr_ready must rise in the cycle after the newest burst's notice, and
+  // sch_fault must stay low.
   function automatic void load_check(int ch, int c, write_out_t o);
     if (!load_on[ch]) return;
-    if (load_held[ch]) begin
-      if (load_rounds[ch] > 0 && o.wr_ready === 1) begin
-        if (load_opened[ch] == 0)
-          report(c, ch, $sformatf("load: sch_wr_ready high in round %0d of a replay that only dfi_rst_n can end",
-                                  load_rounds[ch]));
-        load_opened[ch]++;
-      end
-    end else if (c == load_newest_cycle[ch] + 1 && o.wr_ready !== 1) begin
+    if (c == load_newest_cycle[ch] + 1 && o.wr_ready !== 1)
       report(c, ch, $sformatf("load: sch_wr_ready low in the cycle after the notice of burst %06h, the newest",
                               load_newest_tag[ch]));
-    end
-    if (o.fault === 1 && load_fault_rounds[ch] < 0) begin
-      load_fault_rounds[ch] = load_rounds[ch];
-      if (load_limit[ch] < 0 || load_packet_cycle[ch] < 0)
-        report(c, ch, $sformatf("load: sch_fault rose in round %0d with RETRY_LIMIT 0", load_rounds[ch]));
+    if (o.fault === 1 && !load_fault_seen[ch]) begin
+      load_fault_seen[ch] = 1;
+      report(c, ch, $sformatf("load: sch_fault rose in round %0d with RETRY_LIMIT 0", load_rounds[ch]));
     end
   endfunction
 
   function automatic void load_count(int ch, int c, write_out_t o, write_in_t i);
     if (!load_on[ch]) return;
     load_quiet[ch]++;
-    if (i.wr_valid && o.wr_ready === 1) begin
-      if (!is_config(i.wr_tag)) load_quiet[ch] = 0;
-      else if (i.wr_tag == config_tag(ADDR_RETRY_LIMIT)) begin
-        load_packet_cycle[ch] = c;
-        if (c != load_newest_cycle[ch] + 1)
-          report(c, ch, $sformatf("load: RETRY_LIMIT packet taken %0d cycles after the notice of the newest burst, expected 1",
-                                  c - load_newest_cycle[ch]));
-      end
-    end
+    if (i.wr_valid && o.wr_ready === 1 && !is_config(i.wr_tag)) load_quiet[ch] = 0;
     if (o.wrp_valid === 1 && i.wrp_ready === 1) begin
       load_quiet[ch] = 0;
       load_notices[ch]++;
       if (o.wrp_tag === load_newest_tag[ch]) load_newest_cycle[ch] = c;
       if (c != load_notice_cycle[ch] + 1) load_rounds[ch]++;
       load_notice_cycle[ch] = c;
-      if (load_first_notice[ch] < 0) begin
-        load_first_notice[ch] = c;
-        if (load_limit[ch] > 0) packets[ch].push_back(value_packet(ADDR_RETRY_LIMIT, load_limit[ch]));
+    end
+  endfunction
+
+  function automatic void exit_offer(ref write_in_t i, input logic [7:0] address, input int value);
+    i.wr_valid = 1;
+    i.wr_tag = config_tag(address);
+    i.wr_data = 256'(value);
+  endfunction
+
+  // Offers that must change nothing while the limit is 0, one for each
+  // replay round. Each carries a non-zero data[3:0].
+  function automatic void exit_decoy(int ch, int n, ref write_in_t i);
+    case (n % 6)
+      0: begin
+        i.wr_valid = 1;
+        i.wr_tag = {8'h7C, 8'hA0, ADDR_RETRY_LIMIT};
+        i.wr_data[3:0] = 4'h1;
       end
+      1: exit_offer(i, ADDR_LANE_OFFSET, 3);
+      2: exit_offer(i, ADDR_ERR_LATENCY, 5);
+      3: exit_offer(i, 8'h03, 3);
+      4: exit_offer(i, ADDR_RETRY_LIMIT, 16);
+      default: exit_offer(i, ADDR_RETRY_LIMIT, 48);
+    endcase
+  endfunction
+
+  // The scheduler of an exit round writes its bursts at full rate and keeps
+  // the next one offered while the port is held, then offers its RETRY_LIMIT
+  // packet in place of that burst from the planned cycle on. The first burst
+  // it writes becomes the watched one.
+  function automatic bit exit_write(int ch, int c, write_out_t o, ref write_in_t i);
+    exit_plan_t p;
+    bit due;
+    if (!exit_on[ch]) return 0;
+    p = exit_plan[ch];
+
+    // around the dfi_rst_n that ends the round
+    if (exit_resetting[ch]) begin
+      if (dfi_rst_n === 0 && exit_reset_cycle[ch] < 0) exit_reset_cycle[ch] = c;
+      if (p.after == EXIT_KEEP) begin
+        exit_offer(i, ADDR_RETRY_LIMIT, p.value);
+        if (o.wr_ready === 1) begin
+          exit_reset_taken[ch] = c;
+          exit_on[ch] = 0;
+        end
+      end else begin
+        if (exit_reset_cycle[ch] >= 0 && c >= exit_reset_cycle[ch] + RESET_LAG) exit_on[ch] = 0;
+        else if (exit_reset_cycle[ch] >= 0) exit_offer(i, ADDR_RETRY_LIMIT, p.value);
+      end
+      return 1;
+    end
+
+    // The packet is withdrawn once sch_fault has risen, unless kept.
+    if (o.fault === 1 && p.after != EXIT_KEEP) return 1;
+
+    if (exit_taken_cycle[ch] >= 0) return 0;
+
+    if (exit_offer_cycle[ch] < 0 && p.failure > 0) begin
+      if (p.on_restart)
+        due = watch_notices[ch] == p.failure + 1 && c == watch_notice_cycle[ch] + 1;
+      else if (p.delay < 0)
+        due = i.err === 1 && c == watch_due[ch] && watch_failures[ch] == p.failure - 1;
+      else
+        due = c == watch_flag_cycle[ch] + 1 + p.delay && watch_failures[ch] == p.failure;
+      if (due) exit_offer_cycle[ch] = c;
+    end
+    if (exit_offer_cycle[ch] >= 0) begin
+      if (p.length == 0 || c < exit_offer_cycle[ch] + p.length) begin
+        exit_offer(i, ADDR_RETRY_LIMIT, p.value);
+        return 1;
+      end
+      if (p.next_value >= 0) begin
+        exit_offer(i, ADDR_RETRY_LIMIT, p.next_value);
+        return 1;
+      end
+    end
+
+    // from the cycle after the first failure, with the port held
+    if (exit_offer_cycle[ch] < 0 && watch_failures[ch] > 0 && c > watch_flag_cycle[ch] + 1 && o.wr_ready === 0) begin
+      if (p.early_value >= 0) begin
+        exit_offer(i, ADDR_RETRY_LIMIT, p.early_value);
+        return 1;
+      end
+      if (p.decoys) begin
+        exit_decoy(ch, watch_failures[ch], i);
+        return 1;
+      end
+    end
+
+    if (p.bursts == 0 || exit_written[ch] < p.bursts) begin
+      i.wr_valid = 1;
+      i.wr_tag = {8'h7C, 16'(exit_written[ch])};
+      if (o.wr_ready === 1) begin
+        if (exit_written[ch] == 0) begin
+          watch_symbols[ch] = encode(i.wr_data);
+          watch_tag[ch] = i.wr_tag;
+          watch_on[ch] = 1;
+        end
+        exit_written[ch]++;
+      end
+    end else if (p.latency > 0 && !exit_latency_sent[ch]) begin
+      exit_offer(i, ADDR_ERR_LATENCY, p.latency);
+      if (o.wr_ready === 1) exit_latency_sent[ch] = 1;
+    end
+    return 1;
+  endfunction
+
+  // The last notice of each replay round waits for the next failure.
+  function automatic bit exit_notice_ready(int ch, int c, write_out_t o, output bit ready);
+    if (!exit_on[ch] || exit_resetting[ch] || !exit_plan[ch].wait_notice) return 0;
+    ready = !(o.wrp_valid === 1 && wm[ch].notice_is_last()) || wm[ch].failure_now(c);
+    return 1;
+  endfunction
+
+  // From the first failure the port must stay low until sch_fault rises, or
+  // until the device acknowledges the bursts. After the fault the channel must
+  // take nothing, offer no notice and send nothing new.
+  function automatic void exit_check(int ch, int c, write_out_t o);
+    if (!exit_on[ch] || exit_resetting[ch] || !watch_on[ch]) return;
+    if (exit_fault_cycle[ch] < 0 && o.fault === 1) begin
+      exit_fault_cycle[ch] = c;
+      exit_fault_failure[ch] = watch_failures[ch];
+    end
+
+    if (exit_fault_cycle[ch] >= 0) begin
+      if (o.wr_ready === 1)
+        report(c, ch, $sformatf("exit: sch_wr_ready high %0d cycles after sch_fault rose", c - exit_fault_cycle[ch]));
+      if (o.wrp_valid === 1 && exit_late_notices[ch]++ == 0)
+        report(c, ch, $sformatf("exit: notice %06h offered %0d cycles after sch_fault rose", o.wrp_tag,
+                                c - exit_fault_cycle[ch]));
+      // A notice taken in the cycle before the fault leaves 4 cycles later.
+      if (o.tx_en === 1 && c > exit_fault_cycle[ch] + 3 && exit_late_sends[ch]++ == 0)
+        report(c, ch, $sformatf("exit: phy_tx_en high %0d cycles after sch_fault rose", c - exit_fault_cycle[ch]));
+      return;
+    end
+
+    if (watch_failures[ch] > 0 && c > watch_flag_cycle[ch] + 1 && o.wr_ready === 1) begin
+      if (!exit_plan[ch].ack || watch_failures[ch] < exit_plan[ch].stop) begin
+        if (exit_opened[ch]++ == 0)
+          report(c, ch, $sformatf("exit: sch_wr_ready high after failure %0d, while the replay is held",
+                                  watch_failures[ch]));
+      end else if (exit_open_cycle[ch] < 0) begin
+        exit_open_cycle[ch] = c;
+      end
+    end
+  endfunction
+
+  // The packet's transfer, and the device's flags stopped at the planned
+  // failure. After the transfer two more bursts go in, the first flagged
+  // once, so that their failure is seen at the new ERR_LATENCY.
+  function automatic void exit_count(int ch, int c, write_out_t o, write_in_t i);
+    packet_t burst;
+    if (!exit_on[ch] || exit_resetting[ch]) return;
+    if (i.wr_valid && o.wr_ready === 1 && is_config(i.wr_tag) && i.wr_tag[7:0] == ADDR_RETRY_LIMIT
+        && exit_taken_cycle[ch] < 0 && watch_on[ch]) begin
+      exit_taken_cycle[ch] = c;
+      if (!exit_plan[ch].ack || c != exit_open_cycle[ch])
+        report(c, ch, $sformatf("exit: RETRY_LIMIT packet taken in cycle %0d, expected %s", c,
+                                exit_plan[ch].ack ? "as sch_wr_ready rises" : "never"));
+      if (exit_plan[ch].ack) begin
+        for (int n = 0; n < 2; n++) begin
+          burst.tag = {8'h7C, 8'hB0, 8'(n)};
+          burst.data = write_rng[ch].burst();
+          packets[ch].push_back(burst);
+        end
+        fail_next[ch] = 1;
+      end
+    end
+    if (exit_plan[ch].ack && watch_failures[ch] == exit_plan[ch].stop && c == watch_flag_cycle[ch]) begin
+      policy[ch].flag_pct = 0;
+      policy[ch].flag_replay_pct = 0;
     end
   endfunction
 
@@ -729,6 +911,7 @@ module lanecodec_tb;
     if (script_on) script_check(ch, c, wo);
     watch_check(ch, c, wo);
     load_check(ch, c, wo);
+    exit_check(ch, c, wo);
     wm[ch].check(c, wo);
     rm[ch].check(c, ro);
 
@@ -779,6 +962,7 @@ module lanecodec_tb;
 
     watch_count(ch, c, wo, wi);
     load_count(ch, c, wo, wi);
+    exit_count(ch, c, wo, wi);
     wm[ch].advance(c, wi, wo);
     rm[ch].advance(c, rd_go, rrq_go);
   endtask
@@ -1749,32 +1933,23 @@ module lanecodec_tb;
   endfunction
 
   // The round ends when every channel has written its groups and found its
-  // port open after the gap, has faulted, or has replayed for the given
-  // number of rounds while held. A fault or a held port ends it with
-  // dfi_rst_n.
-  task automatic load_round(int round, int held_rounds);
+  // port open after the gap.
+  task automatic load_round(int round);
     bit done [CHANNELS];
     int groups [CHANNELS];
-    int latency_packet [CHANNELS];
-    bit reset_after;
-    int expected, first, n;
-    string setting, outcome;
+    int n;
 
     for (int ch = 0; ch < CHANNELS; ch++) begin
       load_written[ch] = 0;
       load_quiet[ch] = load_gap[ch];
       load_newest_tag[ch] = '1;
       load_newest_cycle[ch] = -10;
-      load_first_notice[ch] = -1;
       load_rounds[ch] = 0;
       load_notices[ch] = 0;
       load_notice_cycle[ch] = -10;
-      load_packet_cycle[ch] = -1;
-      load_fault_rounds[ch] = -1;
-      load_opened[ch] = 0;
+      load_fault_seen[ch] = 0;
       done[ch] = 0;
       groups[ch] = load_groups[ch];
-      latency_packet[ch] = load_latency[ch];
       load_on[ch] = 1;
     end
 
@@ -1782,61 +1957,193 @@ module lanecodec_tb;
     while (!(done[0] && done[1] && done[2] && done[3]) && n < 4000) begin
       @(posedge dfi_clk);
       n++;
-      for (int ch = 0; ch < CHANNELS; ch++) begin
-        if (load_held[ch]) done[ch] = load_rounds[ch] >= held_rounds;
-        else if (load_limit[ch] > 0) done[ch] = load_fault_rounds[ch] >= 0;
-        else done[ch] = load_groups[ch] == 0 && load_quiet[ch] >= load_gap[ch] && wr_ready[ch] === 1;
-      end
+      for (int ch = 0; ch < CHANNELS; ch++)
+        done[ch] = load_groups[ch] == 0 && load_quiet[ch] >= load_gap[ch] && wr_ready[ch] === 1;
     end
     cycles(4);
 
-    reset_after = 0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      setting = $sformatf("%0d x %0d bursts at ERR_LATENCY %0d", groups[ch], load_group[ch], watch_latency[ch]);
-      if (latency_packet[ch] > 0) setting = {setting, $sformatf(" and an ERR_LATENCY %0d packet", latency_packet[ch])};
       if (!done[ch])
         report(cycle, ch, $sformatf("load: round %0d not over after %0d cycles (%0d groups left, %0d replay rounds)",
                                     round, n, load_groups[ch], load_rounds[ch]));
-      if (load_held[ch]) begin
-        if (load_packet_cycle[ch] >= 0)
-          report(cycle, ch, "load: RETRY_LIMIT packet taken while the port is held");
-        outcome = $sformatf("sch_wr_ready low through %0d rounds, RETRY_LIMIT %0d not taken, then dfi_rst_n",
-                            load_rounds[ch], load_limit[ch]);
-        reset_after = 1;
-      end else if (load_limit[ch] > 0) begin
-        // The packet holds from failure 2, or from failure 3 if it went in
-        // the cycle in which failure 2 was seen.
-        first = load_packet_cycle[ch] == load_first_notice[ch] + watch_latency[ch] + 5 ? 3 : 2;
-        expected = limit_off_expected(load_limit[ch], first);
-        if (load_fault_rounds[ch] != expected - 1)
-          report(cycle, ch, $sformatf("load: sch_fault after failure %0d, expected after %0d",
-                                      load_fault_rounds[ch] + 1, expected));
-        outcome = $sformatf("RETRY_LIMIT %0d taken %s failure 2, sch_fault after failure %0d, expected after %0d",
-                            load_limit[ch], first == 3 ? string'("in the cycle of") : string'("before"),
-                            load_fault_rounds[ch] + 1, expected);
-        reset_after = 1;
-      end else begin
-        if (!wm[ch].idle())
-          report(cycle, ch, $sformatf("load: %0d bursts unacknowledged after the gap", wm[ch].wr - wm[ch].ack));
-        outcome = $sformatf("%0d notices in %0d rounds with a gap of %0d cycles, no sch_fault, every burst acknowledged",
-                            load_notices[ch], load_rounds[ch], load_gap[ch]);
-      end
-      $display("load round %0d channel %0d: %s, %s", round, ch, setting, outcome);
+      if (!wm[ch].idle())
+        report(cycle, ch, $sformatf("load: %0d bursts unacknowledged after the gap", wm[ch].wr - wm[ch].ack));
+      $display("load round %0d channel %0d: %0d x %0d bursts at ERR_LATENCY %0d, %0d notices in %0d rounds with a gap of %0d cycles, no sch_fault, every burst acknowledged",
+               round, ch, groups[ch], load_group[ch], watch_latency[ch], load_notices[ch], load_rounds[ch], load_gap[ch]);
       load_on[ch] = 0;
-      load_limit[ch] = -1;
-      load_latency[ch] = 0;
-      load_held[ch] = 0;
+      policy[ch].flag_pct = 0;
+      policy[ch].flag_replay_pct = 0;
+    end
+  endtask
+
+  // The failure at which sch_fault must rise, 0 for none. The first offer
+  // with a non-zero data[3:0] sets the limit from the cycle after its first,
+  // and only while the limit is 0.
+  function automatic int exit_expected(int ch);
+    exit_plan_t p;
+    p = exit_plan[ch];
+    if (p.ack || p.failure == 0) return 0;
+    if (exit_limit[ch] > 0) return exit_limit[ch];
+    if (p.early_value % FAIL_COUNTS > 0) return limit_off_expected(p.early_value, 2);
+    if (p.value % FAIL_COUNTS == 0) return 0;
+    if (p.on_restart) return limit_off_expected(p.value, p.failure + 2);
+    return limit_off_expected(p.value, p.delay < 0 ? p.failure : p.failure + 1);
+  endfunction
+
+  function automatic string exit_describe(int ch);
+    exit_plan_t p;
+    string s;
+    p = exit_plan[ch];
+    s = p.bursts == 0 ? $sformatf("%0d bursts at full rate", exit_written[ch]) : $sformatf("%0d bursts", p.bursts);
+    s = {s, $sformatf(" at ERR_LATENCY %0d", watch_latency[ch])};
+    if (p.latency > 0) s = {s, $sformatf(" and an ERR_LATENCY %0d packet", p.latency)};
+    if (exit_limit[ch] > 0) s = {s, $sformatf(" with RETRY_LIMIT %0d", exit_limit[ch])};
+    if (p.wait_notice) s = {s, ", each round's last notice waiting"};
+    if (p.decoys) s = {s, ", offers that change nothing in every round"};
+    if (p.early_value >= 0) s = {s, $sformatf(", RETRY_LIMIT %0d offered from failure 1", p.early_value)};
+    if (p.failure == 0) return s;
+    s = {s, $sformatf(", RETRY_LIMIT %0d offered", p.value)};
+    if (p.length > 0) s = {s, $sformatf(" for %0d cycle%s", p.length, p.length == 1 ? "" : "s")};
+    if (p.on_restart) s = {s, $sformatf(" after %0d restarts", p.failure)};
+    else if (p.delay < 0) s = {s, $sformatf(" from the flag cycle of failure %0d", p.failure)};
+    else if (p.delay == 0) s = {s, $sformatf(" from the cycle of failure %0d", p.failure)};
+    else s = {s, $sformatf(" from %0d cycle%s after failure %0d", p.delay, p.delay == 1 ? "" : "s", p.failure)};
+    if (p.next_value >= 0) s = {s, $sformatf(", then %0d", p.next_value)};
+    return s;
+  endfunction
+
+  function automatic exit_plan_t exit_default();
+    exit_plan_t p;
+    p.bursts = 0;
+    p.latency = 0;
+    p.wait_notice = 0;
+    p.decoys = 0;
+    p.early_value = -1;
+    p.value = 0;
+    p.failure = 0;
+    p.on_restart = 0;
+    p.delay = 0;
+    p.length = 0;
+    p.next_value = -1;
+    p.stop = 0;
+    p.ack = 0;
+    p.after = EXIT_WITHDRAW;
+    return p;
+  endfunction
+
+  // One endless replay on every channel, held at the port, each ended by its
+  // own plan. The round ends with dfi_rst_n.
+  task automatic exit_round(int round);
+    bit done [CHANNELS];
+    int latency, most, n;
+    string outcome;
+
+    latency = 0;
+    most = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      watch_due[ch] = -1;
+      watch_sends[ch] = 0;
+      watch_notices[ch] = 0;
+      watch_notice_cycle[ch] = -10;
+      watch_failures[ch] = 0;
+      watch_flag_cycle[ch] = -10;
+      watch_done[ch] = 0;
+      watch_fault_seen[ch] = 0;
+      watch_limit[ch] = exit_expected(ch);
+      watch_stop[ch] = exit_plan[ch].stop;
+      watch_ack[ch] = 0;
+      exit_written[ch] = 0;
+      exit_latency_sent[ch] = 0;
+      exit_offer_cycle[ch] = -1;
+      exit_taken_cycle[ch] = -1;
+      exit_open_cycle[ch] = -1;
+      exit_fault_cycle[ch] = -1;
+      exit_fault_failure[ch] = 0;
+      exit_opened[ch] = 0;
+      exit_late_notices[ch] = 0;
+      exit_late_sends[ch] = 0;
+      exit_resetting[ch] = 0;
+      exit_reset_taken[ch] = -1;
+      policy[ch].flag_pct = 100;
+      policy[ch].flag_replay_pct = 100;
+      if (watch_latency[ch] > latency) latency = watch_latency[ch];
+      if (watch_limit[ch] > most) most = watch_limit[ch];
+      if (exit_plan[ch].failure + 2 > most) most = exit_plan[ch].failure + 2;
+      if (exit_plan[ch].stop > most) most = exit_plan[ch].stop;
+      exit_on[ch] = 1;
+    end
+
+    n = 0;
+    while (!(done[0] && done[1] && done[2] && done[3]) && n < (most + 1) * (2 * latency + 60) + 100) begin
+      @(posedge dfi_clk);
+      n++;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (exit_plan[ch].ack) done[ch] = exit_taken_cycle[ch] >= 0 && packets[ch].size() == 0 && wm[ch].idle();
+        else done[ch] = watch_done[ch];
+    end
+    cycles(latency + 8);
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (!done[ch])
+        report(cycle, ch, $sformatf("exit: round %0d not over after %0d cycles (%0d failures, packet %s)", round, n,
+                                    watch_failures[ch], exit_taken_cycle[ch] < 0 ? "not taken" : "taken"));
+      if (exit_plan[ch].failure > 0 && exit_offer_cycle[ch] < 0)
+        report(cycle, ch, $sformatf("exit: no RETRY_LIMIT offer at failure %0d", exit_plan[ch].failure));
+      if (watch_limit[ch] > 0) begin
+        if (!watch_done[ch])
+          report(cycle, ch, $sformatf("exit: sch_fault low after %0d failures of burst %06h, expected high after %0d",
+                                      watch_failures[ch], watch_tag[ch], watch_limit[ch]));
+        if (watch_sends[ch] != watch_limit[ch] || watch_notices[ch] != watch_limit[ch] - 1)
+          report(cycle, ch, $sformatf("exit: burst %06h sent %0d times and offered %0d times, expected %0d and %0d",
+                                      watch_tag[ch], watch_sends[ch], watch_notices[ch], watch_limit[ch],
+                                      watch_limit[ch] - 1));
+        if (exit_fault_cycle[ch] < 0) outcome = $sformatf("no sch_fault in %0d failures", watch_failures[ch]);
+        else outcome = $sformatf("sch_fault after failure %0d, %0d cycles after the offer", exit_fault_failure[ch],
+                                 exit_fault_cycle[ch] - exit_offer_cycle[ch]);
+        outcome = {outcome, $sformatf(", expected after %0d, packet %s", watch_limit[ch],
+                                      exit_taken_cycle[ch] < 0 ? "not taken" : "taken")};
+      end else if (exit_plan[ch].ack) begin
+        if (exit_taken_cycle[ch] < 0)
+          report(cycle, ch, "exit: RETRY_LIMIT packet not taken after the bursts were acknowledged");
+        if (!wm[ch].idle())
+          report(cycle, ch, $sformatf("exit: %0d bursts unacknowledged", wm[ch].wr - wm[ch].ack));
+        outcome = $sformatf("acknowledged after failure %0d, %s, packet taken as sch_wr_ready rose %0d cycles after the offer, two bursts after it",
+                            watch_failures[ch], exit_fault_cycle[ch] < 0 ? "no sch_fault" : "sch_fault",
+                            exit_taken_cycle[ch] - exit_offer_cycle[ch]);
+      end else begin
+        outcome = $sformatf("%s in %0d failures with sch_wr_ready low", exit_fault_cycle[ch] < 0 ? "no sch_fault" : "sch_fault",
+                            watch_failures[ch]);
+      end
+      $display("exit round %0d channel %0d: %s, %s", round, ch, exit_describe(ch), outcome);
+      watch_on[ch] = 0;
+      watch_limit[ch] = RETRY_LIMIT_RESET;
+      watch_stop[ch] = 0;
+      exit_limit[ch] = 0;
       policy[ch].flag_pct = 0;
       policy[ch].flag_replay_pct = 0;
     end
 
-    if (reset_after) begin
-      for (int ch = 0; ch < CHANNELS; ch++) begin
-        packets[ch].delete();
-        watch_latency[ch] = ERR_LATENCY_RESET;
+    // A kept packet transfers once ready rises after the reset. Another
+    // offer goes in as dfi_rst_n is asserted and is withdrawn in the reset.
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      exit_resetting[ch] = exit_plan[ch].after != EXIT_WITHDRAW;
+      exit_reset_cycle[ch] = -1;
+      exit_on[ch] = exit_resetting[ch];
+    end
+    drive_dfi_reset(8);
+    for (int ch = 0; ch < CHANNELS; ch++) watch_latency[ch] = ERR_LATENCY_RESET;
+    settle();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (exit_plan[ch].after == EXIT_KEEP) begin
+        if (exit_reset_taken[ch] < 0) report(cycle, ch, "exit: the kept RETRY_LIMIT packet was not taken after dfi_rst_n");
+        else $display("exit round %0d channel %0d: RETRY_LIMIT %0d kept through dfi_rst_n, taken %0d cycles after its assertion",
+                      round, ch, exit_plan[ch].value, exit_reset_taken[ch] - exit_reset_cycle[ch]);
       end
-      drive_dfi_reset(8);
-      settle();
+      if (exit_plan[ch].after == EXIT_RESET_OFFER)
+        $display("exit round %0d channel %0d: RETRY_LIMIT %0d offered in the first %0d cycles of dfi_rst_n", round, ch,
+                 exit_plan[ch].value, RESET_LAG);
+      exit_on[ch] = 0;
+      exit_resetting[ch] = 0;
     end
   endtask
 
@@ -1886,32 +2193,67 @@ module lanecodec_tb;
     plan_load(1, 21, 4, 8);
     plan_load(2, 53, 3, 3);
     plan_load(3, 4, 6, 40);
-    load_round(13, 0);
+    load_round(13);
 
-    // Every burst flagged, with a RETRY_LIMIT packet taken as the port opens
-    // after the first replay round. With ERR_LATENCY + 5 bursts that is the
-    // cycle in which the second failure is seen.
-    plan_load(0, 6, 1, 100);
-    plan_load(1, 21, 1, 100);
-    plan_load(2, 53, 1, 100);
-    plan_load(3, 4, 1, 100);
-    load_limit = '{5, 3, 2, 2};
-    load_round(14, 0);
+    // Full-rate writes with every send flagged leave ERR_LATENCY + 7 bursts
+    // to replay, so the port stays low from the first failure. Each channel
+    // then offers a RETRY_LIMIT packet in place of its next burst: for one
+    // cycle between failures, and with the count at the new limit less 1 in
+    // the cycle of a failure, in the flag cycle before it, and in the cycle
+    // after it. Channel 3 first offers 16, which must change nothing.
+    exit_plan = '{default: exit_default()};
+    exit_plan[0].value = 6;
+    exit_plan[0].failure = 3;
+    exit_plan[0].delay = 2;
+    exit_plan[0].length = 1;
+    exit_plan[1].value = 2;
+    exit_plan[1].failure = 2;
+    exit_plan[2].value = 2;
+    exit_plan[2].failure = 2;
+    exit_plan[2].delay = -1;
+    exit_plan[3].early_value = 16;
+    exit_plan[3].value = 2;
+    exit_plan[3].failure = 17;
+    exit_plan[3].delay = 1;
+    exit_round(14);
 
-    // One burst more than ERR_LATENCY + 5, or an ERR_LATENCY packet behind
-    // failing bursts, holds the port until dfi_rst_n.
-    set_latencies('{16, 1, 16, 48});
+    // An ERR_LATENCY packet behind failing bursts holds the port while the
+    // replay goes on. Channel 1's device acknowledges the bursts before its
+    // new limit is reached, so the packet must go in as ready rises, and the
+    // new ERR_LATENCY must hold for the bursts after it. Channel 3 has a limit
+    // of 9 in force, which the offer must not change.
+    set_latencies('{16, 1, 48, 5});
     limit_off_all();
-    plan_load(0, 22, 1, 100);
-    plan_load(1, 7, 1, 100);
-    plan_load(2, 3, 1, 100);
-    plan_load(3, 54, 1, 100);
-    load_latency[2] = 20;
-    load_held = '{default: 1};
-    load_limit = '{default: 1};
-    load_round(15, 10);
+    configure(3, value_packet(ADDR_RETRY_LIMIT, 9));
+    settle();
+    exit_limit[3] = 9;
+    exit_plan = '{default: exit_default()};
+    exit_plan[0].bursts = 3;
+    exit_plan[0].latency = 20;
+    exit_plan[0].value = 6;
+    exit_plan[0].failure = 4;
+    exit_plan[0].delay = 5;
+    exit_plan[1].bursts = 5;
+    exit_plan[1].latency = 8;
+    exit_plan[1].value = 15;
+    exit_plan[1].failure = 3;
+    exit_plan[1].stop = 5;
+    exit_plan[1].ack = 1;
+    exit_plan[2].bursts = 2;
+    exit_plan[2].latency = 10;
+    exit_plan[2].value = 1;
+    exit_plan[2].failure = 2;
+    exit_plan[2].delay = 3;
+    exit_plan[2].length = 1;
+    exit_plan[3].bursts = 4;
+    exit_plan[3].latency = 7;
+    exit_plan[3].value = 2;
+    exit_plan[3].failure = 2;
+    exit_plan[3].delay = 1;
+    exit_round(15);
 
-    // RETRY_LIMIT is 8 again after that dfi_rst_n.
+    // RETRY_LIMIT is 8 again after that dfi_rst_n, whatever was offered
+    // through it.
     retry_round(16);
 
     // Only data[3:0] is read, so 16, 48 and 65536 turn the limit off and 17
@@ -1926,6 +2268,42 @@ module lanecodec_tb;
     end
     settle();
     retry_round(17);
+
+    // Channel 0 never puts a packet ahead of its write and only offers what
+    // must change nothing, so its replay goes on until dfi_rst_n, during which
+    // it offers a limit of 3. Channel 1 offers 15 after two restarts of its
+    // oldest burst on sch_wrp and keeps the packet through dfi_rst_n, so it
+    // is taken after the reset. Channel 2 writes 5 bursts but holds each
+    // round's last notice, and offers 8 with the count at 0. Channel 3 offers
+    // 3 for one cycle and then 5, so the limit is 3.
+    set_latencies('{1, 16, 48, 5});
+    limit_off_all();
+    exit_plan = '{default: exit_default()};
+    exit_plan[0].decoys = 1;
+    exit_plan[0].stop = 12;
+    exit_plan[0].value = 3;
+    exit_plan[0].after = EXIT_RESET_OFFER;
+    exit_plan[1].value = 15;
+    exit_plan[1].failure = 2;
+    exit_plan[1].on_restart = 1;
+    exit_plan[1].after = EXIT_KEEP;
+    exit_plan[2].bursts = 5;
+    exit_plan[2].wait_notice = 1;
+    exit_plan[2].value = 8;
+    exit_plan[2].failure = 1;
+    exit_plan[2].delay = -1;
+    exit_plan[3].value = 3;
+    exit_plan[3].failure = 17;
+    exit_plan[3].delay = 2;
+    exit_plan[3].length = 1;
+    exit_plan[3].next_value = 5;
+    exit_round(18);
+
+    // the limit after that dfi_rst_n: 15 on channel 1, whose packet was taken
+    // as ready rose, and 8 on the others
+    watch_packet_value[1] = 15;
+    watch_limit[1] = 15;
+    retry_round(19);
 
     resume_writes();
   endtask
