@@ -93,8 +93,9 @@ prove-need-req:
 test-retry-limit-cases:
 	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_limit_cases.sh $(BUILD)/cases/retry_limit
 
-# the ECO 2 bench's run retry_limit_off on release 2.0's RTL, which refuses a
-# RETRY_LIMIT of 0, so the run must fail
+# the bench's run retry_limit_off on the RTL of older releases, each made by a
+# patch in its case folder (tests/cases/release_patches.sh writes them), on
+# which the run must fail
 .PHONY: test-retry-off-cases
 test-retry-off-cases:
 	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_off_cases.sh $(BUILD)/cases/retry_off

@@ -1,5 +1,7 @@
-# Shared by the bench's failing cases: runs one case's simulation and counts
-# it. The run must fail, and its first ERROR line must hold the expected text.
+# Shared by the bench's failing cases, which source this file.
+
+# Runs one case's simulation and counts it. The run must fail, and its first
+# ERROR line must hold the expected text.
 # Usage: judge_bench_case NAME FILE_LIST ARGUMENTS LOG EXPECTED
 judge_bench_case() {
     local name=$1 list=$2 args=$3 log=$4 expected=$5 status first
@@ -18,4 +20,29 @@ judge_bench_case() {
         if [ -n "$first" ]; then echo "    $first"; else tail -n 3 "$log" | sed 's/^/    /'; fi
         failed=$((failed + 1))
     fi
+}
+
+# Writes the simulator's file list of one case: the models in tb/models, the
+# design's files with FILE swapped for COPY if given, and the bench's files.
+# DESIGN_JSON must list RUN among its runs.
+# Usage: write_bench_list DESIGN_JSON LIST RUN [FILE COPY]
+write_bench_list() {
+    python3 - "$@" <<'PYTHON'
+import glob
+import json
+import sys
+
+design_path, listing, run = sys.argv[1:4]
+swap = dict([sys.argv[4:6]]) if len(sys.argv) > 4 else {}
+design = json.load(open(design_path))
+if run not in design["bench"]["plusargs"]:
+    sys.exit(f"{run} is not a run of {design_path}")
+for path in swap:
+    if path not in design["files"]:
+        sys.exit(f"{path} is not a file of {design_path}")
+files = sorted(glob.glob("tb/models/*.sv"))
+files += [swap.get(name, name) for name in design["files"]]
+files += design["bench"]["files"]
+open(listing, "w").write("\n".join(files) + "\n")
+PYTHON
 }

@@ -35,12 +35,10 @@ for case in "${cases[@]}"; do
     log=$work/$name/sim.log
 
     # the copy with its one line replaced, in the file list in place of the original
-    if ! python3 - "$file" "$case/replace.txt" "$copy" "$list" "$args" <<'PYTHON'
-import glob
-import json
+    if ! python3 - "$file" "$case/replace.txt" "$copy" <<'PYTHON' > "$work/$name/list.log" 2>&1
 import sys
 
-path, replace, copy, listing, run = sys.argv[1:]
+path, replace, copy = sys.argv[1:]
 old, new = [line.strip() for line in open(replace) if line.strip()]
 lines = open(path).read().split("\n")
 found = [index for index, line in enumerate(lines) if line.strip() == old]
@@ -49,19 +47,16 @@ if len(found) != 1:
 line = lines[found[0]]
 lines[found[0]] = line[: len(line) - len(line.lstrip())] + new
 open(copy, "w").write("\n".join(lines))
-
-design = json.load(open("design.json"))
-if run not in design["bench"]["plusargs"]:
-    sys.exit(f"{run} is not a run of design.json")
-if path not in design["files"]:
-    sys.exit(f"{path} is not a file of design.json")
-files = sorted(glob.glob("tb/models/*.sv"))
-files += [copy if name == path else name for name in design["files"]]
-files += design["bench"]["files"]
-open(listing, "w").write("\n".join(files) + "\n")
 PYTHON
     then
-        echo "FAIL $name (the copy or its file list could not be written)"
+        echo "FAIL $name (the copy could not be written)"
+        sed 's/^/    /' "$work/$name/list.log"
+        failed=$((failed + 1))
+        continue
+    fi
+    if ! write_bench_list design.json "$list" "$args" "$file" "$copy" > "$work/$name/list.log" 2>&1; then
+        echo "FAIL $name (the file list could not be written)"
+        sed 's/^/    /' "$work/$name/list.log"
         failed=$((failed + 1))
         continue
     fi

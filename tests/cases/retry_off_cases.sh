@@ -46,20 +46,9 @@ for case in "${cases[@]}"; do
         failed=$((failed + 1))
         continue
     fi
-    if ! python3 - "$copy/design.json" "$list" "$args" <<'PYTHON'
-import glob
-import json
-import sys
-
-design_path, listing, run = sys.argv[1:]
-design = json.load(open(design_path))
-if run not in design["bench"]["plusargs"]:
-    sys.exit(f"{run} is not a run of the patched design.json")
-files = sorted(glob.glob("tb/models/*.sv")) + design["files"] + design["bench"]["files"]
-open(listing, "w").write("\n".join(files) + "\n")
-PYTHON
-    then
+    if ! write_bench_list "$copy/design.json" "$list" "$args" > "$work/$name/list.log" 2>&1; then
         echo "FAIL $name (the file list could not be written)"
+        sed 's/^/    /' "$work/$name/list.log"
         failed=$((failed + 1))
         continue
     fi
