@@ -177,6 +177,8 @@ module lanecodec_tb;
   // failure watch_stop, and the device stops flagging it there if watch_ack
   // is set. Otherwise dfi_rst_n ends its replay.
   int      watch_stop [CHANNELS] = '{default: 0};
+  packet_t watch_behind [CHANNELS][$];
+  string   watch_note [CHANNELS];
   bit      watch_ack [CHANNELS] = '{default: 0};
   bit      watch_fault_seen [CHANNELS] = '{default: 0};
 
@@ -1792,6 +1794,8 @@ module lanecodec_tb;
       if (watch_limit[ch] > 0 || !watch_ack[ch]) reset_after = 1;
       policy[ch].stuck_entry = wm[ch].wr;
       packets[ch].push_back(p);
+      foreach (watch_behind[ch][k]) packets[ch].push_back(watch_behind[ch][k]);
+      watch_behind[ch].delete();
       watch_on[ch] = 1;
     end
 
@@ -1835,7 +1839,9 @@ module lanecodec_tb;
         packet = $sformatf("RETRY_LIMIT %0d before failure %0d", watch_packet_value[ch], watch_packet_failure[ch]);
       else
         packet = $sformatf("RETRY_LIMIT %0d in the cycle of failure %0d", watch_packet_value[ch], watch_packet_failure[ch]);
+      if (watch_note[ch] != "") packet = watch_note[ch];
       $display("retry round %0d channel %0d: %s, %s", round, ch, packet, outcome);
+      watch_note[ch] = "";
       watch_on[ch] = 0;
       watch_packet_value[ch] = -1;
       watch_packet_failure[ch] = 0;
@@ -2304,6 +2310,24 @@ module lanecodec_tb;
     watch_packet_value[1] = 15;
     watch_limit[1] = 15;
     retry_round(19);
+
+    // Packets queued behind the watched burst, offered while ready is low
+    // for another reason. Channel 0's RETRY_LIMIT 1 waits behind a LANE_OFFSET
+    // handshake, in which failure 1 is seen at ERR_LATENCY 1, and channel 1's
+    // 2 behind an ERR_LATENCY packet. Channel 2's handshake ends before
+    // failure 1, and channel 3 offers nothing.
+    set_latencies('{1, 1, 16, 1});
+    limit_off_all();
+    watch_behind[0] = '{lane_packet(random_offsets(run_rng)), value_packet(ADDR_RETRY_LIMIT, 1)};
+    watch_behind[1] = '{value_packet(ADDR_ERR_LATENCY, 20), value_packet(ADDR_RETRY_LIMIT, 2)};
+    watch_behind[2] = '{lane_packet(random_offsets(run_rng)), value_packet(ADDR_RETRY_LIMIT, 3)};
+    watch_packet_value = '{1, 2, 3, -1};
+    watch_note = '{"RETRY_LIMIT 1 behind the burst and a LANE_OFFSET packet",
+                   "RETRY_LIMIT 2 behind the burst and an ERR_LATENCY 20 packet",
+                   "RETRY_LIMIT 3 behind the burst and a LANE_OFFSET packet", "no packet"};
+    watch_limit = '{1, 2, 3, 0};
+    plan_no_fault(3, 5, 1);
+    retry_round(20);
 
     resume_writes();
   endtask
