@@ -231,6 +231,7 @@ module lanecodec_tb;
   int         exit_open_cycle [CHANNELS];
   int         exit_fault_cycle [CHANNELS];
   int         exit_fault_failure [CHANNELS];
+  int         exit_held_from [CHANNELS];
   int         exit_opened [CHANNELS];
   int         exit_late_notices [CHANNELS];
   int         exit_late_sends [CHANNELS];
@@ -824,7 +825,7 @@ module lanecodec_tb;
       return;
     end
 
-    if (watch_failures[ch] > 0 && c > watch_flag_cycle[ch] + 1 && o.wr_ready === 1) begin
+    if (exit_held_from[ch] >= 0 && c >= exit_held_from[ch] && o.wr_ready === 1) begin
       if (!exit_plan[ch].ack || watch_failures[ch] < exit_plan[ch].stop) begin
         if (exit_opened[ch]++ == 0)
           report(c, ch, $sformatf("exit: sch_wr_ready high after failure %0d, while the replay is held",
@@ -856,6 +857,7 @@ module lanecodec_tb;
         fail_next[ch] = 1;
       end
     end
+    if (watch_failures[ch] == 1 && c == watch_flag_cycle[ch]) exit_held_from[ch] = c + 2;
     if (exit_plan[ch].ack && watch_failures[ch] == exit_plan[ch].stop && c == watch_flag_cycle[ch]) begin
       policy[ch].flag_pct = 0;
       policy[ch].flag_replay_pct = 0;
@@ -2065,6 +2067,7 @@ module lanecodec_tb;
       exit_open_cycle[ch] = -1;
       exit_fault_cycle[ch] = -1;
       exit_fault_failure[ch] = 0;
+      exit_held_from[ch] = -1;
       exit_opened[ch] = 0;
       exit_late_notices[ch] = 0;
       exit_late_sends[ch] = 0;
