@@ -2283,7 +2283,7 @@ module lanecodec_tb;
     // it offers a limit of 3. Channel 1 offers 15 after two restarts of its
     // oldest burst on sch_wrp and keeps the packet through dfi_rst_n, so it
     // is taken after the reset. Channel 2 writes 5 bursts but holds each
-    // round's last notice, and offers 8 with the count at 0. Channel 3 offers
+    // round's last notice, and offers 8 with the count at 1. Channel 3 offers
     // 3 for one cycle and then 5, so the limit is 3.
     set_latencies('{1, 16, 48, 5});
     limit_off_all();
@@ -2300,7 +2300,7 @@ module lanecodec_tb;
     exit_plan[2].wait_notice = 1;
     exit_plan[2].value = 8;
     exit_plan[2].failure = 1;
-    exit_plan[2].delay = -1;
+    exit_plan[2].delay = 1;
     exit_plan[3].value = 3;
     exit_plan[3].failure = 17;
     exit_plan[3].delay = 2;
