@@ -26,3 +26,16 @@ reverse_patch() {
 # release 2.0: ECO 2 undone, so RETRY_LIMIT 0 is refused
 reverse_patch eco/eco2/rtl.patch tests/cases/retry_off_release20/release20_rtl.patch \
     "Release 2.0's write side: ECO 2's change to rtl/top taken out."
+
+# release 2.1: rtl/ as ECO 2 was folded into the sources, before the offer
+release21=79954f8
+out=tests/cases/retry_off_release21/release21_rtl.patch
+if git diff --quiet "$release21" -- rtl; then
+    echo "rtl/ does not differ from release 2.1's ($release21), so $out is not written" >&2
+    exit 1
+fi
+{
+    echo "Release 2.1's write side: rtl/ as at $release21, before the RETRY_LIMIT offer."
+    echo "Written by tests/cases/release_patches.sh; do not edit."
+    git diff --no-color -R "$release21" -- rtl
+} > "$out"
