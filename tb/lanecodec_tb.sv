@@ -816,20 +816,27 @@ module lanecodec_tb;
     if (exit_fault_cycle[ch] >= 0) begin
       if (o.wr_ready === 1)
         report(c, ch, $sformatf("exit: sch_wr_ready high %0d cycles after sch_fault rose", c - exit_fault_cycle[ch]));
-      if (o.wrp_valid === 1 && exit_late_notices[ch]++ == 0)
-        report(c, ch, $sformatf("exit: notice %06h offered %0d cycles after sch_fault rose", o.wrp_tag,
-                                c - exit_fault_cycle[ch]));
+      if (o.wrp_valid === 1) begin
+        if (exit_late_notices[ch] == 0)
+          report(c, ch, $sformatf("exit: notice %06h offered %0d cycles after sch_fault rose", o.wrp_tag,
+                                  c - exit_fault_cycle[ch]));
+        exit_late_notices[ch]++;
+      end
       // A notice taken in the cycle before the fault leaves 4 cycles later.
-      if (o.tx_en === 1 && c > exit_fault_cycle[ch] + 3 && exit_late_sends[ch]++ == 0)
-        report(c, ch, $sformatf("exit: phy_tx_en high %0d cycles after sch_fault rose", c - exit_fault_cycle[ch]));
+      if (o.tx_en === 1 && c > exit_fault_cycle[ch] + 3) begin
+        if (exit_late_sends[ch] == 0)
+          report(c, ch, $sformatf("exit: phy_tx_en high %0d cycles after sch_fault rose", c - exit_fault_cycle[ch]));
+        exit_late_sends[ch]++;
+      end
       return;
     end
 
     if (exit_held_from[ch] >= 0 && c >= exit_held_from[ch] && o.wr_ready === 1) begin
       if (!exit_plan[ch].ack || watch_failures[ch] < exit_plan[ch].stop) begin
-        if (exit_opened[ch]++ == 0)
+        if (exit_opened[ch] == 0)
           report(c, ch, $sformatf("exit: sch_wr_ready high after failure %0d, while the replay is held",
                                   watch_failures[ch]));
+        exit_opened[ch]++;
       end else if (exit_open_cycle[ch] < 0) begin
         exit_open_cycle[ch] = c;
       end
@@ -847,7 +854,7 @@ module lanecodec_tb;
       exit_taken_cycle[ch] = c;
       if (!exit_plan[ch].ack || c != exit_open_cycle[ch])
         report(c, ch, $sformatf("exit: RETRY_LIMIT packet taken in cycle %0d, expected %s", c,
-                                exit_plan[ch].ack ? "as sch_wr_ready rises" : "never"));
+                                exit_plan[ch].ack ? string'("as sch_wr_ready rises") : string'("never")));
       if (exit_plan[ch].ack) begin
         for (int n = 0; n < 2; n++) begin
           burst.tag = {8'h7C, 8'hB0, 8'(n)};
@@ -2011,11 +2018,11 @@ module lanecodec_tb;
     if (p.early_value >= 0) s = {s, $sformatf(", RETRY_LIMIT %0d offered from failure 1", p.early_value)};
     if (p.failure == 0) return s;
     s = {s, $sformatf(", RETRY_LIMIT %0d offered", p.value)};
-    if (p.length > 0) s = {s, $sformatf(" for %0d cycle%s", p.length, p.length == 1 ? "" : "s")};
+    if (p.length > 0) s = {s, $sformatf(" for %0d cycle%s", p.length, p.length == 1 ? string'("") : string'("s"))};
     if (p.on_restart) s = {s, $sformatf(" after %0d restarts", p.failure)};
     else if (p.delay < 0) s = {s, $sformatf(" from the flag cycle of failure %0d", p.failure)};
     else if (p.delay == 0) s = {s, $sformatf(" from the cycle of failure %0d", p.failure)};
-    else s = {s, $sformatf(" from %0d cycle%s after failure %0d", p.delay, p.delay == 1 ? "" : "s", p.failure)};
+    else s = {s, $sformatf(" from %0d cycle%s after failure %0d", p.delay, p.delay == 1 ? string'("") : string'("s"), p.failure)};
     if (p.next_value >= 0) s = {s, $sformatf(", then %0d", p.next_value)};
     return s;
   endfunction
@@ -2095,7 +2102,7 @@ module lanecodec_tb;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       if (!done[ch])
         report(cycle, ch, $sformatf("exit: round %0d not over after %0d cycles (%0d failures, packet %s)", round, n,
-                                    watch_failures[ch], exit_taken_cycle[ch] < 0 ? "not taken" : "taken"));
+                                    watch_failures[ch], exit_taken_cycle[ch] < 0 ? string'("not taken") : string'("taken")));
       if (exit_plan[ch].failure > 0 && exit_offer_cycle[ch] < 0)
         report(cycle, ch, $sformatf("exit: no RETRY_LIMIT offer at failure %0d", exit_plan[ch].failure));
       if (watch_limit[ch] > 0) begin
@@ -2110,17 +2117,17 @@ module lanecodec_tb;
         else outcome = $sformatf("sch_fault after failure %0d, %0d cycles after the offer", exit_fault_failure[ch],
                                  exit_fault_cycle[ch] - exit_offer_cycle[ch]);
         outcome = {outcome, $sformatf(", expected after %0d, packet %s", watch_limit[ch],
-                                      exit_taken_cycle[ch] < 0 ? "not taken" : "taken")};
+                                      exit_taken_cycle[ch] < 0 ? string'("not taken") : string'("taken"))};
       end else if (exit_plan[ch].ack) begin
         if (exit_taken_cycle[ch] < 0)
           report(cycle, ch, "exit: RETRY_LIMIT packet not taken after the bursts were acknowledged");
         if (!wm[ch].idle())
           report(cycle, ch, $sformatf("exit: %0d bursts unacknowledged", wm[ch].wr - wm[ch].ack));
         outcome = $sformatf("acknowledged after failure %0d, %s, packet taken as sch_wr_ready rose %0d cycles after the offer, two bursts after it",
-                            watch_failures[ch], exit_fault_cycle[ch] < 0 ? "no sch_fault" : "sch_fault",
+                            watch_failures[ch], exit_fault_cycle[ch] < 0 ? string'("no sch_fault") : string'("sch_fault"),
                             exit_taken_cycle[ch] - exit_offer_cycle[ch]);
       end else begin
-        outcome = $sformatf("%s in %0d failures with sch_wr_ready low", exit_fault_cycle[ch] < 0 ? "no sch_fault" : "sch_fault",
+        outcome = $sformatf("%s in %0d failures with sch_wr_ready low", exit_fault_cycle[ch] < 0 ? string'("no sch_fault") : string'("sch_fault"),
                             watch_failures[ch]);
       end
       $display("exit round %0d channel %0d: %s, %s", round, ch, exit_describe(ch), outcome);
@@ -2210,7 +2217,7 @@ module lanecodec_tb;
     // cycle between failures, and with the count at the new limit less 1 in
     // the cycle of a failure, in the flag cycle before it, and in the cycle
     // after it. Channel 3 first offers 16, which must change nothing.
-    exit_plan = '{default: exit_default()};
+    foreach (exit_plan[ch]) exit_plan[ch] = exit_default();
     exit_plan[0].value = 6;
     exit_plan[0].failure = 3;
     exit_plan[0].delay = 2;
@@ -2236,7 +2243,7 @@ module lanecodec_tb;
     configure(3, value_packet(ADDR_RETRY_LIMIT, 9));
     settle();
     exit_limit[3] = 9;
-    exit_plan = '{default: exit_default()};
+    foreach (exit_plan[ch]) exit_plan[ch] = exit_default();
     exit_plan[0].bursts = 3;
     exit_plan[0].latency = 20;
     exit_plan[0].value = 6;
@@ -2287,7 +2294,7 @@ module lanecodec_tb;
     // 3 for one cycle and then 5, so the limit is 3.
     set_latencies('{1, 16, 48, 5});
     limit_off_all();
-    exit_plan = '{default: exit_default()};
+    foreach (exit_plan[ch]) exit_plan[ch] = exit_default();
     exit_plan[0].decoys = 1;
     exit_plan[0].stop = 12;
     exit_plan[0].value = 3;
