@@ -5,37 +5,24 @@
 # Usage: tests/cases/release_patches.sh   (from the project's root)
 set -euo pipefail
 
-work=$(mktemp -d)
-trap 'rm -rf "$work"' EXIT
-
-# Writes OUT from the edit that PATCH, read in reverse, makes to the checkout.
-reverse_patch() {
-    local patch=$1 out=$2 title=$3
-    rm -rf "$work/a" "$work/b"
-    mkdir -p "$work/a" "$work/b"
-    cp -r rtl "$work/a/"
-    cp -r rtl "$work/b/"
-    patch -p1 -R --batch --no-backup-if-mismatch -d "$work/b" -i "$(pwd)/$patch" > /dev/null
+# Writes OUT as the edit that turns the checkout's rtl/ into rtl/ at COMMIT.
+release_patch() {
+    local commit=$1 out=$2 title=$3
+    if git diff --quiet "$commit" -- rtl; then
+        echo "rtl/ does not differ from $commit, so $out is not written" >&2
+        exit 1
+    fi
     {
         echo "$title"
         echo "Written by tests/cases/release_patches.sh; do not edit."
-        (cd "$work" && diff -ruN a/rtl b/rtl) | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*/\1/' || true
+        git diff --no-color -R --src-prefix=b/ --dst-prefix=a/ "$commit" -- rtl
     } > "$out"
 }
 
-# release 2.0: ECO 2 undone, so RETRY_LIMIT 0 is refused
-reverse_patch eco/eco2/rtl.patch tests/cases/retry_off_release20/release20_rtl.patch \
-    "Release 2.0's write side: ECO 2's change to rtl/top taken out."
+# release 2.0: rtl/ as released, before ECO 2, so RETRY_LIMIT 0 is refused
+release_patch f531aa0 tests/cases/retry_off_release20/release20_rtl.patch \
+    "Release 2.0's write side: rtl/ as at f531aa0, before ECO 2."
 
 # release 2.1: rtl/ as ECO 2 was folded into the sources, before the offer
-release21=79954f8
-out=tests/cases/retry_off_release21/release21_rtl.patch
-if git diff --quiet "$release21" -- rtl; then
-    echo "rtl/ does not differ from release 2.1's ($release21), so $out is not written" >&2
-    exit 1
-fi
-{
-    echo "Release 2.1's write side: rtl/ as at $release21, before the RETRY_LIMIT offer."
-    echo "Written by tests/cases/release_patches.sh; do not edit."
-    git diff --no-color -R "$release21" -- rtl
-} > "$out"
+release_patch 79954f8 tests/cases/retry_off_release21/release21_rtl.patch \
+    "Release 2.1's write side: rtl/ as at 79954f8, before the RETRY_LIMIT offer."
