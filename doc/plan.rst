@@ -481,7 +481,7 @@ Floorplan
 
 The outline is 5:1, with the PHY along the south long edge and the scheduler
 across the L2 channel to the north. The four partitions stand in a row along the
-south edge, 3 um above it, and each channel's data SRAM stands upright in a
+south edge, 6 um above it, and each channel's data SRAM stands upright in a
 column of its own between its partition and the next, so the row reads
 partition, SRAM, partition, and so on. Every gap between hard blocks in the row
 is at most 10 um. The strip under the row holds ``rx_cap`` and the port
@@ -595,25 +595,40 @@ the column under the data SRAM get a grid each:
 ======================================= ======== ================ ========
 part (each of four channels)            clusters pitch (um)       reach
 ======================================= ======== ================ ========
-band above the partition and its gap    4 x 2    20.3 x 11.15     15.7 um
+band above the partition and its gap    4 x 2    20.3 x 9.7       14.9 um
 column under the data SRAM              2 x 3    16.6 x 14.4      15.5 um
 ======================================= ======== ================ ========
 
-The band is 81.2 um across and 22.3 um high, since the data SRAM stands at
-the north end of its column. The reach is half the pitch across plus half
+The band is 81.2 um across and 19.4 um high (22.3 um up to release 2.1),
+since the data SRAM stands at the north end of its column. The reach is half the pitch across plus half
 the pitch up. The 2.2 um strip east of the last data SRAM gets three more
 clusters, at 25, 55 and 80 um up, because it holds part of channel 3's write
-input registers. The top then has 59 clusters.
+input registers. That made 59 clusters up to release 2.1.
 
-The strip under the row has no spares. Its rows end 1 um below the
-partitions, so only five rows of 2.5 um are free for cells, and it carries
-every PHY wire of its channel. Five clusters per channel there (and three in
-a second try) tripled the global-route overflow in channel 0's strip and over
-partition 0 beside it, and global routing or detailed routing then failed
-(the record Spare cells, section What failed). Its 732 registers, most of
-them ``rx_cap``'s, are up to 89 um from a spare, so a change to them is not a
-metal-only change. The spare-reach check shows them apart and does not judge
-them.
+In release 2.1 the strip under the row had no spares. Its rows ended 1 um
+below the partitions, so only five rows of 2.5 um were free for cells, and it
+carries every PHY wire of its channel. Five clusters per channel there (and
+three in a second try) tripled the global-route overflow in channel 0's strip
+and over partition 0 beside it, and global routing or detailed routing then
+failed (the record Spare cells, section What failed). Its 732 registers, most
+of them ``rx_cap``'s, were up to 89 um from a spare, so a change to them was
+not a metal-only change.
+
+From release 3.0 the partitions stand 2.88 um higher (15 tracks of 0.192 um),
+at 5.952 um, so the strip is 5.4 um high and has 16 free rows. Outline, pins
+and pin order stay as they were, so the PHY pins keep their places under the
+partition pins and the wires that cross the strip get 2.88 um longer. The band
+above the partitions shrinks from 22.31 to 19.43 um. Each channel's strip
+takes a row of three clusters under its partition:
+
+======================================= ======== ================ ========
+part (each of four channels)            clusters pitch (um)       reach
+======================================= ======== ================ ========
+strip under the partition               3 x 1    26.2 x 4.4       15.3 um
+======================================= ======== ================ ========
+
+The top then has 71 clusters, and the spare-reach check judges every
+register of both levels.
 
 Applied to release 1.1's final layouts, these grids put every register of
 the partition within 14.5 um of a cluster's centre (12.2 um for 95% of them)

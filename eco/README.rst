@@ -11,7 +11,12 @@ ECO 1 (RETRY_LIMIT resets to 8) was carried this way in release 1.1 and was
 folded into the sources for release 2.0, and its record is kept in
 ``runs/eco1.rst``. ECO 2 (a RETRY_LIMIT of 0 turns the limit off) is the
 first metal-only ECO. It makes release 2.1 from release 2.0, and its record
-is ``runs/eco2.rst``.
+is ``runs/eco2.rst``. Release 3.0 folds ECO 2 into the sources, so its
+patches no longer apply to ``rtl/`` and ``tb/``. The folder stays as the
+record of the change, its mapping and the spares it used, and release 2.1 is
+rebuilt from its own commit (``runs/releases.rst``). The metal-only stage's
+cases run on release 3.0's placed top, so the next metal-only change starts
+from release 3.0.
 
 How the stage runs
 ------------------

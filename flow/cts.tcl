@@ -78,6 +78,24 @@ if {[info exists ct(same_kind_pins)]} {
     puts "cts: [dict size $groups] leaves of $pattern behind $master"
 }
 
+# Registers that capture the scheduler's decode straight from the ports sit
+# at the end of the top's longest port paths, and their own outputs have
+# 90 ps or more to spare. Each of their leaf nets gets one buffer in front of
+# them, so that they clock a little after the mean register.
+if {[info exists ct(late_capture_pins)]} {
+    lassign $ct(late_capture_pins) patterns master
+    set groups {}
+    foreach pin [get_pins $patterns] {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+    foreach net [dict keys $groups] {
+        set name [string map {/ _ . _ [ _ ] _} $net]_capture
+        insert_buffer -buffer_cell $master -load_pins [get_pins [dict get $groups $net]] \
+            -buffer_name ${name}_buffer -net_name $name
+    }
+    puts "cts: [dict size $groups] leaves of the port capture registers behind $master"
+}
+
 # The spare flops stay free until the tree is built, since a dont_touch flop
 # stops the tree builder.
 set_dont_touch [get_cells spare_*_SDFH*]

@@ -38,6 +38,22 @@ foreach port $pl(case_ports) {
 }
 buffer_ports -buffer_cell $pl(port_buffer)
 
+# Inputs that start the decode of the scheduler's packets and handshakes
+# reach logic spread along the channel, so their buffers drive more wire
+# than a BUFx2 can at speed.
+if {[info exists pl(strong_input_buffers)]} {
+    lassign $pl(strong_input_buffers) master_name patterns
+    set master [[ord::get_db] findMaster $master_name]
+    set swapped 0
+    foreach port [get_ports $patterns] {
+        foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} { $inst swapMaster $master; incr swapped }
+        }
+    }
+    puts "place: $swapped input buffers made $master_name"
+}
+
 # Later repairs may take out or rebuild a buffer that they see as slack,
 # which leaves a port on logic (sign-off wants a buffer at each one), so the
 # port buffers are fixed from here on.

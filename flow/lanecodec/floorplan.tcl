@@ -110,11 +110,11 @@ for {set c 0} {$c < $fp(channels)} {incr c} {
 put_pin dfi_clk $fp(south_layer) south [expr {$width / 2}]
 
 # Resets and test pins stand on the west edge level with the band, where
-# their port buffers and the top's chain ends are placed.
+# their port buffers and the top's chain ends are placed. They keep release
+# 2.1's places, centred on the band as it was before the partitions moved up.
 set west [list dfi_rst_n rx_rst0_n rx_rst1_n rx_rst2_n rx_rst3_n test_mode scan_en scan_clk]
 for {set i 0} {$i < 16} {incr i} { lappend west "scan_in\[$i\]" "scan_out\[$i\]" }
-set band_bottom [expr {$fp(partition_y) + [dbu_to_microns [[[$block findInst [format $fp(partition) 0]] getMaster] getHeight]]}]
-set position [expr {($band_bottom + $height) / 2 - [llength $west] * 0.2}]
+set position [expr {($fp(west_pins_y) + $height) / 2 - [llength $west] * 0.2}]
 set index 0
 foreach name $west {
     put_pin $name [lindex $fp(west_layers) [expr {$index % 2}]] west $position

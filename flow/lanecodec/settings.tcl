@@ -25,11 +25,14 @@
 # from the east edge. A wider partition would not fit the row, so the
 # partition width follows from here and its height from its own area.
 #
-# Up, from the south edge: the 3.072 um strip for rx_cap and the port
-# buffers, the partition (68.85) and a band of 22.31 um up to the core's
-# north edge, which holds the channel logic and the tag SRAM. The data SRAM
-# stands at the north end of its column, 0.73 um under the core edge, which
-# leaves 42.6 um of its column free under it for more channel logic.
+# Up, from the south edge: the 5.952 um strip for rx_cap, the port buffers,
+# the PHY inputs' delay cells and a row of spare clusters, the partition
+# (68.85) and a band of 19.43 um up to the core's north edge, which holds
+# the channel logic and the tag SRAM. Release 2.1's strip of 3.072 um had
+# room for five rows only, and spare clusters there made channel 0's PHY
+# wiring fail global routing. The data SRAM stands at the north end of its
+# column, 0.73 um under the core edge, which leaves 42.6 um of its column
+# free under it for more channel logic.
 array set floorplan_settings {
     width 473.904
     height 94.77
@@ -40,7 +43,8 @@ array set floorplan_settings {
     channels 4
     partition_x0 2.304
     partition_pitch 117.504
-    partition_y 3.072
+    partition_y 5.952
+    west_pins_y 71.922
     data_sram_x 82.224
     data_sram_y 46.704
     tag_sram_x 57.6
@@ -118,21 +122,28 @@ array set place_settings {
     setup_margin 0
     dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
+set place_settings(strong_input_buffers) {
+    BUFx4f_ASAP7_75t_R
+    {sch_*_ready sch_wr*_valid sch_wr*_tag* sch_wr*_data\[[0-9]\] sch_wr*_data\[[1-3][0-9]\]}
+}
 
 # spares
-# Per channel a 4 x 2 grid over the band above the partition and its gap and
-# 2 x 3 under the data SRAM, and three clusters in the strip east of the last
-# data SRAM (the plan, section Spare cells). The strip under the row has
-# none, because clusters there made channel 0's PHY wiring fail global
-# routing.
+# Per channel a 4 x 2 grid over the band above the partition and its gap,
+# 2 x 3 under the data SRAM and 3 x 1 in the strip under the partition, and
+# three clusters in the strip east of the last data SRAM (the plan, section
+# Spare cells).
 source [file join [file dirname [info script]] .. spare_cells.tcl]
 set spare_settings(reach) 8.0
 set spare_settings(grids) {}
 for {set channel 0} {$channel < 4} {incr channel} {
     set x0 [expr {2.304 + 117.504 * $channel}]
     set sram [expr {$x0 + 82.224}]
-    lappend spare_settings(grids) [list $x0 71.922 [expr {$x0 + 81.224}] 94.23 4 2] \
+    lappend spare_settings(grids) [list $x0 74.802 [expr {$x0 + 81.224}] 94.23 4 2] \
         [list $sram 3.072 [expr {$sram + 33.25}] 46.204 2 3]
+}
+for {set channel 0} {$channel < 4} {incr channel} {
+    set x0 [expr {2.304 + 117.504 * $channel}]
+    lappend spare_settings(grids) [list $x0 0.54 [expr {$x0 + 78.624}] 4.952 3 1]
 }
 set spare_settings(points) {{472.4 25.0} {472.4 55.0} {472.4 80.0}}
 
@@ -180,6 +191,15 @@ set cts_settings(late_pins) {
 set cts_settings(late_inner) 250
 set cts_settings(late_lead) 25
 set cts_settings(late_most) 4
+# The registers that take the scheduler's packets and handshakes straight
+# from the ports end the top's tightest paths (8 to 15 ps in the flow), with
+# 96 ps or more after them.
+set cts_settings(late_capture_pins) {
+    {u_wr_in*.sch_wr_ready*/CLK u_wr_in*.in_lane_offset*/CLK u_cfg_dec*.latency_next*/CLK
+     u_cfg_dec*.latency_pending*/CLK u_cfg_dec*.retry_limit*/CLK u_replay*.read_ptr*/CLK
+     u_rd_out*.fifo_count*/CLK}
+    BUFx2_ASAP7_75t_L
+}
 set cts_settings(fixed_cells) {u_dfi_clk_mux.* u_rx_cap*.u_rx_clk_mux.*}
 set cts_settings(root_ways) {scan_clk u_dfi_clk_mux.u_clock_select/B1}
 set cts_settings(root_pitch) 60
@@ -199,12 +219,12 @@ array set route_settings {
     end_iteration 64
     cleanup_rounds 2
     eco_rounds 4
-    eco_setup_margin 9
+    eco_setup_margin 16
     eco_hold_margin 5
     eco_slew_buffer BUFx2_ASAP7_75t_R
     repair 0
 }
-set route_settings(eco_hold_pins) {u_rx_cap*.rx_sym*/D 12 HB1xp67_ASAP7_75t_R}
+set route_settings(eco_hold_pins) {u_rx_cap*.rx_sym*/D 22 HB1xp67_ASAP7_75t_R}
 
 # A metal-only change takes a spare only where its estimated stage fits the
 # slack at the pins it edits, with the setup margin above: about 20 ps for
