@@ -16,3 +16,8 @@ proc ::tree_options {max_skew max_slew pins_held_off} {
 proc ::design_repair_options {} {
     return -case_ports
 }
+
+# Global placement: the repair passes inside it keep no buffers or sizes
+proc ::placement_options {} {
+    return [list -keep_resize_below_overflow 0]
+}
