@@ -433,6 +433,9 @@ paths-%: $(BUILD)/%/3_place.odb flow/paths.tcl
 # configuration can be named apart, as the ECO's run does.
 CORRELATION ?= $(BUILD)/correlation
 CORRELATION_LEVELS ?= $(LEVELS)
+# setup at SS and TT, hold at every corner
+CORRELATION_SETUP ?= func_ss shift_ss func_tt shift_tt
+CORRELATION_HOLD ?= func_ss shift_ss func_tt shift_tt func_ff shift_ff
 correlation_layout = $(or $(CORRELATION_LAYOUT_$(1)),$(BUILD)/$(1))
 correlation_config = $(or $(CORRELATION_CONFIG_$(1)),signoff/$(1).toml)
 .PHONY: correlation correlation-eco test-correlation-cases
@@ -440,11 +443,13 @@ correlation:
 	$(foreach level,$(CORRELATION_LEVELS),mkdir -p $(CORRELATION)/layouts/$(level); \
 	  ln -sfn $(abspath $(call correlation_layout,$(level)))/final.odb $(CORRELATION)/layouts/$(level)/final.odb; \
 	  $(call layout,$(abspath scripts/timing_correlation.tcl),$(CORRELATION)/logs/$(level).log,\
-	  $(call level_env,$(level)) RESULTS_DIR=$(abspath $(CORRELATION)/layouts/$(level)) OUTPUT_DIR=$(abspath $(CORRELATION)));)
+	  $(call level_env,$(level)) RESULTS_DIR=$(abspath $(CORRELATION)/layouts/$(level)) OUTPUT_DIR=$(abspath $(CORRELATION)) \
+	  SCENES="$(sort $(CORRELATION_SETUP) $(CORRELATION_HOLD))");)
 	$(PYTHON) scripts/timing_correlation.py --flow $(CORRELATION) --signoff $(BUILD)/signoff --build $(BUILD) \
 	  $(foreach level,$(CORRELATION_LEVELS),--level $(level) --layout $(level)=$(call correlation_layout,$(level)) \
 	    --config $(level)=$(call correlation_config,$(level))) \
-	  --parasitics --json $(CORRELATION)/correlation.json > $(CORRELATION)/correlation.txt && head -n 22 $(CORRELATION)/correlation.txt
+	  --setup $(CORRELATION_SETUP) --hold $(CORRELATION_HOLD) \
+	  --parasitics --json $(CORRELATION)/correlation.json > $(CORRELATION)/correlation.txt && head -n 30 $(CORRELATION)/correlation.txt
 
 # The ECO'd top of ECO_NAME against its own sign-off run. The partition is
 # the release's and keeps the release's measurement.

@@ -376,8 +376,8 @@ RETRY_LIMIT resets to 8 from release 1.1 (ECO 1), so until a packet changes it
 a burst is sent at most eight times. Release 1.0 reset it to 4.
 We changed it because the scheduler's start-up programs no RETRY_LIMIT, and the
 system's write-retry policy takes a channel out of service only after eight
-failed sends of one burst in a row. The range of 1 to 15 and the packet that
-sets it are unchanged.
+failed sends of one burst in a row. From release 2.1 (ECO 2) a value of 0
+turns the limit off, and the packet that sets it is otherwise unchanged.
 
 While RETRY_LIMIT is 0, a RETRY_LIMIT packet that the scheduler offers while
 ``sch_wr_ready`` is low loads the limit without a transfer, so that the
@@ -481,7 +481,7 @@ Floorplan
 
 The outline is 5:1, with the PHY along the south long edge and the scheduler
 across the L2 channel to the north. The four partitions stand in a row along the
-south edge, 6 um above it, and each channel's data SRAM stands upright in a
+south edge, 4.8 um above it, and each channel's data SRAM stands upright in a
 column of its own between its partition and the next, so the row reads
 partition, SRAM, partition, and so on. Every gap between hard blocks in the row
 is at most 10 um. The strip under the row holds ``rx_cap`` and the port
@@ -595,13 +595,13 @@ the column under the data SRAM get a grid each:
 ======================================= ======== ================ ========
 part (each of four channels)            clusters pitch (um)       reach
 ======================================= ======== ================ ========
-band above the partition and its gap    4 x 2    20.3 x 9.7       14.9 um
+band above the partition and its gap    4 x 2    20.3 x 10.3      15.3 um
 column under the data SRAM              2 x 3    16.6 x 14.4      15.5 um
 ======================================= ======== ================ ========
 
-The band is 81.2 um across and 19.4 um high (22.3 um up to release 2.1),
-since the data SRAM stands at the north end of its column. The reach is half the pitch across plus half
-the pitch up. The 2.2 um strip east of the last data SRAM gets three more
+The band is 81.2 um across and 20.6 um high (22.3 um up to release 2.1),
+since the data SRAM stands at the north end of its column. The reach is half
+the pitch across plus half the pitch up. The 2.2 um strip east of the last data SRAM gets three more
 clusters, at 25, 55 and 80 um up, because it holds part of channel 3's write
 input registers. That made 59 clusters up to release 2.1.
 
@@ -614,17 +614,20 @@ failed (the record Spare cells, section What failed). Its 732 registers, most
 of them ``rx_cap``'s, were up to 89 um from a spare, so a change to them was
 not a metal-only change.
 
-From release 3.0 the partitions stand 2.88 um higher (15 tracks of 0.192 um),
-at 5.952 um, so the strip is 5.4 um high and has 16 free rows. Outline, pins
+From release 3.0 the partitions stand 1.728 um higher (9 tracks of 0.192 um),
+at 4.8 um, so the strip is 4.26 um high and has 12 free rows. Outline, pins
 and pin order stay as they were, so the PHY pins keep their places under the
-partition pins and the wires that cross the strip get 2.88 um longer. The band
-above the partitions shrinks from 22.31 to 19.43 um. Each channel's strip
-takes a row of three clusters under its partition:
+partition pins and the wires that cross the strip get 1.728 um longer. The
+band above the partitions shrinks from 22.31 to 20.58 um. A partition higher
+than 4.8 um makes the grid builder put a short VDD strap on M7 beside
+partition 0, which lengthens four of the M8 supply pins of the top's LEF, so
+4.8 um is as high as the frozen LEF allows. Each channel's strip takes a row
+of three clusters under its partition:
 
 ======================================= ======== ================ ========
 part (each of four channels)            clusters pitch (um)       reach
 ======================================= ======== ================ ========
-strip under the partition               3 x 1    26.2 x 4.4       15.3 um
+strip under the partition               3 x 1    26.2 x 3.3       14.8 um
 ======================================= ======== ================ ========
 
 The top then has 71 clusters, and the spare-reach check judges every

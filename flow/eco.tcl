@@ -94,16 +94,19 @@ while {([failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow])
 # gets a delay cell in front of it, and only the nets that changed are laid
 # again.
 if {[info exists rt(eco_hold_pins)]} {
-    lassign $rt(eco_hold_pins) pattern margin cell
     set before [lmap inst [$block getInsts] { $inst getName }]
     global_route -start_incremental
-    set added 0
-    foreach pin [get_pins $pattern] {
-        set slack [get_property $pin slack_min]
-        if {![string is double -strict $slack] || $slack >= $margin} continue
-        set name hold_port_[string map {/ _ . _ [ _ ] _ $ _} [get_full_name $pin]]
-        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-        incr added
+    set added {}
+    foreach {pattern margin cell} $rt(eco_hold_pins) {
+        set count 0
+        foreach pin [get_pins $pattern] {
+            set slack [get_property $pin slack_min]
+            if {![string is double -strict $slack] || $slack >= $margin} continue
+            set name hold_port_[string map {/ _ . _ [ _ ] _ $ _} [get_full_name $pin]]
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+            incr count
+        }
+        lappend added "$count before $pattern under $margin ps"
     }
     detailed_placement
     set touched {}
@@ -120,7 +123,7 @@ if {[info exists rt(eco_hold_pins)]} {
     }
     global_route -end_incremental
     connect_supplies
-    puts "eco: $added delay cells before $pattern under $margin ps of hold"
+    puts "eco: delay cells [join $added {, }] of hold"
     lassign [split $pl(signal_layers) -] bottom top
     detailed_route -output_drc $results/reports/5_3_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
         -droute_end_iter $rt(end_iteration) -verbose 1

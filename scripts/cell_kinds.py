@@ -36,6 +36,7 @@ KINDS = [
     ("clock_early", "clock tree: early branch"),
     ("clock_late", "clock tree: late branch"),
     ("clock_leaf", "clock tree: RVT leaf buffers"),
+    ("clock_capture", "clock tree: port capture buffers"),
     ("clock_root", "clock tree: root way"),
     ("spare", "spares"),
     ("tap", "taps and row ends"),
@@ -70,6 +71,7 @@ NAMED = [
     (r"\S+_early_\d+", "clock_early"),
     (r"\S+_late_\d+", "clock_late"),
     (r"\S+_late_buffer", "clock_leaf"),
+    (r"\S+_capture_buffer\d*", "clock_capture"),
     (r"\S+_root_\d+", "clock_root"),
 ]
 NAMED = [(re.compile(pattern + "$"), kind) for pattern, kind in NAMED]

@@ -25,14 +25,16 @@
 # from the east edge. A wider partition would not fit the row, so the
 # partition width follows from here and its height from its own area.
 #
-# Up, from the south edge: the 5.952 um strip for rx_cap, the port buffers,
+# Up, from the south edge: the 4.8 um strip for rx_cap, the port buffers,
 # the PHY inputs' delay cells and a row of spare clusters, the partition
-# (68.85) and a band of 19.43 um up to the core's north edge, which holds
+# (68.85) and a band of 20.58 um up to the core's north edge, which holds
 # the channel logic and the tag SRAM. Release 2.1's strip of 3.072 um had
-# room for five rows only, and spare clusters there made channel 0's PHY
-# wiring fail global routing. The data SRAM stands at the north end of its
-# column, 0.73 um under the core edge, which leaves 42.6 um of its column
-# free under it for more channel logic.
+# five free rows, and spare clusters there made channel 0's PHY wiring fail
+# global routing. Above 4.8 um the grid builder adds a VDD strap on M7 beside
+# partition 0, which lengthens four M8 supply pins of the frozen LEF. The
+# data SRAM stands at the north end of its column, 0.73 um under the core
+# edge, which leaves 42.6 um of its column free under it for more channel
+# logic.
 array set floorplan_settings {
     width 473.904
     height 94.77
@@ -43,7 +45,7 @@ array set floorplan_settings {
     channels 4
     partition_x0 2.304
     partition_pitch 117.504
-    partition_y 5.952
+    partition_y 4.8
     west_pins_y 71.922
     data_sram_x 82.224
     data_sram_y 46.704
@@ -138,12 +140,12 @@ set spare_settings(grids) {}
 for {set channel 0} {$channel < 4} {incr channel} {
     set x0 [expr {2.304 + 117.504 * $channel}]
     set sram [expr {$x0 + 82.224}]
-    lappend spare_settings(grids) [list $x0 74.802 [expr {$x0 + 81.224}] 94.23 4 2] \
+    lappend spare_settings(grids) [list $x0 73.65 [expr {$x0 + 81.224}] 94.23 4 2] \
         [list $sram 3.072 [expr {$sram + 33.25}] 46.204 2 3]
 }
 for {set channel 0} {$channel < 4} {incr channel} {
     set x0 [expr {2.304 + 117.504 * $channel}]
-    lappend spare_settings(grids) [list $x0 0.54 [expr {$x0 + 78.624}] 4.952 3 1]
+    lappend spare_settings(grids) [list $x0 0.54 [expr {$x0 + 78.624}] 3.8 3 1]
 }
 set spare_settings(points) {{472.4 25.0} {472.4 55.0} {472.4 80.0}}
 
@@ -196,8 +198,7 @@ set cts_settings(late_most) 4
 # 96 ps or more after them.
 set cts_settings(late_capture_pins) {
     {u_wr_in*.sch_wr_ready*/CLK u_wr_in*.in_lane_offset*/CLK u_cfg_dec*.latency_next*/CLK
-     u_cfg_dec*.latency_pending*/CLK u_cfg_dec*.retry_limit*/CLK u_replay*.read_ptr*/CLK
-     u_rd_out*.fifo_count*/CLK}
+     u_cfg_dec*.latency_pending*/CLK u_cfg_dec*.retry_limit*/CLK u_replay*.read_ptr*/CLK}
     BUFx2_ASAP7_75t_L
 }
 set cts_settings(fixed_cells) {u_dfi_clk_mux.* u_rx_cap*.u_rx_clk_mux.*}
@@ -205,26 +206,33 @@ set cts_settings(root_ways) {scan_clk u_dfi_clk_mux.u_clock_select/B1}
 set cts_settings(root_pitch) 60
 
 # routing
-# The ECO's margins cover the most by which the flow's timing read better
-# than sign-off's on release 2.0's routed top (make correlation, the record
-# Spare cells): 3.5 ps of setup, within the 9 ps kept from release 1.0, and
-# at most 2.6 ps of hold on every path but the PHY inputs into rx_cap in
-# shift, where it read 11.1 ps better at FF. A hold margin of 12 ps on every
-# path cost the ECO 223 ps of setup. With the rx_cap shift branch further
-# ahead (see the clock tree), the few of those inputs still under 12 ps of
-# flow hold get a delay cell each.
+# The ECO's margins cover what the flow reads better than sign-off (the
+# record Flow timing against sign-off, sections Extraction calibration and
+# Release 3.0), so that sign-off keeps the 10 ps of setup and 5 ps of hold
+# that its goals ask for. Setup: up to 6.2 ps on the scheduler's ports,
+# 18 ps. Hold on register paths differs by at most 5 ps and keeps 5 ps here;
+# a margin of 10 ps on every path put four delay cells on each of channel
+# 2's phy_tx outputs and cost 20 ps of setup there. The differences of 10 ps
+# and more are all on input ports, where each timer picks its own reference
+# register for the port budget, so only those inputs still under their
+# threshold get a delay cell: the PHY inputs into rx_cap (17.4 ps of
+# difference at FF in shift) and the scheduler's write data and tag (15 ps).
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
     end_iteration 64
     cleanup_rounds 2
     eco_rounds 4
-    eco_setup_margin 16
+    eco_setup_margin 18
     eco_hold_margin 5
     eco_slew_buffer BUFx2_ASAP7_75t_R
     repair 0
 }
-set route_settings(eco_hold_pins) {u_rx_cap*.rx_sym*/D 22 HB1xp67_ASAP7_75t_R}
+set route_settings(eco_hold_pins) {
+    u_rx_cap*.rx_sym*/D 24 HB1xp67_ASAP7_75t_R
+    u_wr_in*.in_data*/D 20 HB1xp67_ASAP7_75t_R
+    u_wr_in*.in_tag*/D 20 HB1xp67_ASAP7_75t_R
+}
 
 # A metal-only change takes a spare only where its estimated stage fits the
 # slack at the pins it edits, with the setup margin above: about 20 ps for
