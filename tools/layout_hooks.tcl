@@ -17,7 +17,9 @@ proc ::design_repair_options {} {
     return -case_ports
 }
 
-# Global placement: the repair passes inside it keep no buffers or sizes
-proc ::placement_options {} {
+# Global placement: where the settings ask for it, the repair passes inside
+# it keep no buffers or sizes
+proc ::placement_options {keep_repair} {
+    if {$keep_repair} { return {} }
     return [list -keep_resize_below_overflow 0]
 }
