@@ -9,7 +9,8 @@ array set pl [array get place_settings]
 set_dont_use $pl(dont_use)
 set_routing_layers -signal $pl(signal_layers) -clock $pl(clock_layers)
 
-global_placement -timing_driven -density $pl(density) -random_seed $pl(seed) {*}[tool_options placement]
+global_placement -timing_driven -density $pl(density) -random_seed $pl(seed) \
+    {*}[tool_options placement [expr {[info exists pl(keep_repair)] ? $pl(keep_repair) : 1}]]
 
 if {[info exists scan_settings(partitions)]} {
     foreach chain [scan_stitch_top $scan_settings(partitions) $scan_settings(chains_each) \

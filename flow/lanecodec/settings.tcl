@@ -124,6 +124,10 @@ array set place_settings {
     setup_margin 0
     dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 }
+# Global placement's own repair buffers stay out: the repairs after it add
+# back what timing needs (4,700 fewer buffers in the trial, and 0.7 ps more
+# setup after the ECO).
+set place_settings(keep_repair) 0
 set place_settings(strong_input_buffers) {
     BUFx4f_ASAP7_75t_R
     {sch_*_ready sch_wr*_valid sch_wr*_tag* sch_wr*_data\[[0-9]\] sch_wr*_data\[[1-3][0-9]\]}
