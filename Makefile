@@ -289,6 +289,23 @@ $(BUILD)/lanecodec/channel.png: $(BUILD)/lanecodec/final.odb flow/picture.tcl
 	  $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/lanecodec/logs/channel_picture.log 2>&1
 	$(call palette,$(BUILD)/lanecodec/pictures/channel.png,$@)
 
+# the strip under channel 0's partition, placed and routed, with the foot of
+# the partition and its data SRAM's column
+STRIP_WINDOW := 0 0 90 12
+$(BUILD)/lanecodec/strip_placed.png: $(BUILD)/lanecodec/3_place.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/lanecodec/pictures
+	$(call picture_env,lanecodec) DEF=$(abspath $(BUILD)/lanecodec/3_place.def) \
+	  IMAGE=$(abspath $(BUILD)/lanecodec/pictures/strip_placed.png) RESOLUTION=0.03 WINDOW='$(STRIP_WINDOW)' \
+	  HIDDEN='$(PICTURE_HIDDEN)' LAYERS='M1' \
+	  $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/lanecodec/logs/strip_placed_picture.log 2>&1
+	$(call palette,$(BUILD)/lanecodec/pictures/strip_placed.png,$@)
+$(BUILD)/lanecodec/strip_routed.png: $(BUILD)/lanecodec/final.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/lanecodec/pictures
+	$(call picture_env,lanecodec) IMAGE=$(abspath $(BUILD)/lanecodec/pictures/strip_routed.png) RESOLUTION=0.03 \
+	  HIDDEN='$(PICTURE_HIDDEN)' LAYERS='M1 M2 M3 M4 M5 V1 V2 V3 V4' WINDOW='$(STRIP_WINDOW)' \
+	  $(VIEWER) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/lanecodec/logs/strip_routed_picture.log 2>&1
+	$(call palette,$(BUILD)/lanecodec/pictures/strip_routed.png,$@)
+
 # Clock trees of the top, each in the window that its tree spans. In shift
 # dfi_clk also feeds the rx_cap test muxes, which the functional tree of
 # dfi_clk leaves out. The viewer's exit status is lost under -gui, so the
@@ -319,7 +336,8 @@ $(BUILD)/%/spares.png: $(BUILD)/%/final.odb flow/spare_picture.tcl
 
 # the pictures kept in runs/
 RUN_PICTURES := runs/lanecodec_routed.png runs/lanecodec_chan_routed.png runs/lanecodec_channel.png \
-  runs/lanecodec_dfi_clk_tree.png runs/lanecodec_rx_clk1_tree.png runs/lanecodec_spares.png runs/lanecodec_chan_spares.png
+  runs/lanecodec_dfi_clk_tree.png runs/lanecodec_rx_clk1_tree.png runs/lanecodec_spares.png runs/lanecodec_chan_spares.png \
+  runs/lanecodec_strip_placed.png runs/lanecodec_strip_routed.png
 runs/lanecodec_routed.png: $(BUILD)/lanecodec/final.png
 runs/lanecodec_chan_routed.png: $(BUILD)/lanecodec_chan/final.png
 runs/lanecodec_channel.png: $(BUILD)/lanecodec/channel.png
@@ -327,6 +345,8 @@ runs/lanecodec_dfi_clk_tree.png: $(BUILD)/lanecodec/dfi_clk_tree.png
 runs/lanecodec_rx_clk1_tree.png: $(BUILD)/lanecodec/rx_clk1_tree.png
 runs/lanecodec_spares.png: $(BUILD)/lanecodec/spares.png
 runs/lanecodec_chan_spares.png: $(BUILD)/lanecodec_chan/spares.png
+runs/lanecodec_strip_placed.png: $(BUILD)/lanecodec/strip_placed.png
+runs/lanecodec_strip_routed.png: $(BUILD)/lanecodec/strip_routed.png
 $(RUN_PICTURES):
 	cp $< $@
 .PHONY: pictures

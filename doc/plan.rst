@@ -668,7 +668,10 @@ stays as it is there, because it carries the supply straps and the top's
 wires across the partition, and the partition's abstract and pins must not
 change. In the partition's 10 um east strip the top routes on M4 and M5, so a
 change there, and one that uses the five clusters of the strip, keeps to M1
-to M3. At the top it may use M1 to M7 and their vias. M8 and M9 carry the
+to M3. The same holds in the top's strip under the row, where the PHY wires
+cross on M5. A spare flop there is clocked from the tree of the register
+that it takes over, and a new stage on a PHY input is no metal-only change,
+because its hold needs a delay cell that no cluster holds. At the top it may use M1 to M7 and their vias. M8 and M9 carry the
 power mesh and stay as they are, as they did in ECO 1.
 
 Budget

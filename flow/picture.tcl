@@ -40,4 +40,9 @@ if {[info exists ::env(BLOCKS)] && $::env(BLOCKS) ne ""} {
     set area [list -area $window]
 }
 
+# or a window given in um
+if {[info exists ::env(WINDOW)] && $::env(WINDOW) ne ""} {
+    set area [list -area $::env(WINDOW)]
+}
+
 save_image {*}$area -resolution $::env(RESOLUTION) {*}$options $::env(IMAGE)
