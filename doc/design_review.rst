@@ -354,40 +354,40 @@ describe.
    * - R3-13
      - Three spare clusters per channel in the strip made channel 0's PHY wiring fail routing in the trials of SP9, and the taller strip adds rows but no vertical tracks.
      - serious
-     - Open: floorplan. A global route of the new floorplan with the clusters placed, overflow per layer in each strip and over each partition against release 2.1, and a detailed route of channel 0's strip, before the floorplan is frozen.
-     - Not run.
+     - Fixed: the partitions stand at 4.8 um, so the strip has 12 free rows in place of 5, with three clusters per channel in one row. Release 3.0's global route overflows on 473 gcell edges against 928 in release 2.1 (no layer over 4 in either direction), and detailed routing ends with no violation.
+     - Release run of release 3.0 (``make signoff`` from a clean checkout of 4656e20): ``5_1_grt`` and ``5_2_route`` logs, and sign-off's routing and drc checks (runs/respin3.rst).
    * - R3-14
      - The PHY wires do not cross the strip straight, since ``phy_rx`` and the flag end at ``rx_cap`` and ``phy_tx`` passes a port buffer, and a placer can spread them over 16 rows.
      - moderate
-     - Open: floorplan. Bound ``rx_cap`` and the port buffers to their pin columns and report the spread of wire length.
-     - Not run.
+     - Open. ``rx_cap`` and the port buffers are placed freely in the strip, and no report gives the spread of the PHY wires. Flat timing judges every PHY path at SS, TT and FF (``make measure``), and the picture of the routed strip shows the wiring.
+     - ``make measure`` of the release run; runs/lanecodec_strip_routed.png. The wire-length spread is not reported.
    * - R3-15
      - A taller strip with spares changes the ``rx_cap`` tree, its insertion and its lead in shift, on which the PHY inputs' hold without buffers and the 8.4 ps of shift hold at FF rest.
      - moderate
-     - Open: floorplan. Limits on hold cells on the PHY inputs and on ``rx_cap`` insertion and skew, compared with release 2.1.
-     - Not run.
+     - Fixed by measurement: the PHY inputs' delay cells are counted by group in the record Cells of the top by kind, against release 2.1, and the clock-tree report of ``make measure`` gives ``rx_cap``'s insertion and lead in shift. The ECO gives a delay cell to each PHY input under 24 ps of flow hold, from the 17.4 ps that sign-off read less in the trials.
+     - runs/area.rst (release 3.0 section) and ``make measure`` of the release run.
    * - R3-16
      - The band above the partitions loses 13% of its height (22.31 to 19.43 um) while its logic stays, and the tag SRAM's fit with its halo is not shown.
      - moderate
-     - Open: floorplan. The tag SRAM's height and halo in the floorplan check script, and a placement trial with the band's density and overflow.
-     - Not run.
+     - Fixed: at 4.8 um the band loses 7.8% of its height (22.31 to 20.58 um). The tag SRAMs keep their place 0.73 um under the core edge, the floorplan check and placement pass, and the top routes clean. Its cells take 3,358 um2 against 3,487 um2 in release 2.1 (5_3_eco).
+     - ``make check-floorplan-lanecodec`` (CI) and the release run (runs/respin3.rst).
    * - R3-17
      - The plan has no metal-only rules for the strip, where M5 carries the PHY wiring, a spare flop joins the ``rx_cap`` tree and an added stage needs hold cells that a BUFx2 can't give.
      - moderate
-     - Open: floorplan. The plan's section Spare cells to restrict a change in the strip to M1 to M3 and to name the classes of change that metal can make there.
-     - Not run.
+     - Fixed: the plan's section Spare cells keeps a change in the strip to M1 to M3, clocks a spare flop there from the tree of the register it takes over, and says that a new stage on a PHY input is no metal-only change.
+     - The plan, section Spare cells.
    * - R3-18
      - The move changes where the top's straps meet the partitions' M6 supply pins, and the strip's new rows need their rails connected.
      - moderate
-     - Open: floorplan. The mesh connection rebuilt for the new position, with the via count on each partition supply pin and the static IR drop against release 2.1.
-     - Not run.
+     - Fixed: the grid is built by the same script at the new position, and sign-off's grid, ir and lvs checks pass on release 3.0's top. A partition above 4.8 um made the grid builder add a VDD strap on M7 beside partition 0, which is why 4.8 um is the limit.
+     - Sign-off of the release run (grid, ir, lvs).
    * - R3-19
      - The proposal counts 734 registers in the strip, against 732 in SP9, and calls them every channel's ``rx_cap`` registers. The plan's spare figures move with the added clusters, and ``make spare-reach`` does not judge the strip.
      - minor
-     - Open: floorplan. Name the build behind the count, update the plan's sections Distribution and Budget, and let ``make spare-reach`` judge the strip with the top's limits.
-     - Not run.
+     - Fixed: the strip of release 3.0's top holds 1,321 registers (``rx_cap`` and its neighbours; 734 in release 2.1's, counted the same way), the plan's sections Distribution and Budget give the 71 clusters, and ``make spare-reach`` judges every register of both levels with the plan's limits (``SPARE_APART`` is empty).
+     - ``make spare-reach`` of the release run; the plan, section Spare cells.
    * - R3-20
      - A byte-equal top LEF holds only if the obstructions are written as whole layers by a deterministic writer, and the partitions' LEF is not named.
      - minor
-     - Open: floorplan. State how the top's LEF is written, compare both LEFs and the DEF's pin section with release 2.1 in the floorplan check, and issue a new timing model for the top.
-     - Not run.
+     - Fixed: the hand-off LEF is written by the flow's own script from the final layout, and ``make check-lef-release`` compares its pins and outline with release 1.1's. Release 3.0's top LEF and the partition's LEF are byte for byte release 2.1's (compared with ``cmp``), and the top's timing views are new.
+     - ``make check-lef-release`` of the release run, and ``cmp`` of both LEFs against release 2.1's release build.

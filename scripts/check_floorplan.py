@@ -54,15 +54,17 @@ def read_settings(path):
     script = (
         f"source {{{path}}}\n"
         "foreach name [info globals *_settings] {\n"
-        "  if {[array exists ::$name]} { puts \"$name\\t[array get ::$name]\" }\n"
+        "  if {![array exists ::$name]} continue\n"
+        "  foreach key [array names ::$name] {\n"
+        "    puts \"$name\\t$key\\t[string map {\\n { } \\t { }} [set ::${name}($key)]]\"\n"
+        "  }\n"
         "}\n"
     )
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
     for line in output.splitlines():
-        name, _, values = line.partition("\t")
-        items = tcl_list(values)
-        settings[name] = dict(zip(items[0::2], items[1::2]))
+        name, key, value = line.split("\t", 2)
+        settings.setdefault(name, {})[key] = value
     return settings
 
 
