@@ -37,7 +37,7 @@ proc slow_hold_buffers {} {
 set block [ord::get_db_block]
 set round 0
 set slow [slow_hold_buffers]
-while {([failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow]) && $round < $rt(eco_rounds)} {
+while {($round == 0 || [failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow]) && $round < $rt(eco_rounds)} {
     incr round
 
     # Where every cell stands and what it is, to find what the repair moved
@@ -55,6 +55,10 @@ while {([failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow])
         insert_buffer -buffer_cell $rt(eco_slew_buffer) -load_pins $loads -location $location \
             -buffer_name ${name}_drive -net_name ${name}_drive_net
     }
+    # Slew and long wires are judged again on the routed wires: the test
+    # mode net, which placement's estimate passed, ran 538 um from its port
+    # buffer to the clock muxes at 0.83 ns of slew.
+    repair_design {*}[tool_options design_repair]
     repair_timing -setup -setup_margin $rt(eco_setup_margin)
     unset_dont_use $ct(hold_cells)
     repair_timing -hold -hold_margin $rt(eco_hold_margin)
