@@ -7,6 +7,7 @@ load_scenes 5_2_route extracted
 array set pl [array get place_settings]
 array set ct [array get cts_settings]
 array set rt [array get route_settings]
+if {![info exists rt(eco_repair_design)]} { set rt(eco_repair_design) 0 }
 set_dont_use $pl(dont_use)
 set_routing_layers -signal $pl(signal_layers) -clock $pl(clock_layers)
 set_global_routing_layer_adjustment $pl(signal_layers) $rt(adjustment)
@@ -37,7 +38,8 @@ proc slow_hold_buffers {} {
 set block [ord::get_db_block]
 set round 0
 set slow [slow_hold_buffers]
-while {($round == 0 || [failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow]) && $round < $rt(eco_rounds)} {
+while {(($round == 0 && $rt(eco_repair_design)) || [failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [llength $slow]) \
+        && $round < $rt(eco_rounds)} {
     incr round
 
     # Where every cell stands and what it is, to find what the repair moved
@@ -55,10 +57,11 @@ while {($round == 0 || [failing $rt(eco_setup_margin) $rt(eco_hold_margin)] || [
         insert_buffer -buffer_cell $rt(eco_slew_buffer) -load_pins $loads -location $location \
             -buffer_name ${name}_drive -net_name ${name}_drive_net
     }
-    # Slew and long wires are judged again on the routed wires: the test
-    # mode net, which placement's estimate passed, ran 538 um from its port
-    # buffer to the clock muxes at 0.83 ns of slew.
-    repair_design {*}[tool_options design_repair]
+    # Slew and long wires are judged again on the routed wires where the
+    # settings ask for it: the top's test mode net, which placement's
+    # estimate passed, ran 538 um from its port buffer to the clock muxes at
+    # 0.83 ns of slew.
+    if {$rt(eco_repair_design)} { repair_design {*}[tool_options design_repair] }
     repair_timing -setup -setup_margin $rt(eco_setup_margin)
     unset_dont_use $ct(hold_cells)
     repair_timing -hold -hold_margin $rt(eco_hold_margin)

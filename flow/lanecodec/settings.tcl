@@ -230,6 +230,7 @@ array set route_settings {
     eco_setup_margin 18
     eco_hold_margin 5
     eco_slew_buffer BUFx2_ASAP7_75t_R
+    eco_repair_design 1
     repair 0
 }
 set route_settings(eco_hold_pins) {
