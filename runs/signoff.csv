@@ -4,19 +4,19 @@ lanecodec,bench_rd_latency_cycles,11
 lanecodec,bench_sustained_end_ns,2446
 lanecodec,bench_sustained_start_ns,1446
 lanecodec,bench_wr_latency_cycles,5
-lanecodec,cell_area_um2,6955.23
+lanecodec,cell_area_um2,6847.07
 lanecodec,core_area_um2,44319.1
 lanecodec,die_area_um2,44911.9
-lanecodec,excepted_endpoints,464
+lanecodec,excepted_endpoints,454
 lanecodec,exceptions,14
-lanecodec,hold_slack_ns,0.000191
+lanecodec,hold_slack_ns,0.008525
 lanecodec,max_delays_ns,1
 lanecodec,period_ns,1
-lanecodec,power_mw,123.066
-lanecodec,setup_slack_ns,0.003046
-lanecodec,synth_cells,23904
-lanecodec,timed_endpoints,54180
-lanecodec,wire_length_um,661683
+lanecodec,power_mw,120.062
+lanecodec,setup_slack_ns,0.015543
+lanecodec,synth_cells,23896
+lanecodec,timed_endpoints,54170
+lanecodec,wire_length_um,513615
 lanecodec_chan,bench_bursts_per_kcycle,1000
 lanecodec_chan,bench_rd_latency_cycles,11
 lanecodec_chan,bench_sustained_end_ns,2446
@@ -35,21 +35,3 @@ lanecodec_chan,setup_slack_ns,0.039879
 lanecodec_chan,synth_cells,16355
 lanecodec_chan,timed_endpoints,17346
 lanecodec_chan,wire_length_um,109846
-lanecodec_eco2,bench_bursts_per_kcycle,1000
-lanecodec_eco2,bench_rd_latency_cycles,11
-lanecodec_eco2,bench_sustained_end_ns,2446
-lanecodec_eco2,bench_sustained_start_ns,1446
-lanecodec_eco2,bench_wr_latency_cycles,5
-lanecodec_eco2,cell_area_um2,6955.23
-lanecodec_eco2,core_area_um2,44319.1
-lanecodec_eco2,die_area_um2,44911.9
-lanecodec_eco2,excepted_endpoints,464
-lanecodec_eco2,exceptions,14
-lanecodec_eco2,hold_slack_ns,0.000147
-lanecodec_eco2,max_delays_ns,1
-lanecodec_eco2,period_ns,1
-lanecodec_eco2,power_mw,123.067
-lanecodec_eco2,setup_slack_ns,0.004692
-lanecodec_eco2,synth_cells,23868
-lanecodec_eco2,timed_endpoints,54180
-lanecodec_eco2,wire_length_um,662029
