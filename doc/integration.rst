@@ -746,3 +746,44 @@ The hand-off timing views were written again from the ECO'd top. Sign-off
 reads +4.7 ps of setup and +0.1 ps of hold at the
 top (release 2.0: +3.0 and +0.2), and the power figure is unchanged at
 123.07 mW. Every other figure of the sections above is release 2.0's.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is a full-layer respin of both levels in release 2.1's outline,
+pins and pin order. For the chip it changes the following.
+
+* ECO 2 is part of the RTL: a RETRY_LIMIT of 0 turns the limit off, as in
+  release 2.1. A scheduler that never writes 0 sees release 2.0's behaviour.
+* While the limit is 0, a RETRY_LIMIT packet that the scheduler offers while
+  ``sch_wr{c}_ready`` is low takes effect from the next cycle without a
+  transfer. The scheduler ends an endless replay with it under any load and
+  behind an ERR_LATENCY packet, and the channel answers with
+  ``sch_fault{c}``. Release 2.1 left such a replay to ``dfi_rst_n``. The
+  offer acts whatever holds ready low, so a scheduler that runs with the
+  limit at 0 and does not mean to end a replay keeps RETRY_LIMIT packets off
+  the port until ready is high (the interface document, sections Channel
+  fault, Registers and Where requests meet).
+* The partition's layout, its LEF and its GDS are release 2.1's, byte for
+  byte. Its timing views are written again by the same flow.
+* The top's LEF is release 2.0's byte for byte, and holds release 2.1's
+  pins, supply shapes and obstructions (release 2.1's, written by its ECO
+  stage, lists the supply pins first), so the chip's floorplan and grid need
+  no change. ``make check-lef-release`` compares its 5,315 pins and the
+  outline with release 1.1's. Its
+  layout is new: the partitions stand 1.728 um higher inside the top, and
+  the strip under them holds 12 spare clusters more. Every timing view, the
+  netlist, the parasitics and the GDS of the top are new.
+* The top's sign-off reads +15.5 ps of setup at SS and +8.5 ps of hold,
+  against +4.7 and +0.1 ps in release 2.1, and its power at TT is
+  120.06 mW (123.07 mW). The views are checked against the routed top's own
+  timing at each corner (``make check-handoff``).
+* Inside the top, the PHY inputs into ``rx_cap`` carry more delay cells
+  (2,471 against 1,397), and the scheduler's decode inputs a BUFx4f port
+  buffer in place of the BUFx2, which the chip sees as a larger input load on
+  those 216 pins. The Liberty views give the new pin loads.
+
+The figures of the sections above are release 2.0's unless this section
+gives new ones. Sign-off reads the top's static drop as 1.40% on VDD
+(9.83 mV, at tag SRAM 3) and 1.45% on VSS (10.2 mV, beside partition 0's
+east edge), against 1.40% and 1.24% in release 2.0, within the 2.0% share.

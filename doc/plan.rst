@@ -685,6 +685,9 @@ level              clusters spare area routed cells   share      leakage TT/SS
 ``lanecodec``      59       89.5       6,836.7        1.31%      930 / 8,700
 ================== ======== ========== ============== ========== ==============
 
+From release 3.0 the top has 71 clusters, 107.7 um2 of spares, 1.57% of its
+routed cell area (6,847.1 um2), leaking 1,116 nW at TT and 10,464 nW at SS.
+
 The leakage is the kit's Liberty figure for each cell with its inputs low,
 summed over both supply pins, and for the flop averaged over its stored
 value. The LVT cells leak about ten times what RVT cells would, and the

@@ -153,3 +153,54 @@ the path it was inserted for. Sizing is found only on cells that keep their
 synthesized names, and the INV to CKINVDC swaps are counted as sizing. The
 cause of each ``rebuffer`` cell (global placement or a later repair) cannot
 be told from its name, so that split rests on the stage counts above.
+
+Release 3.0
+-----------
+
+``make area-record AREA_POWER=build/signoff/lanecodec/power/instances.tsv``
+on the build of release 3.0's release run (``make signoff`` from a clean
+checkout of 417ebb8) gives the top's final cells below, beside release 2.1's
+(release 2.0's layout) from the table above. The synthesized netlist has
+23,896 cells besides the blocks (23,904 in release 2.0), of which 408 were
+taken out by repair.
+
+================================ =========== =========== ========= ========= ========= =========
+kind                             cells 2.1   cells 3.0   um2 2.1   um2 3.0   mW 2.1    mW 3.0
+================================ =========== =========== ========= ========= ========= =========
+logic (synthesized, resized)     13,508      13,256      1,067.0   1,073.8   3.26      3.76
+scan flops and lockup latches    10,266      10,261      3,737.2   3,736.2   12.38     12.15
+port buffers                     4,794       5,307       349.5     396.3     3.27      3.04
+repair buffers and rebuilt logic 10,394      8,361       1,142.7   916.5     10.53     7.42
+hold cells, PHY inputs           1,397       2,471       97.8      172.8     0.26      0.50
+hold cells, scan                 85          104         5.0       6.1       0.00      0.01
+hold cells, partition inputs     257         768         15.7      49.3      0.08      0.16
+hold cells, other endpoints      4,572       3,407       312.3     250.8     0.78      0.64
+clock tree                       771         823         138.4     136.0     4.91      4.81
+spares                           885         1,065       89.5      107.7     0.00      0.00
+placed cells                     46,929      45,823      6,955.2   6,847.1   35.48     32.48
+================================ =========== =========== ========= ========= ========= =========
+
+Placement kept a buffer at 5,308 ports in both releases (its log line
+``port buffers kept``). In release 2.1, 513 of them had been put there by
+global placement's own repair, under the name ``rebuffer``, so the table
+counts them as repair; in release 3.0 every one carries the port buffer
+step's name. The top's
+total power at TT, partitions and SRAMs included, is 120.06 mW against
+123.07 mW, and its routed wire 513,615 um against 662,029 um.
+
+Two changes of release 3.0 took cells out that had no timing cause.
+Global placement keeps none of its own repair buffers: its timing passes
+had left 10,908 ``rebuffer`` cells at ``3_place`` in release 2.1, against
+4,700 now, and the repairs after it put back only what the slack and slew
+asked for (5,087 at the end, with 2,116 ``load_slew`` buffers in place of
+197). That took 2,033 repair cells and 226 um2 out of the final top, and
+3.1 mW at TT. The hold cells that the ECO gave to "other endpoints" fell
+from 4,572 to 3,407 with the same 5 ps of hold margin, on a top whose wires
+are 23% shorter.
+
+The margin was bought where sign-off needed it. Hold cells rose by 439 in
+all (6,311 to 6,750; 7.0% of cell area against 6.2%, under the 10% limit):
+the PHY inputs took 1,074 more for the 24 ps threshold, and the inputs into
+the partitions 511 more. The 12 strip clusters add 18 um2 and the 17 port
+capture clock buffers 1.2 um2; the 216 BUFx4f port buffers are counted with
+the other port buffers.

@@ -416,3 +416,53 @@ ECO'd top and a layout routed with the new setting were not run, and
 ``make correlation`` was not run again. The study sessions that swap in
 sign-off's SPEF and constraints were run by hand and are not a target. The
 engines' difference in capacitance was not traced further.
+
+Release 3.0
+-----------
+
+``make correlation`` timed both final layouts of release 3.0's release run
+(``make signoff`` from a clean checkout of 417ebb8) against that run's own
+sign-off records, now with the TT scenes: setup at SS and TT, hold at SS, TT
+and FF. The partition is release 2.1's layout and reads as before. Largest
+difference is flow minus sign-off among the compared endpoints, in ps:
+
+=============== ========= ===== ======== ========= ======== ========================================
+level           scene     check flow     sign-off  largest  endpoint of the largest
+=============== ========= ===== ======== ========= ======== ========================================
+lanecodec_chan  func SS   setup +30.7    +39.9     -7.3     ``u_rx_eb.out_data[85]`` D
+lanecodec_chan  func TT   setup +161.0   +179.9    -18.9    ``phy_tx_sym[11]``
+lanecodec_chan  func SS   hold  +31.9    +31.1     +1.4     ``u_tx_out.phy_tx_sym[72]`` SI
+lanecodec_chan  func TT   hold  +18.1    +17.8     +1.1     ``u_tx_out.phy_tx_sym[72]`` SI
+lanecodec_chan  func FF   hold  +8.7     +8.4      +1.6     ``u_rx_eb.g_entry[3].buffer_mem[170]`` SI
+lanecodec       func SS   setup +17.8    +15.5     +2.3     ``u_wr_in0.sch_wr_ready`` D
+lanecodec       shift SS  setup +160.4   +168.6    -1.7     ``u_chan3/rx_rst_n``
+lanecodec       func TT   setup +114.3   +118.0    -0.6     ``u_wr_in0.sch_wr_ready`` D
+lanecodec       func SS   hold  +28.4    +26.9     +3.8     ``u_rx_cap1.rx_sym[313]`` D
+lanecodec       shift SS  hold  +40.7    +28.2     +15.5    ``u_wr_in2.in_data[222]`` D
+lanecodec       func TT   hold  +20.7    +19.9     +2.7     ``u_rd_out3.read_data[254]`` SI
+lanecodec       shift TT  hold  +23.3    +16.5     +14.8    ``u_wr_in1.in_data[222]`` D
+lanecodec       func FF   hold  +10.3    +8.6      +2.1     ``u_rd_out3.read_data[254]`` SI
+lanecodec       shift FF  hold  +10.3    +8.5      +13.1    ``u_wr_in3.in_data[254]`` D
+=============== ========= ===== ======== ========= ======== ========================================
+
+The shift scenes of the partition equal its func scenes in hold, and its
+shift setup has over 600 ps to spare, so they are left out above.
+
+Setup now differs by at most 2.3 ps at the top, against 5.7 ps in release
+2.1, because the worst setup paths no longer end at an SRAM, whose early
+clock was where the two timers parted most: the enable path from
+``sch_wrp1_ready`` now has +21.3 ps in sign-off at tag SRAM 1 and more at
+data SRAM 1 (release 2.1: +7.8 and +3.0 ps). Hold differs by up
+to 15.5 ps on the scheduler's write data into ``u_wr_in*.in_data`` in shift,
+by the reference register that each timer picks for the port budget (section
+Extraction calibration). The flow covers that group with a delay cell on
+each input still under 20 ps of flow hold, and the PHY inputs with one under
+24 ps. Sign-off's worst hold on them is now +8.5 ps at FF in shift, on
+``sch_wr`` inputs, and the PHY inputs read +22.1 ps or more in flat timing.
+The ECO's own margins stay: 18 ps of setup covers the largest setup
+difference with 15 ps to spare, and 5 ps of hold covers register paths,
+whose difference is at most 3.8 ps.
+
+The extraction now covers 51,007 common nets at the top, with 87.69 against
+81.77 pF of capacitance and 30.25 against 44.62 pF of coupling, the same
+proportions as before on a top with 23% less wire.

@@ -1,25 +1,32 @@
 Layout pictures
 ===============
 
-The routed pictures and clock trees here were drawn by ``make pictures`` from
-the final DEF files of the build made by ``make signoff`` at commit e9184a8.
-The top's ECO there changed a few hundred nets, which the two routed pictures
-don't resolve, so their files are the same as from the build of commit
-868d9a2.
-The placed pictures come from ``make picture-LEVEL``. Every picture of a final
-layout is cut to a palette of 256 colours, which keeps it under 400 kB.
+The routed pictures, clock trees, spare pictures and the strip were drawn by
+``make pictures`` from the final DEF files of release 3.0's release run
+(``make signoff`` from a clean checkout of 417ebb8), and the placed top by
+``make picture-lanecodec`` from its ``3_place.def``. The partition's layout
+is release 2.1's, so its placed picture is kept from then. Every picture of
+a final layout is cut to a palette of 256 colours, which keeps it under
+400 kB; the placed top's is cut the same way by hand.
 
 =============================== ============ ========== ==================================================
 file                            size (px)    um a pixel shows
 =============================== ============ ========== ==================================================
-``lanecodec_routed.png``        1609 x 347   0.3        the routed top, as in the README
+``lanecodec_routed.png``        1610 x 347   0.3        the routed top, as in the README
 ``lanecodec_channel.png``       1174 x 947   0.1        channel 1: ``u_chan1``, its data SRAM's column and
                                                         the band above, 118.8 to 236.3 um across
 ``lanecodec_dfi_clk_tree.png``  1895 x 379   0.25       the top's tree of ``dfi_clk``
-``lanecodec_rx_clk1_tree.png``  1990 x 307   0.06       the top's tree of ``rx_clk1``, under and beside
+``lanecodec_rx_clk1_tree.png``  1509 x 410   0.06       the top's tree of ``rx_clk1``, under and beside
                                                         ``u_chan1``
 ``lanecodec_chan_routed.png``   388 x 344    0.22       the routed partition
 ``lanecodec_placed.png``        6899 x 1489  0.07       the placed top
+``lanecodec_strip_placed.png``  3000 x 400   0.03       the strip under ``u_chan0``, 0 to 90 um across and
+                                                        12 um up, placed: cell outlines, with the foot of
+                                                        the partition and the data SRAM's column
+``lanecodec_strip_routed.png``  3000 x 400   0.03       the same window routed, M1 to M5
+``lanecodec_spares.png``        1579 x 315   0.3        the top's spare clusters in green, 71 with the 12
+                                                        in the strip
+``lanecodec_chan_spares.png``   982 x 860    0.08       the partition's 25 spare clusters
 ``lanecodec_chan_placed.png``   1710 x 1514  0.05       the placed partition
 =============================== ============ ========== ==================================================
 
@@ -43,8 +50,8 @@ functional tree leaves that branch out.
 =========== ========== ========= ========== ==========
 clock       trunk nets leaf nets tree cells clock pins
 =========== ========== ========= ========== ==========
-``dfi_clk`` 227        410       636        8,908
-``rx_clk1`` 14         21        34         345
+``dfi_clk`` 214        515       728        8,908
+``rx_clk1`` 15         19        33         343
 =========== ========== ========= ========== ==========
 
 The clock pins include those of the SRAMs and the partitions.

@@ -68,6 +68,10 @@ run  change                                             flow setup  flow hold  s
      tag under 20 ps
 12   as 11, shift hold of the scheduler inputs timed    +6.6        +7.9
      against 15 ps less input delay
+13   as 11, no capture buffer on ``fifo_count``; setup  +18.6       +10.5      +8.3 / +2.9; slew of the
+     margin 18 ps, PHY inputs under 24 ps                                      test mode net 0.83 ns
+14   as 13, the ECO repairs slew and long wires on      +17.7       +10.3      +15.5 / +8.5
+     the routed wires in each round
 ==== ================================================== =========== ========== ================================
 
 Run 1 showed that the clock lead at placement pulled the channel logic
@@ -100,6 +104,21 @@ repair stages timed the scheduler inputs' hold in shift against 15 ps less
 input delay. The hold repair then slowed the same paths that set the setup
 limit in func, and the ECO ended at +6.6 ps. It was taken out.
 
+Run 13 was the first release run. Its top failed sign-off's electrical
+check: the ``test_mode`` net ran 538 um from its port buffer to the five
+clock muxes with no buffer, at 0.83 ns of slew against 0.32. The placer's own
+repair had buffered it before run 9, and the estimate that the repair behind
+the tree reads passed it. Sign-off's slack there was +8.3 ps of setup
+(``sch_wr0_tag[20]`` into ``u_wr_in0.sch_wr_ready``) and +2.9 ps of hold
+(``sch_wrp3_ready`` into ``u_replay3.send_recorded`` at FF in shift). Run 14
+reruns only the ECO on that run's routed top, now with a slew repair on the
+extracted wires in each round: it buffered the test mode net, sized 49
+cells and added 33 buffers on 28 nets, among them nets into the partitions
+whose edges were slow, and sign-off then read +15.5 ps of setup and +8.5 ps
+of hold with every electrical item clean. The slew repair is the top's
+setting (``route_settings(eco_repair_design)``), so that the partition's
+layout stays release 2.1's.
+
 The strip
 ---------
 
@@ -113,3 +132,73 @@ supply pins from 3.104 to 0.96 um. A run of the floorplan and grid stages at
 strip then has 12 free rows in place of 5, global routing overflows less
 than in release 2.1 (481 against 928 gcell edges at 5_1_grt), and detailed
 routing ends with no violation.
+
+The SRAM enable path
+--------------------
+
+The enable path from ``sch_wrp1_ready`` still runs from the pin on the north
+edge down to the replay controller's logic beside the address registers,
+37 um under the pin, and back up to ``ce_in``. Giving placement the SRAMs'
+clock lead to pull that logic up (run 1) cost the other port paths more than
+it gave, so the detour stays. The path gained 18 to 20 ps from the BUFx4f on
+``sch_wrp{c}_ready`` and from a shorter chain of repair buffers: the flow's
+timing of the final top gives it +23.4 ps at ``ce_in`` (release 2.1:
++8.7 ps). Sign-off reads +21.3 ps at tag
+SRAM 1 and more at data SRAM 1, against +7.8 and +3.0 ps in release 2.1, and
+it is no longer among the top's five worst paths. The write latency stays 5
+cycles, and no RTL change was made for it.
+
+Release run
+-----------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` from a clean checkout of
+417ebb8 built both levels in 47 minutes. The partition's DEF, LEF and GDS
+came out byte for byte release 2.1's, and the top's layout is the one of run
+14. Sign-off, against release 2.1 and release 1.0:
+
+================================ ================ ================ ================
+figure (top)                     release 1.0      release 2.1      release 3.0
+================================ ================ ================ ================
+sign-off                         PASS (29)        PASS (30)        PASS (29, goals)
+setup, SS                        +9.0 ps          +4.7 ps          +15.5 ps
+hold, SS, TT, FF                 +2.6 ps          +0.1 ps          +8.5 ps
+worst setup path                 (not recorded)   ``sch_wrp1_``    ``sch_wr0_tag``
+                                                  ``ready`` into   ``[20]`` into
+                                                  SRAM 1 ``ce_in`` ``u_wr_in0.``
+                                                                   ``sch_wr_ready``
+worst hold path                  (not recorded)   ``phy_rx0_sym``  ``sch_wr`` data
+                                                  into ``rx_cap0`` into ``in_data``
+                                                  (FF, shift)      (FF, shift)
+cell area                        6,836.7 um2      6,955.2 um2      6,847.1 um2
+routed cells                     45,672           46,929           45,823
+wire length                      650,526 um       662,029 um       513,615 um
+power, TT                        122.36 mW        123.07 mW        120.06 mW
+static drop VDD / VSS            1.40% / 1.24%    1.40% / 1.24%    1.40% / 1.45%
+global route overflow            (not recorded)   928              473
+================================ ================ ================ ================
+
+``signoff.csv`` was recorded from this run at 2ee57aa. Flat timing across
+both levels reads +15.3 ps of setup and +4.5 ps of hold, and the clock tree
+report puts the dfi_clk registers at 605.9 ps of insertion in shift at SS,
+against the plan's 595 ps. Both are listed in ``signoff/pending``. Every
+other project measurement passed: the cell shares, gaps and counts, the
+four-state check, scan shift through the final netlists, the hand-off views
+(597 timing figures and 5,315 pins), the LEF against release 1.1's pins and
+the spare reach of every register at both levels.
+
+What failed or was not checked
+------------------------------
+
+* The flow's reference register for the port budgets is still one per mode
+  for all corners. Its hold on input ports in shift reads up to 15.5 ps
+  better than sign-off's, and the delay-cell thresholds of 24 and 20 ps are
+  measured figures, not a cure.
+* Flat hold across the boundary misses its new bound by 0.5 ps at FF in
+  shift, on ``u_rx_cap1`` into partition 1, and the dfi_clk tree exceeds its
+  insertion limit in shift at SS by 10.9 ps. No run was spent on either
+  after the release run.
+* The enable path into the SRAMs keeps its detour (section The SRAM enable
+  path).
+* The runs before the release run were judged on release 2.1's partition
+  copied into each trial's build, and runs 1 to 12 never ran the whole
+  sign-off on the top.
