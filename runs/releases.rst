@@ -17,6 +17,9 @@ release commit   what it is
                  ECO 1 in the RTL
 2.1     340e9f9  release 2.0 with ECO 2 (a RETRY_LIMIT of 0 turns the limit
                  off), a metal-only ECO on release 2.0's spares
+3.0     541940b  a full-layer respin with ECO 2 and the RETRY_LIMIT offer in
+                 the RTL, spares in the strip under the top's row, and the
+                 top's margins at +15.5 ps of setup and +8.5 ps of hold
 ======= ======== ==========================================================
 
 The sections below give each release's rebuild command.
@@ -84,6 +87,32 @@ Excerpts: ``release21-chan.txt`` and ``release21-eco2.txt``. The record
 ``eco2.rst`` gives the ECO. To rebuild it, check out 340e9f9 and run ``make
 signoff THREADS=14``, then ``signoff run --release`` on both configurations.
 
+Release 3.0
+-----------
+
+Release 3.0 is a full-layer respin of both levels in release 2.1's outline,
+pins and pin order, with ECO 2 and the RETRY_LIMIT offer folded into the RTL
+and the bench (the record Release 3.0 respin). ``eco/eco2`` stays as the
+record of ECO 2, and its patches no longer apply to the sources, so release
+2.1 is rebuilt from its own commit. From a clean checkout of 417ebb8, with
+``build/`` empty, ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` built
+both levels to GDS and gave SIGNOFF PASS on the partition (27 checks) and the
+top (29 checks, the margin goals among them), in 47 minutes. The partition's
+DEF, LEF and GDS came out byte for byte release 2.1's. Two project
+measurements missed, the dfi_clk insertion in shift at SS (605.9 ps against
+595) and flat hold at FF in shift (+4.5 ps against the bound of 5), and
+``signoff/pending`` lists them. Commit 2ee57aa adds the figures it recorded
+in ``signoff.csv``, and ``signoff run --release`` then ran at 541940b on
+both configurations (SIGNOFF PASS, 28 checks on the partition and 30 on the top). Excerpts: ``release30-chan.txt`` and
+``release30-top.txt``. To rebuild it, check out 541940b and run ``make
+signoff THREADS=14``, then ``signoff run --release`` on both configurations.
+Commit 541940b differs from 2ee57aa only in the wording of
+``signoff/pending``.
+
+A first release run of 4656e20 failed the top's electrical check on the test
+mode net's slew, and its figures were not recorded (the record Release 3.0
+respin, run 13).
+
 Recorded figures
 ----------------
 
@@ -96,12 +125,12 @@ it, and this table names the run behind each configuration's rows:
 ================== ==================================================== ===========
 rows               run                                                  recorded at
 ================== ==================================================== ===========
-``lanecodec_chan`` release run of release 2.1, ``make signoff`` from a  340e9f9
-                   clean checkout of 0ccc69b (the same figures as
-                   release 2.0's run of 3cd5488)
-``lanecodec``      the same run, release 2.0's top (the same figures)   340e9f9
-``lanecodec_eco2`` the same run, the ECO'd top                          340e9f9
+``lanecodec_chan`` release run of release 3.0, ``make signoff`` from a  2ee57aa
+                   clean checkout of 417ebb8 (the same figures as
+                   release 2.1's run of 0ccc69b)
+``lanecodec``      the same run, release 3.0's top                      2ee57aa
 ================== ==================================================== ===========
 
 Release 1.1's rows for the ECO'd top (``lanecodec_eco1``) are kept at
-8303607 and no longer in the file.
+8303607, and release 2.1's (``lanecodec_eco2``) at 340e9f9; neither is in
+the file any more.

@@ -20,115 +20,135 @@ The specification is in the [plan](doc/plan.rst) and the
 [runs/](runs). [Releases](runs/releases.rst) gives every release with its
 commit and how to rebuild it.
 
-## Release 2.1
+## Release 3.0
 
-Release 2.1 is release 2.0 with ECO 2: a RETRY_LIMIT packet of 0 is taken
-and turns the channel's retry limit off, for link bring-up (the
-[interface](doc/interface.rst), sections Channel fault and Registers, and the
-integration notes, section Changes in release 2.1). It is the block's first
-metal-only change: 13 spare gates and four ties of release 2.0's top were
-rewired on M1 to M5, every cell stayed where it was, and only the 50 nets
-whose pins changed were routed again. The partition is release 2.0's.
+Release 3.0 is commit 541940b (figures recorded at 2ee57aa). It is a
+full-layer respin of both levels in release 2.1's outline, pins and pin
+order. It folds ECO 2 into the RTL and gives the scheduler a
+way out of an endless replay: while RETRY_LIMIT is 0, a RETRY_LIMIT packet
+that the scheduler offers while `sch_wr{c}_ready` is low takes effect without
+a transfer, so the channel ends the replay with `sch_fault{c}` under any
+load and behind an ERR_LATENCY packet (the [interface](doc/interface.rst),
+sections Channel fault and Registers, and the
+[Design review](doc/design_review.rst), E2-1, E2-2 and R3-1 to R3-20). The
+partitions stand 1.728 um higher inside the top, so the strip under the row
+holds rx_cap, its delay cells and three spare clusters per channel, and
+every register of both levels is within the plan's spare reach. The flow's
+margins come from the measured difference between its timing and
+sign-off's, and the top's port paths got stronger input buffers, later
+capture clocks and a slew repair on the routed wires (the record
+[Release 3.0 respin](runs/respin3.rst)). The partition's layout is release
+2.1's, byte for byte.
 
-From a clean checkout of 0ccc69b, with `build/` empty, `make signoff
-THREADS=14 SIGNOFF_FLAGS=--record` rebuilt release 2.0 and applied the ECO
-in 72 minutes. It gave SIGNOFF PASS on the partition (27 checks), release
-2.0's top (29) and the ECO'd top (`signoff/lanecodec_eco2.toml`, 30, with its
-frozen table and goals: no cell added, removed, resized or moved, 50 nets
-rerouted). Every project measurement passed but the spare reach after the
-ECO (see Open). The figures are in `runs/signoff.csv`, and `signoff run
---release` then passed on the partition and the ECO'd top at 340e9f9, with
-28 and 31 checks (excerpts for the [partition](runs/release21-chan.txt) and the
-[ECO'd top](runs/release21-eco2.txt)). The record [ECO 2](runs/eco2.rst)
-gives the mapping, each changed net and what failed on the way. Release 2.0
-stays buildable from its commit 8bff4c3 ([Releases](runs/releases.rst)).
+From a clean checkout of 417ebb8, with `build/` empty, `make signoff
+THREADS=14 SIGNOFF_FLAGS=--record` built both levels in 47 minutes and gave
+SIGNOFF PASS on the partition (27 checks) and the top (29 checks), both with
+the new margin goals of +10 ps of setup and +5 ps of hold. The top reads
++15.5 ps of setup and +8.5 ps of hold in sign-off, against +4.7 and +0.1 ps
+in release 2.1. Two project measurements missed and stand in
+`signoff/pending` (see Open). The figures are in `runs/signoff.csv`, and
+`signoff run --release` then passed at 541940b on both levels (SIGNOFF PASS,
+28 checks on the partition and 30 on the top; excerpts for the
+[partition](runs/release30-chan.txt) and the [top](runs/release30-top.txt)). Release 2.1 stays buildable from its commit
+340e9f9 ([Releases](runs/releases.rst)).
 
-![ECO'd top: used spares and the 50 rerouted nets highlighted, free spare clusters in green](runs/lanecodec_eco2_spares.png)
+![Strip under channel 0's partition, routed on M1 to M5, with the foot of the partition and the data SRAM column on the right](runs/lanecodec_strip_routed.png)
+
+![Release 3.0's top: the spare clusters in green, three per channel in the strip under the row](runs/lanecodec_spares.png)
 
 ## Targets
 
-The figures come from the release run of release 2.1 (`make signoff` from a clean checkout of 0ccc69b, figures in `runs/signoff.csv` at 340e9f9), at SS with 5% derates and 30 ps setup
-uncertainty unless a row says otherwise. The top's figures are the ECO'd top's, with release 2.0's in parentheses where they differ. The bench figures come from the RTL.
+The figures come from the release run of release 3.0 (`make signoff` from a
+clean checkout of 417ebb8, figures in `runs/signoff.csv` at 2ee57aa), at SS
+with 5% derates and 30 ps setup uncertainty unless a row says otherwise.
+Release 2.1's top figures are its ECO'd top's (`make signoff` from a clean
+checkout of 0ccc69b) and release 1.0's are from its commit c0779a2. The
+bench figures come from the RTL.
 
-| target | limit | release 2.1 | state |
-|---|---|---|---|
-| throughput | 1000 bursts per 1000 cycles, each channel, both ways | 1000 (bench `test=workload`) | met |
-| write latency | at most 7 cycles | 5 (bench) | met |
-| read latency | at most 12 cycles without backlog | 11 (bench) | met |
-| sign-off | SIGNOFF PASS | partition PASS (27 checks), release 2.0's top PASS (29), ECO'd top PASS (30) | met |
-| routed setup (sign-off) | not negative, SS, both modes | partition +39.9 ps, top +4.7 ps (+3.0) | met, thinner than 1.0 |
-| routed hold (sign-off) | not negative, SS, TT, FF, both modes | partition +8.4 ps, top +0.1 ps (+0.2) | met, thinner than 1.0 |
-| flat timing across both levels | setup and hold met, SS, TT, FF, func and shift | setup +9.4 ps (+7.2), hold +6.1 ps (+5.2) worst (`make eco-measure`) | met |
-| dfi_clk insertion and skew | 595 ps, 100 ps, func and shift, SS, TT, FF | func 450.6 to 488.0 ps, skew 37.4 ps; shift 534.8 to 572.2 ps (SS) | met |
-| rx_clk insertion and skew | 350 ps, 80 ps, in func | at most 317.9 ps; skew 22.6, 18.7, 28.7, 29.8 ps (SS) | met |
-| scan_clk skew in shift | figure, no limit (flat shift timing judges it) | 150.2 ps at SS | shown |
-| flat hold at FF by group | not negative | SRAM inputs +28.6, top to partition +52.5 / +8.4, partition to top +25.9, PHY inputs +13.5 / +5.2 ps (func / shift) | met |
-| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.64% and 6.21% | met |
-| SLVT share | at most 35% of cells | 3.96% and 3.21% | met |
-| static IR drop, routing, DRC, LVS | sign-off | both levels pass | met |
-| outline | 5:1 | 473.904 x 94.77 um (5.0006:1), frozen; LEF byte for byte release 1.1's | met |
-| utilization | 54% partition, 52% top, at the floorplan | 53.9% and 51.9% at the floorplan; 58.8% and 59.7% routed, spares counted | met |
-| spare cells | about 1% to 2% of cell area, every register within the plan's reach | 25 clusters (1.22%) and 59 (1.29%); reach 14.9 / 12.3 um and 17.9 / 13.4 um (max / 95%) against 18 / 15 and 22 / 18 in release 2.0; after ECO 2, 13 used and the top's free AND2 and AO21 30.1 and 24.5 um from a register; the top's strip under the row has none | met in 2.0; not met after ECO 2 (Open) |
-| cells | about 24,000, 16,000 and 112,000 | 16,355 and 23,868 synthesized (release 2.0's top: 23,904); 20,525 and 46,929 routed (spares included); 129,029 in the whole block, the same after ECO 2 | partition below, top above plan |
-| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 | met |
-| coverage | 90% lines and branches | 100% and 100% at both levels | met |
-| no unknown control output after reset | four-state run | none unknown (`make xcheck`) | met |
-| scan shift through every chain | 16 chains | all shift on the placed and the final netlists | met |
+| target | limit | release 3.0 | release 2.1 | release 1.0 | state |
+|---|---|---|---|---|---|
+| throughput | 1000 bursts per 1000 cycles, each channel, both ways | 1000 (bench `test=workload`) | 1000 | 1000 | met |
+| write latency | at most 7 cycles | 5 (bench) | 5 | 5 | met |
+| read latency | at most 12 cycles without backlog | 11 (bench) | 11 | 11 | met |
+| sign-off | SIGNOFF PASS | partition PASS (27 checks), top PASS (29, goals 6 of 6) | PASS | PASS | met |
+| routed setup (sign-off) | goal +10 ps, SS, both modes | partition +39.9 ps, top +15.5 ps | +39.9, +4.7 | +41.6, +9.0 | met |
+| routed hold (sign-off) | goal +5 ps, SS, TT, FF, both modes | partition +8.4 ps, top +8.5 ps | +8.4, +0.1 | +6.5, +2.6 | met |
+| flat timing across both levels | +10 ps setup, +5 ps hold, SS, TT, FF, func and shift | setup +15.3 ps, hold +4.5 ps (FF, shift, rx_cap1 into partition 1) | +9.4, +6.1 (bound 0) | +8.2, +3.6 (bound 0) | hold missed by 0.5 ps (Open) |
+| dfi_clk insertion and skew | 595 ps, 100 ps, func and shift, SS, TT, FF | func 434.8 to 482.9 ps, skew 48.1 ps; shift 557.8 to 605.9 ps (SS) | func 450.6 to 488.0, shift 534.8 to 572.2 | func 451.1 to 487.8, shift 531.9 to 568.6 | shift at SS missed by 10.9 ps (Open) |
+| rx_clk insertion and skew | 350 ps, 80 ps, in func | at most 311.4 ps; skew 25.5, 19.2, 28.1, 35.7 ps (SS) | at most 317.9 | at most 320.7 | met |
+| scan_clk skew in shift | figure, no limit (flat shift timing judges it) | 168.7 ps at SS | 150.2 | 142.8 | shown |
+| flat hold at FF by group | +5 ps | SRAM inputs +32.9, top to partition +50.5 / +4.5, partition to top +27.7, PHY inputs +22.3 / +22.1 ps (func / shift) | +28.6, +52.5 / +8.4, +25.9, +13.5 / +5.2 | +38.7, +49.4 / +8.4, +25.2, +4.3 / +15.5 | top to partition in shift missed (Open) |
+| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.64% and 7.00% | 3.64%, 6.21% | 3.29%, 6.13% | met |
+| SLVT share | at most 35% of cells | 3.96% and 2.81% | 3.96%, 3.21% | 3.94%, 2.33% | met |
+| static IR drop, routing, DRC, LVS | sign-off | both levels pass | pass | pass | met |
+| outline and pins | 5:1, frozen | 473.904 x 94.77 um; the top's LEF byte for byte release 2.0's, and the same pins and shapes as release 2.1's | frozen | frozen | met |
+| utilization | 54% partition, 52% top, at the floorplan | 53.9% and 51.9%; 58.8% and 59.2% routed, spares counted | 58.8%, 59.7% routed | 57.6%, 59.2% routed | met |
+| spare cells | about 1% to 2% of cell area, every register within the plan's reach | 25 clusters and 71; every register within reach at both levels, the strip included (`make spare-reach`) | the strip had none; 30.1 um after ECO 2 | none | met |
+| cells | about 24,000, 16,000 and 112,000 | 16,355 and 23,896 synthesized; 20,525 and 45,823 routed (spares included); 127,923 in the whole block | 20,525, 46,929 | 19,824, 45,672 | partition below, top above plan |
+| power (sign-off, TT, func) | figure | 120.06 mW (top with partitions) | 123.07 | 122.36 | shown |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 | the same | the same | met |
+| coverage | 90% lines and branches | 100% and 100% at both levels | 100% | 100% | met |
+| no unknown control output after reset | four-state run | none unknown (`make xcheck`) | none | none | met |
+| scan shift through every chain | 16 chains | all shift on the placed and the final netlists | all | all | met |
 
 ## Open
 
-`signoff/pending` lists the spare reach after ECO 2. What stays open or weak:
+`signoff/pending` lists the two project measurements that the release run
+missed. What stays open or weak:
 
-- After ECO 2 the registers around the used spares stand up to 30.1 um from
-  the nearest free AND2 and 24.5 um from the nearest free AO21, over the
-  plan's 22 um (`make eco-measure`, spare reach). The stage takes the
-  nearest spares, and the data SRAM columns hold one AND2 and one AO21 per
-  cluster, so the next change there pays up to about 60 um of wire. Choosing
-  spares to keep the reach made wires of up to 212 um and still missed
-  (the record [ECO 2](runs/eco2.rst)). This is the one measurement of `make
-  signoff` that fails.
-- With the limit at 0, the write port opens between replay rounds only while
-  at most ERR_LATENCY + 5 bursts are unacknowledged, and an ERR_LATENCY
-  packet holds it for good while bursts keep failing. Otherwise only
-  `dfi_rst_n` ends the replay, and no port shows it. The interface gives the
-  scheduler's rules, and the bench runs both cases, but no RTL change inside
-  this ECO's spares could give a way out under any load (the Design review,
-  E2-1 and E2-2).
-- The top's sign-off margins are thin: setup +4.7 ps and hold +0.1 ps after
-  ECO 2 (release 2.0: +3.0 and +0.2; release 1.0: +9.0 and +2.6). The ECO
-  moved them by up to 1.6 ps on port paths away from its nets, which we did
-  not trace. The flow reads up to 14.2 ps more hold than sign-off on the PHY
-  inputs into `rx_cap` at FF in shift, more than the delay cells' 12 ps
-  threshold (the record [Flow timing against sign-off](runs/correlation.rst),
-  sections Release 2.0 and Release 2.1).
-- The strip under the top's row holds no spares, because they made routing
-  fail there, so its 734 registers (mostly `rx_cap`'s) are up to 89 um from
-  a spare and a change to them is not metal-only.
-- ECO 2 used no spare flop and no partition spare. Stitching a used spare
-  flop into its chain, the hold of an added stage and the partition's east
-  strip layers rest on the plan's rules alone.
+- In shift at SS the dfi_clk registers reach 605.9 ps of insertion against
+  the plan's 595 ps (`make measure`, clock tree). The shift tree runs 23 ps
+  later than in release 2.1, and the latest registers are the port capture
+  registers, which clock about 15 ps after their leaves on purpose. In func
+  the tree stays within the limit at every corner.
+- Flat hold at FF in shift is +4.5 ps on `u_rx_cap1.rx_sym[140]` into
+  partition 1, against the new bound of +5 ps. Each level alone reads more
+  (+8.5 ps at the top, +8.4 ps in the partition).
+- The flow still reads up to 15.5 ps more hold than sign-off on input ports
+  in shift, because the two timers pick different reference registers for
+  the port budgets. The flow covers it with delay cells on the PHY inputs
+  and on the scheduler's write data, from measured figures; a flow that
+  picked the reference at each corner, as sign-off does, was not built (the
+  record [Flow timing against sign-off](runs/correlation.rst), sections
+  Extraction calibration and Release 3.0).
+- The RETRY_LIMIT offer acts whatever holds ready low, not only a replay, so
+  a scheduler with the limit at 0 must keep RETRY_LIMIT packets off the port
+  until ready is high unless it means to end a replay. The offer turns an
+  endless replay into the channel fault; only `dfi_rst_n` brings the channel
+  back. The Murphi models leave out LANE_OFFSET and ERR_LATENCY, so an offer
+  during those holds is checked by the bench alone, and the interface's
+  bound on the cycles to the fault is derived, not enforced by a run
+  (Design review, R3-3 and R3-7).
+- No spare flop and no partition spare has been used by an ECO, and the
+  metal-only stage has run on release 3.0's placed top only in its cases
+  (`make test-spare-eco-cases`, in CI).
+- `rx_cap` and the port buffers are placed freely in the strip, and no
+  report gives the spread of the PHY wires (Design review, R3-14).
 - Two control mutants survive, each with a proof outside CI.
   `make prove-need-req` proves `~need_req` in `cfg_dec` equal at the top's
-  ports, now with its environment on the design's clock (the record
-  [Configuration decoder: the `~need_req` survivor](runs/need-req.rst)). `make prove-demap-valid` proves that
+  ports (the record [Configuration decoder: the `~need_req`
+  survivor](runs/need-req.rst)). `make prove-demap-valid` proves that
   `rx_demap.out_valid` without its reset gives the partition's buffer the
-  same writes as the RTL (the record
-  [Receive decoder: the out_valid survivor](runs/demap-valid.rst)). The step
-  from there to the ports rests on three facts read from the RTL, not on a
-  tool, and a full miter at the ports gave no answer in 900 s.
+  same writes as the RTL (the record [Receive decoder: the out_valid
+  survivor](runs/demap-valid.rst)). The step from there to the ports rests
+  on three facts read from the RTL, not on a tool, and a full miter at the
+  ports gave no answer in 900 s.
 - rx_clk is supported from 1.0 to 1.2 ns; `test=rx_slow` runs beyond that as
   a stress run. The replay buffer's full guard and the tag check mismatch
-  can't be reached from the ports in legal use. The equivalence check shows
-  that the mismatch's path into `sch_fault` is the patched RTL's, which
-  keeps release 2.0's term.
+  can't be reached from the ports in legal use.
 - The static drop is fed over the whole M9 mesh, which stands in for the
   bumps. No bump map is given.
-- The ECO stage's settings for another stage than the final one are
-  untested, and a metal-only ECO works on the final top alone.
-- `duplicates` still pairs the file-list step of the two retry-limit case
-  scripts, a rule of the two replay models, and in the layout scripts the
-  ECO stages' library reading and scene setup, which we left as release
-  2.1 was built.
+- `flow/functional_eco.tcl` takes every new cell's output pin as Y, so a
+  functional ECO that adds a full adder (outputs SN and CON) stops there.
+- `duplicates` still pairs a few places that were left as release 3.0 was
+  built: `scripts/cell_kinds.py` reads the netlist as `scripts/cell_counts.py`
+  does, the two leaf-buffer steps of `flow/cts.tcl` (the RVT leaf buffers
+  and the port capture buffers) have the same shape, a round of
+  `test=retry_limit_off` repeats the scheduler steps of an older round, and
+  `flow/cts.tcl` and `flow/cts_repair.tcl`, `flow/eco.tcl` and
+  `flow/global_route.tcl` share their opening steps. The pairs that release
+  2.1 listed (the case scripts' file lists, the replay models' shared rules,
+  the ECO stages' library reading and scene setup) are folded.
 
 ## Building and testing
 
@@ -138,7 +158,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the unit tests, the sign-off command's function checks of both levels
 (`lock`, `design`, `bench`, `coverage`, `mutants`), the retry limit's failing
-cases on release 1.0's reset value and on release 2.0's RTL, the four-state check after reset, the
+cases on release 1.0's reset value and on release 2.0's and 2.1's RTL, the four-state check after reset, the
 bench from random start states, the scan shift simulation, synthesis and the
 layout flow through placement of both levels with their checks and failing
 cases (constraints, macros, supplies, unclocked registers, floorplan and
@@ -154,15 +174,15 @@ measure`), the four-state check, a scan shift through the final netlists, the
 check of the top's views (`make check-handoff`), the top's LEF against
 release 1.1's pins and outline (`make check-lef-release`) and the distance
 from every register to the nearest spare of each kind (`make spare-reach`).
-It then applies the release's ECO (`SIGNOFF_ECO`, ECO 2) to the top it built,
-signs the ECO'd top off with `signoff/lanecodec_eco2.toml` and runs the same
-measurements on it (`make eco-measure ECO_NAME=eco2`), with the check that
-the partition is the release's own and that `eco/eco2/used_spares.txt` is
-the stage's list. It fails when any of these fails. Other targets: `make bench`, `make
+Where a release carries an ECO (`SIGNOFF_ECO`, none in release 3.0), it
+then applies the ECO to the top it built, signs the ECO'd top off with its
+own configuration and runs the same measurements on it (`make eco-measure`).
+It fails when any of these fails. Other targets: `make bench`, `make
 correlation` (the flow's slack against sign-off's) and `make correlation-eco
 ECO_NAME=NAME` (the same for an ECO'd top), `make prove-need-req` and
 `make prove-demap-valid` (the proofs of the two surviving mutants, outside
-CI), `make pictures`, `make eco-picture ECO_NAME=eco2`, `make model`, and the
+CI), `make pictures`, `make area-record` (the top's cells by kind after
+each stage), `make model`, and the
 ECO stage in [eco/](eco/README.rst) for the next change after a release.
 
 The project needs these installed tools: the `signoff` command (the project's
