@@ -355,7 +355,7 @@ describe.
      - Three spare clusters per channel in the strip made channel 0's PHY wiring fail routing in the trials of SP9, and the taller strip adds rows but no vertical tracks.
      - serious
      - Fixed: the partitions stand at 4.8 um, so the strip has 12 free rows in place of 5, with three clusters per channel in one row. Release 3.0's global route overflows on 473 gcell edges against 928 in release 2.1 (no layer over 4 in either direction), and detailed routing ends with no violation.
-     - Release run of release 3.0 (``make signoff`` from a clean checkout of 4656e20): ``5_1_grt`` and ``5_2_route`` logs, and sign-off's routing and drc checks (runs/respin3.rst).
+     - Release run of release 3.0 (``make signoff`` from a clean checkout of 417ebb8): ``5_1_grt`` and ``5_2_route`` logs, and sign-off's routing and drc checks (runs/respin3.rst).
    * - R3-14
      - The PHY wires do not cross the strip straight, since ``phy_rx`` and the flag end at ``rx_cap`` and ``phy_tx`` passes a port buffer, and a placer can spread them over 16 rows.
      - moderate
