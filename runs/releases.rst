@@ -16,10 +16,13 @@ release commit   what it is
 2.0     8bff4c3  a full-layer respin with spare cells at both levels and
                  ECO 1 in the RTL
 2.1     340e9f9  release 2.0 with ECO 2 (a RETRY_LIMIT of 0 turns the limit
-                 off), a metal-only ECO on release 2.0's spares
+                 off), a metal-only ECO on release 2.0's spares; the last
+                 signed-off release
 3.0     541940b  a full-layer respin with ECO 2 and the RETRY_LIMIT offer in
                  the RTL, spares in the strip under the top's row, and the
-                 top's margins at +15.5 ps of setup and +8.5 ps of hold
+                 top's margins at +15.5 ps of setup and +8.5 ps of hold;
+                 not signed off: its ``make signoff`` missed two project
+                 measurements
 ======= ======== ==========================================================
 
 The sections below give each release's rebuild command.
@@ -89,6 +92,12 @@ signoff THREADS=14``, then ``signoff run --release`` on both configurations.
 
 Release 3.0
 -----------
+
+Release 3.0 is not signed off. Its release run gave SIGNOFF PASS on both
+levels, but ``make signoff`` exited non-zero on two project measurements
+(listed below), and a release is signed off only when one such run passes
+the sign-off command at every level and every project measurement. Release
+2.1 (340e9f9) is the last signed-off release.
 
 Release 3.0 is a full-layer respin of both levels in release 2.1's outline,
 pins and pin order, with ECO 2 and the RETRY_LIMIT offer folded into the RTL

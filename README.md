@@ -22,6 +22,15 @@ commit and how to rebuild it.
 
 ## Release 3.0
 
+**Release 3.0 is not signed off.** Its clean-checkout `make signoff` gave
+SIGNOFF PASS on both levels but exited non-zero on two of the project's own
+measurements: dfi_clk insertion in shift at SS (605.9 ps against the plan's
+595 ps) and flat hold at FF in shift (+4.5 ps against the bound of +5 ps).
+The specification signs a design off only when one such run passes the
+sign-off command at every level and every project measurement, so **release
+2.1 (340e9f9) is the last signed-off release**. Release 3.1 is the closure
+run for both misses.
+
 Release 3.0 is commit 541940b (figures recorded at 2ee57aa). It is a
 full-layer respin of both levels in release 2.1's outline, pins and pin
 order. It folds ECO 2 into the RTL and gives the scheduler a
@@ -70,7 +79,7 @@ bench figures come from the RTL.
 | throughput | 1000 bursts per 1000 cycles, each channel, both ways | 1000 (bench `test=workload`) | 1000 | 1000 | met |
 | write latency | at most 7 cycles | 5 (bench) | 5 | 5 | met |
 | read latency | at most 12 cycles without backlog | 11 (bench) | 11 | 11 | met |
-| sign-off | SIGNOFF PASS | partition PASS (27 checks), top PASS (29, goals 6 of 6) | PASS | PASS | met |
+| sign-off | SIGNOFF PASS on every level and every project measurement in one run | partition PASS (27 checks), top PASS (29, goals 6 of 6), but two project measurements missed, so `make signoff` exited non-zero | PASS | PASS | not signed off (release 2.1 is the last signed-off release) |
 | routed setup (sign-off) | goal +10 ps, SS, both modes | partition +39.9 ps, top +15.5 ps | +39.9, +4.7 | +41.6, +9.0 | met |
 | routed hold (sign-off) | goal +5 ps, SS, TT, FF, both modes | partition +8.4 ps, top +8.5 ps | +8.4, +0.1 | +6.5, +2.6 | met |
 | flat timing across both levels | +10 ps setup, +5 ps hold, SS, TT, FF, func and shift | setup +15.3 ps, hold +4.5 ps (FF, shift, rx_cap1 into partition 1) | +9.4, +6.1 (bound 0) | +8.2, +3.6 (bound 0) | hold missed by 0.5 ps (Open) |
