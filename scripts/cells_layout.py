@@ -8,7 +8,10 @@ TURNED = {"W", "E", "FW", "FE"}
 
 
 def read_lefs(paths):
-    """{master: {"class": ..., "width": um, "height": um}} and {site: (width, height)}."""
+    """{master: {"class": ..., "width": um, "height": um, "pins": {pin: direction}}} and {site: (width, height)}.
+
+    The pins are the signal pins that the LEF gives, supply pins left out.
+    """
     masters, sites = {}, {}
     for path in paths:
         try:
@@ -16,16 +19,28 @@ def read_lefs(paths):
         except OSError:
             raise Missing(f"LEF {path} is missing")
         with handle:
-            name = kind = None
+            name = kind = pin = None
             for line in handle:
                 words = line.replace(";", " ").split()
                 if not words:
                     continue
+                if words[0] == "SITE" and kind == "MACRO":
+                    continue  # a macro's own site, not a definition
                 if words[0] in ("MACRO", "SITE") and len(words) > 1:
-                    name, kind = words[1], words[0]
+                    name, kind, pin = words[1], words[0], None
                     if kind == "MACRO":
-                        masters[name] = {"class": "", "width": 0.0, "height": 0.0}
-                elif name and words[0] == "CLASS" and kind == "MACRO":
+                        masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pins": {}}
+                elif name and kind == "MACRO" and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                    masters[name]["pins"][pin] = ""
+                elif pin and words[0] == "DIRECTION" and len(words) > 1:
+                    masters[name]["pins"][pin] = words[1]
+                elif pin and words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
+                    masters[name]["pins"].pop(pin, None)
+                    pin = None
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif name and words[0] == "CLASS" and kind == "MACRO" and pin is None:
                     masters[name]["class"] = " ".join(words[1:])
                 elif name and words[0] == "SIZE" and len(words) >= 4:
                     size = (float(words[1]), float(words[3]))
@@ -34,7 +49,7 @@ def read_lefs(paths):
                     else:
                         sites[name] = size
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
-                    name = kind = None
+                    name = kind = pin = None
     return masters, sites
 
 
