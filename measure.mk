@@ -52,7 +52,7 @@ measure_stage = $(or $(MEASURE_STAGE_$(1)),$(call latest_stage,$(1)))
 
 flat-timing clock-tree: override THREADS = $(MEASURE_THREADS)
 measure-view-%: override THREADS = $(MEASURE_THREADS)
-flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels cell-counts: export PYTHONDONTWRITEBYTECODE = 1
+flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts: export PYTHONDONTWRITEBYTECODE = 1
 
 # netlist and parasitics of one level
 # The other levels' databases are read, never made from here: a view is
@@ -83,7 +83,8 @@ define measure_report
 mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1).txt; exit $$status
 endef
 
-.PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels cell-counts measure test-measure-cases
+.PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure \
+  test-measure-cases
 
 # a report on the records in FOLDER, without new sessions
 # $(call flat_timing_report,FOLDER)
@@ -134,6 +135,20 @@ channels:
 	  --def $(BUILD)/$(MEASURE_TOP)/$(call measure_stage,$(MEASURE_TOP)).def --stage $(call measure_stage,$(MEASURE_TOP)) \
 	  --lef $(MEASURE_LEFS) --partition $(MEASURE_PARTITION) --gap-limit $(ROW_GAP_LIMIT) --json $(MEASURE)/channels.json)
 
+# Routed length of the PHY wires in the strip under the partitions, by
+# channel and lane, with the spread over each channel's lanes, reported
+# without a limit (design review R3-14). A lane is PHY_LANE_BITS bits of the
+# symbol buses (interface, PHY transmit), and one over PHY_OUTLIER times its
+# channel's median is marked. A stage without routed wires fails.
+PHY_LANES ?= 8
+PHY_LANE_BITS ?= 42
+PHY_OUTLIER ?= 1.5
+phy-wires:
+	@$(call measure_report,phy_wires,$(PYTHON) scripts/phy_wires.py \
+	  --def $(BUILD)/$(MEASURE_TOP)/$(call measure_stage,$(MEASURE_TOP)).def --stage $(call measure_stage,$(MEASURE_TOP)) \
+	  --lef $(MEASURE_LEFS) --partition $(MEASURE_PARTITION) --lanes $(PHY_LANES) --lane-bits $(PHY_LANE_BITS) \
+	  --outlier $(PHY_OUTLIER) --json $(MEASURE)/phy_wires.json)
+
 # cells of both levels as synthesized and as routed, against the requirements' estimate
 CELL_PLAN ?= lanecodec_chan=24000 lanecodec=16000
 cell-counts:
@@ -158,9 +173,9 @@ test-cell-kinds-cases:
 	MEASURE_CASES='measure_cell_kinds_*' tests/cases/measure_cases.sh $(MEASURE)/cases
 ci: test-cell-kinds-cases
 
-# all five, each run even if another fails
+# all six, each run even if another fails
 measure:
-	@status=0; for target in channels cell-shares cell-counts flat-timing clock-tree; do \
+	@status=0; for target in channels phy-wires cell-shares cell-counts flat-timing clock-tree; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; done; exit $$status
 
 # each target must fail on its bad input
