@@ -84,7 +84,7 @@ mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1)
 endef
 
 .PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure \
-  test-measure-cases
+  test-measure-cases test-phy-wires-cases
 
 # a report on the records in FOLDER, without new sessions
 # $(call flat_timing_report,FOLDER)
@@ -148,6 +148,11 @@ phy-wires:
 	  --def $(BUILD)/$(MEASURE_TOP)/$(call measure_stage,$(MEASURE_TOP)).def --stage $(call measure_stage,$(MEASURE_TOP)) \
 	  --lef $(MEASURE_LEFS) --partition $(MEASURE_PARTITION) --lanes $(PHY_LANES) --lane-bits $(PHY_LANE_BITS) \
 	  --outlier $(PHY_OUTLIER) --json $(MEASURE)/phy_wires.json)
+
+# the report must fail on a PHY net that is missing, unparsed or unrouted
+test-phy-wires-cases:
+	MEASURE_CASES='measure_phy_*' tests/cases/measure_cases.sh $(MEASURE)/cases
+ci: test-phy-wires-cases
 
 # cells of both levels as synthesized and as routed, against the requirements' estimate
 CELL_PLAN ?= lanecodec_chan=24000 lanecodec=16000
