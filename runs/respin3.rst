@@ -186,6 +186,42 @@ four-state check, scan shift through the final netlists, the hand-off views
 (597 timing figures and 5,315 pins), the LEF against release 1.1's pins and
 the spare reach of every register at both levels.
 
+PHY wires in the strip
+----------------------
+
+The release run had no report of the PHY wires (design review R3-14).
+``make phy-wires MEASURE_STAGE_lanecodec=final``, at bcb377f on release 3.0's
+build (the release run's ``final.def`` of the top), gives their routed
+length by channel and lane without a limit. A lane is the sum of its 42
+symbol bits. Transmit runs from the partition's pin through the port buffer
+to ``phy_tx``, receive from ``phy_rx`` through the input buffer and delay
+cells to ``rx_cap``'s register and on into the partition's pin; every net on
+the way counts whole, so the scan chain's branch on a capture register's
+output counts in. The stage is named by hand because the build's copy gives
+every stage's database the same time, on which ``measure_stage`` falls back
+to ``3_place`` and the report fails for want of routed wires. The DEF's wire
+over all nets, summed by the report's parser, is 513,614.5 um, against
+sign-off's 513,615 um.
+
+======= ============== ========== ======= =============== ========== ======= ==================
+channel transmit       transmit   max/min receive         receive    max/min receive lanes over
+        lanes, um      max-min um         lanes, um       max-min um         1.5x median
+======= ============== ========== ======= =============== ========== ======= ==================
+0       205.9 to 208.0 2.1        1.01    350.0 to 1088.6 738.6      3.11    6 (1.94), 7 (1.69)
+1       205.5 to 213.4 7.9        1.04    446.9 to 976.7  529.8      2.19    none
+2       207.5 to 222.6 15.1       1.07    657.6 to 1308.9 651.4      1.99    none
+3       224.9 to 291.6 66.7       1.30    410.6 to 877.7  467.1      2.14    6 (1.53), 7 (1.56)
+======= ============== ========== ======= =============== ========== ======= ==================
+
+Transmit crosses the strip nearly straight, 4.9 to 5.3 um a bit in channels
+0 to 2 and 5.4 to 6.9 um in channel 3. Receive runs out to ``rx_cap`` and
+back: the lanes that stand out in channels 0 and 3 are 6 and 7, whose wires
+to the capture registers are the longest of their channel (582.6 and 517.4
+um for lanes 6 and 7 of channel 0, against 168.9 um for its lane 2). Channel
+2 marks no lane, but its median lane is 1,092.2 um against 560.7 to 679.0 um
+in the others, and its lane 4 is the longest of all at 1,308.9 um. No limit
+judges these figures; flat timing judges the paths.
+
 What failed or was not checked
 ------------------------------
 
