@@ -131,8 +131,13 @@ missed. What stays open or weak:
 - No spare flop and no partition spare has been used by an ECO, and the
   metal-only stage has run on release 3.0's placed top only in its cases
   (`make test-spare-eco-cases`, in CI).
-- `rx_cap` and the port buffers are placed freely in the strip, and no
-  report gives the spread of the PHY wires (Design review, R3-14).
+- `rx_cap` and the port buffers are placed freely in the strip. `make
+  phy-wires` (in `make measure`) reports the PHY wires' routed length by
+  lane without a limit: on release 3.0's build a channel's longest receive
+  lane is 1.99 to 3.11 times its shortest, and receive lanes 6 and 7 of
+  channels 0 and 3 run 1.53 to 1.94 times their channel's median (Design
+  review, R3-14; the record [Release 3.0 respin](runs/respin3.rst), section
+  PHY wires in the strip).
 - Two control mutants survive, each with a proof outside CI.
   `make prove-need-req` proves `~need_req` in `cfg_dec` equal at the top's
   ports (the record [Configuration decoder: the `~need_req`
@@ -172,15 +177,15 @@ bench from random start states, the scan shift simulation, synthesis and the
 layout flow through placement of both levels with their checks and failing
 cases (constraints, macros, supplies, unclocked registers, floorplan and
 scan targets), the equivalence proof of the partition's placed netlist, the
-ECO stages' failing cases (functional and metal-only), the spare-reach
-and cell-kind cases, and `signoff run --early` on both levels.
+ECO stages' failing cases (functional and metal-only), the spare-reach,
+cell-kind and PHY wire cases, and `signoff run --early` on both levels.
 
 `make signoff`, outside CI, builds both levels to GDS and their hand-off
 views, runs the sign-off command on the partition and then the top, and runs
 the project's measurements: flat timing and clock trees across both levels
-at SS, TT and FF in both modes, cell shares, gaps and cell counts (`make
-measure`), the four-state check, a scan shift through the final netlists, the
-check of the top's views (`make check-handoff`), the top's LEF against
+at SS, TT and FF in both modes, cell shares, gaps, PHY wire lengths and cell
+counts (`make measure`), the four-state check, a scan shift through the
+final netlists, the check of the top's views (`make check-handoff`), the top's LEF against
 release 1.1's pins and outline (`make check-lef-release`) and the distance
 from every register to the nearest spare of each kind (`make spare-reach`).
 Where a release carries an ECO (`SIGNOFF_ECO`, none in release 3.0), it
