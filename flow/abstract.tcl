@@ -3,8 +3,11 @@
 
 source [file join [file dirname [info script]] lib.tcl]
 
-# The top's own SDC gives the drivers, and the top derates the block's arcs
-# itself, so the model is written without either.
+# The top's own SDC gives the drivers, so the model is written without them.
+# The derates stay on: the model's setup and hold arcs at the inputs then
+# carry the block's own clock and data paths derated, as flat timing sees
+# them, while its delay arcs come out plain and the top derates them itself.
+# Written without derates, the hold arcs read about 10 ps short at FF.
 set ::no_port_drivers 1
 set ::clock_tree_built 1
 read_libraries
@@ -13,7 +16,6 @@ set_wire_values
 read_spef $results/final.spef
 read_constraints
 set_propagated_clock [all_clocks]
-unset_timing_derate
 
 # One mode and corner a session: with several corners loaded, the fast view
 # would take the slow clock to output.
