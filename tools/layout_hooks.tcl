@@ -23,3 +23,9 @@ proc ::placement_options {keep_repair} {
     if {$keep_repair} { return {} }
     return [list -keep_resize_below_overflow 0]
 }
+
+# A second batch session of the same tool, for work that must see one corner
+# alone; it inherits the environment and these hooks.
+proc ::session_options {threads script} {
+    return [list [info nameofexecutable] -no_init -no_splash -threads $threads -exit $script]
+}
