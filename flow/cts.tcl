@@ -35,12 +35,13 @@ clock_tree_synthesis -buf_list $ct(buffers) -root_buf $ct(root_buffer) -apply_nd
 
 
 # A test clock that only the shift mode defines gets no tree here. Its way
-# from the port to the clock mux is rebuilt from clock buffers at a fixed
+# from the port to the clock mux is built from clock buffers at a fixed
 # pitch, in place of the repair buffers that placement strung along it.
 if {[info exists ct(root_ways)]} {
     source $flow_dir/root_way.tcl
-    foreach {port sink} $ct(root_ways) {
-        puts "cts: [root_way $port $sink $ct(root_buffer) $ct(root_pitch)] clock buffers from $port to $sink"
+    foreach port $ct(root_ways) {
+        lassign [root_way $port $ct(root_buffer) $ct(root_way_pitch)] sink count length rule
+        puts "cts: $count clock buffers from $port to $sink over $length um, rule $rule"
     }
 }
 

@@ -206,8 +206,16 @@ set cts_settings(late_capture_pins) {
     BUFx2_ASAP7_75t_L
 }
 set cts_settings(fixed_cells) {u_dfi_clk_mux.* u_rx_cap*.u_rx_clk_mux.*}
-set cts_settings(root_ways) {scan_clk u_dfi_clk_mux.u_clock_select/B1}
 set cts_settings(root_pitch) 60
+# scan_clk enters on the west edge and runs about 240 um along the band to
+# the dfi_clk mux, which placement puts near the middle of the row. Release
+# 3.0 buffered that way with five BUFx16f every 60 um on signal nets, 171 ps
+# at SS once routed, each stage mostly the buffer's own delay. Two buffers
+# 120 um apart, the first at the port, on clock nets under the trunk's rule,
+# estimate 132 ps to the mux's output against 223 ps for the five after the
+# tree, which keeps the shift tree's insertion within the plan's limit.
+set cts_settings(root_ways) {scan_clk}
+set cts_settings(root_way_pitch) 120
 
 # routing
 # The ECO's margins cover what the flow reads better than sign-off (the
