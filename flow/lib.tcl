@@ -127,6 +127,11 @@ proc time_scenes {parasitics} {
     set ::clock_tree_built 1
     if {$::scenes_defined} return
     set ::scenes_defined 1
+    if {[info exists ::scene_settings(budgets_each_corner)] && $::scene_settings(budgets_each_corner)} {
+        corner_budgets $parasitics
+        estimate_wires $parasitics
+        return
+    }
     foreach mode $::flow_modes {
         set_mode $mode
         foreach corner $::flow_corners {
@@ -139,6 +144,61 @@ proc time_scenes {parasitics} {
         set_propagated_clock [all_clocks]
     }
     estimate_wires $parasitics
+}
+
+# A port budget counts from the register nearest the tree's mean arrival,
+# and with several corners in one session the SDC picks one register for
+# all of them. Sign-off reads each corner alone and picks one at each, up
+# to 15 ps apart in hold at FF. Here each mode's SDC is read at each corner
+# in a session of its own, written back with its reference registers, and
+# each scene gets a mode of its own that reads that copy. Those sessions
+# estimate global-routing wires as placed ones, since they don't route.
+proc corner_budgets {parasitics} {
+    set folder $::results/budgets/[pid]
+    file mkdir $folder
+    set database $folder/database.odb
+    write_db $database
+    set ::env(BUDGET_DATABASE) $database
+    set ::env(BUDGET_PARASITICS) [expr {$parasitics eq "global_routing" ? "placement" : $parasitics}]
+    set sessions {}
+    foreach mode $::flow_modes {
+        foreach corner $::flow_corners {
+            set ::env(BUDGET_MODE) $mode
+            set ::env(BUDGET_CORNER) $corner
+            set ::env(BUDGET_SDC) $folder/${mode}_$corner.sdc
+            set command [tool_options session 2 $::flow_dir/port_budgets.tcl]
+            if {![llength $command]} { error "port budgets: the layout hooks give no way to start a session" }
+            lappend sessions ${mode}_$corner [open "|$command 2>@1" r]
+        }
+    }
+    set failed {}
+    foreach {scene channel} $sessions {
+        set log [read $channel]
+        set handle [open $folder/$scene.log w]
+        puts -nonewline $handle $log
+        close $handle
+        if {[catch {close $channel}] || ![file exists $folder/$scene.sdc]} { lappend failed $scene }
+    }
+    if {[llength $failed]} { error "port budgets: no constraints for [join $failed {, }] (logs in $folder)" }
+    file delete $database
+
+    foreach mode $::flow_modes {
+        foreach corner $::flow_corners {
+            set_mode ${mode}_$corner
+            define_scene ${mode}_$corner -mode ${mode}_$corner -liberty [corner_libraries $corner]
+        }
+    }
+    foreach mode $::flow_modes {
+        foreach corner $::flow_corners {
+            tee -variable messages -quiet [list read_sdc -mode ${mode}_$corner $folder/${mode}_$corner.sdc]
+            set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|is left out).*$} $messages]
+            if {[llength $unmatched]} {
+                error "[llength $unmatched] resolved constraints of ${mode}_$corner match nothing:\n[join $unmatched \n]"
+            }
+            set_mode ${mode}_$corner
+            set_propagated_clock [all_clocks]
+        }
+    }
 }
 
 proc load_scenes {stage {parasitics placement}} {

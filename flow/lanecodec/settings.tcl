@@ -153,6 +153,12 @@ for {set channel 0} {$channel < 4} {incr channel} {
 }
 set spare_settings(points) {{472.4 25.0} {472.4 55.0} {472.4 80.0}}
 
+# timing scenes
+# From the clock tree on, each mode's port budgets are taken at each corner
+# in a session of its own, as sign-off takes them (the record Flow timing
+# against sign-off, section Release 3.1).
+set scene_settings(budgets_each_corner) 1
+
 # clock tree
 # The SRAMs' clock pins are kept off the tree and put on an early branch,
 # 80 ps ahead of their channel's registers, so that the clock, not a row of
