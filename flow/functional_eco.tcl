@@ -109,11 +109,12 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach entry $eco_new_cells {
         lassign $entry name master register pins
         set inst [$block findInst $name]
-        set output [dict get $pins Y]
         set slack 1e9
-        foreach scene [sta::scenes] {
-            set path [lindex [find_timing_paths -through [get_nets $output] -path_delay max -scene [$scene name]] 0]
-            if {$path ne ""} { set slack [expr {min($slack, [get_property $path slack])}] }
+        foreach output [eco_output_nets $master $pins] {
+            foreach scene [sta::scenes] {
+                set path [lindex [find_timing_paths -through [get_nets $output] -path_delay max -scene [$scene name]] 0]
+                if {$path ne ""} { set slack [expr {min($slack, [get_property $path slack])}] }
+            }
         }
         set master_name [[$inst getMaster] getName]
         regexp {_[A-Z]+$} $master_name flavor

@@ -201,3 +201,8 @@ proc load_eco_timing {tag} {
     time_scenes extracted
     report_scenes $tag
 }
+
+# the nets that a new cell of a functional ECO patch drives
+proc eco_output_nets {master pins} {
+    list [dict get $pins Y]
+}
