@@ -202,7 +202,17 @@ proc load_eco_timing {tag} {
     report_scenes $tag
 }
 
-# the nets that a new cell of a functional ECO patch drives
+# The nets that a new cell of a functional ECO patch drives, on every output
+# pin of its master that the patch connects. An adder drives CON and SN, a
+# flop QN, so the pin names come from the library and not from the patch.
 proc eco_output_nets {master pins} {
-    list [dict get $pins Y]
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "functional eco: no master $master in the libraries" }
+    set nets {}
+    foreach mterm [$cell getMTerms] {
+        set pin [$mterm getName]
+        if {[$mterm getIoType] eq "OUTPUT" && [dict exists $pins $pin]} { lappend nets [dict get $pins $pin] }
+    }
+    if {![llength $nets]} { error "functional eco: the patch connects no output of $master" }
+    return $nets
 }
