@@ -632,6 +632,7 @@ def main():
         return depths
 
     new_cells, new_nets, cuts, rejected = [], {}, {}, []
+    new_cell_of = {}
     reconnect = []
     for register in registers:
         pin = data_pin(patched, register)
@@ -690,6 +691,13 @@ def main():
             if driver[0] == "assign":
                 return build(driver[1])
             name, output_pin = driver
+            # Another output of a gate already added, such as the carry
+            # beside an adder's sum, is taken from that cell.
+            if name in new_cell_of:
+                created = f"{args.prefix}_net_{len(new_nets)}"
+                new_nets[net] = created
+                new_cell_of[name]["pins"][output_pin] = created
+                return created
             cell_name, connections = patched.instances[name]
             cell = cells[cell_name]
             if cell.sequential or not cell.functions:
@@ -704,6 +712,7 @@ def main():
             pins[output_pin] = created
             new_cells.append({"name": f"{args.prefix}_cell_{index}", "master": cell_name, "pins": pins,
                               "register": register, "patched": name})
+            new_cell_of[name] = new_cells[-1]
             return created
 
         source = build(target)
