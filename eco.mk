@@ -71,6 +71,25 @@ test-eco-layout-cases: $(SCAN_DIR)/lanecodec.v $(BUILD)/lanecodec/3_place.odb $(
 	  || { echo "FAIL the LEF check failed for another reason"; tail -n 3 $(ECO_CASES)/moved_pin.log; exit 1; }
 	@echo "pass the LEF check fails with dfi_clk moved by 0.001 um"
 
+# The functional ECO must find every output of a new cell. A patched netlist
+# that feeds two registers from one full adder (SN and CON) goes through the
+# cone step, and the flavor round's output lookup must give both nets of one
+# new adder, and stop on an adder that drives neither.
+ECO_ADDER_CASE := tests/cases/eco_full_adder
+ECO_ADDER_LIBERTY := $(filter %SIMPLE_RVT_SS_nldm_211120.lib.gz %SEQ_RVT_SS_nldm_220123.lib,$(LIBERTY_SS))
+.PHONY: test-eco-adder-case
+test-eco-adder-case: $(wildcard $(ECO_ADDER_CASE)/*) tests/cases/eco_output_nets.tcl scripts/eco_cones.py flow/lib.tcl
+	@mkdir -p $(ECO_CASES)
+	@$(PYTHON) scripts/eco_cones.py --top eco_case --liberty $(ECO_ADDER_LIBERTY) --release $(ECO_ADDER_CASE)/release.v \
+	  --patched $(ECO_ADDER_CASE)/patched.v --def $(ECO_ADDER_CASE)/release.def --prefix case \
+	  --tcl $(ECO_CASES)/full_adder.tcl --json $(ECO_CASES)/full_adder.json > $(ECO_CASES)/full_adder.txt 2>&1 \
+	  || { echo "FAIL the cone step failed on the full adder"; tail -n 3 $(ECO_CASES)/full_adder.txt; exit 1; }
+	@$(call layout,$(abspath tests/cases/eco_output_nets.tcl),$(ECO_CASES)/logs/output_nets.log,\
+	  $(call level_env,lanecodec_chan) FLOW_DIR=$(abspath flow) PATCH=$(abspath $(ECO_CASES)/full_adder.tcl))
+	@grep -h '^case:' $(ECO_CASES)/logs/output_nets.log
+	@echo "pass the functional ECO finds both outputs of a new full adder"
+test-eco-layout-cases: test-eco-adder-case
+
 ifeq ($(ECO_NAME),)
 ECO_TARGETS := eco-source eco-function eco-layout eco-views eco-measure check-eco-lef eco-picture
 .PHONY: $(ECO_TARGETS)

@@ -227,6 +227,18 @@ listing of release 1.1's hand-off LEF. The case gives the check that listing
 with ``dfi_clk`` moved by one grid step (0.001 um), and the check must fail
 on that pin alone. The listing itself must pass.
 
+The same target runs the adder case, which needs no layout. In
+``tests/cases/eco_full_adder`` two registers are fed from gates of their
+own, and the patched netlist feeds both from one FAx1, the sum (SN) into one
+and the carry (CON) into the other. The cone step must add one adder that
+drives both new nets. ``tests/cases/eco_output_nets.tcl`` then reads the
+patch that it wrote and asks ``eco_output_nets`` (``flow/lib.tcl``) for each
+new cell's nets, as the functional ECO does before it times a new cell for
+the faster flavor. The lookup must return the adder's two nets, and must
+stop on an adder with only its inputs connected. The case was seen to fail
+with the lookup that took every output as Y (``key "Y" not known in
+dictionary``) and with the cone step that added one adder for each output.
+
 ``make test-spare-eco-cases`` also runs in CI on the placed top, whose
 spares are all free. The mapping step must fail on
 ``tests/cases/spare_eco_kind_missing``, which asks for an AND3x1, and on

@@ -147,8 +147,6 @@ missed. What stays open or weak:
   can't be reached from the ports in legal use.
 - The static drop is fed over the whole M9 mesh, which stands in for the
   bumps. No bump map is given.
-- `flow/functional_eco.tcl` takes every new cell's output pin as Y, so a
-  functional ECO that adds a full adder (outputs SN and CON) stops there.
 - `duplicates` still pairs a few places that were left as release 3.0 was
   built: `scripts/cell_kinds.py` reads the netlist as `scripts/cell_counts.py`
   does, the two leaf-buffer steps of `flow/cts.tcl` (the RVT leaf buffers
