@@ -225,16 +225,15 @@ set cts_settings(root_way_pitch) 120
 
 # routing
 # The ECO's margins cover what the flow reads better than sign-off (the
-# record Flow timing against sign-off, sections Extraction calibration and
-# Release 3.0), so that sign-off keeps the 10 ps of setup and 5 ps of hold
-# that its goals ask for. Setup: up to 6.2 ps on the scheduler's ports,
-# 18 ps. Hold on register paths differs by at most 5 ps and keeps 5 ps here;
-# a margin of 10 ps on every path put four delay cells on each of channel
-# 2's phy_tx outputs and cost 20 ps of setup there. The differences of 10 ps
-# and more are all on input ports, where each timer picks its own reference
-# register for the port budget, so only those inputs still under their
-# threshold get a delay cell: the PHY inputs into rx_cap (17.4 ps of
-# difference at FF in shift) and the scheduler's write data and tag (15 ps).
+# record Flow timing against sign-off, sections Release 3.0 and Release
+# 3.1), so that sign-off keeps the 10 ps of setup and 5 ps of hold that its
+# goals ask for. Setup: up to 6.2 ps on the scheduler's ports, 18 ps. Hold
+# on register paths differs by at most 3 ps and keeps 5 ps here; a margin
+# of 10 ps on every path put four delay cells on each of channel 2's phy_tx
+# outputs and cost 20 ps of setup there. With the port budgets taken at
+# each corner, the inputs differ by up to 4.8 ps at FF, where their hold
+# binds, so the PHY inputs into rx_cap and the scheduler's write data and
+# tag still under 10 ps of flow hold get a delay cell.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
@@ -248,9 +247,9 @@ array set route_settings {
     repair 0
 }
 set route_settings(eco_hold_pins) {
-    u_rx_cap*.rx_sym*/D 24 HB1xp67_ASAP7_75t_R
-    u_wr_in*.in_data*/D 20 HB1xp67_ASAP7_75t_R
-    u_wr_in*.in_tag*/D 20 HB1xp67_ASAP7_75t_R
+    u_rx_cap*.rx_sym*/D 10 HB1xp67_ASAP7_75t_R
+    u_wr_in*.in_data*/D 10 HB1xp67_ASAP7_75t_R
+    u_wr_in*.in_tag*/D 10 HB1xp67_ASAP7_75t_R
 }
 
 # A metal-only change takes a spare only where its estimated stage fits the
