@@ -28,6 +28,8 @@ CLOCK_FIGURE_REASON ?= No limit: the rx_cap branch runs ahead by design in shift
 # goals at each level, in every mode and corner.
 FLAT_SETUP_BOUND ?= 10
 FLAT_HOLD_BOUND ?= 5
+# worst paths kept for each capture clock across the partitions' edge
+FLAT_PATH_COUNT ?= 10
 
 HOLD_LIMIT_lanecodec_chan ?= 8
 HOLD_LIMIT_lanecodec ?= 10
@@ -74,7 +76,7 @@ MEASURE_VIEWS := measure-view-$(MEASURE_PARTITION) measure-view-$(MEASURE_TOP)
 flat_env = CORNER=$(1) LIBERTY="$(LIBERTY_$(1))" SRAM_LIBERTY="$(SRAM_LIBERTY)" TOP=$(MEASURE_TOP) \
   PARTITION=$(MEASURE_PARTITION) TOP_VIEW=$(abspath $(MEASURE)/$(MEASURE_TOP)) \
   PARTITION_VIEW=$(abspath $(MEASURE)/$(MEASURE_PARTITION)) MODES="$(MEASURE_MODES)" \
-  SDC_DIR=$(abspath $(MEASURE_SDC_DIR)) OUTPUT_DIR=$(abspath $(MEASURE)/$(2))
+  SDC_DIR=$(abspath $(MEASURE_SDC_DIR)) OUTPUT_DIR=$(abspath $(MEASURE)/$(2)) PATH_COUNT=$(FLAT_PATH_COUNT)
 
 # A report's table is kept beside its JSON, and a check that can't run
 # fails like one that misses its limit.
@@ -83,7 +85,7 @@ define measure_report
 mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1).txt; exit $$status
 endef
 
-.PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure \
+.PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure boundary-hold \
   test-measure-cases test-phy-wires-cases
 
 # a report on the records in FOLDER, without new sessions
@@ -153,6 +155,14 @@ phy-wires:
 test-phy-wires-cases:
 	MEASURE_CASES='measure_phy_*' tests/cases/measure_cases.sh $(MEASURE)/cases
 ci: test-phy-wires-cases
+
+# The worst flat hold paths into the partitions at FF, each beside the
+# figure of the top's and the partition's own sign-off, once both have run
+BOUNDARY_FLAT ?= $(MEASURE)/flat/timing_ff.tsv
+boundary-hold:
+	@$(call measure_report,boundary_hold,$(PYTHON) scripts/boundary_hold.py --flat $(BOUNDARY_FLAT) --corner ff \
+	  $(foreach mode,$(MEASURE_MODES),--top $(mode) $(BUILD)/signoff/$(MEASURE_TOP)/timing/$(mode)/FF/sta.tsv \
+	  --partition $(mode) $(BUILD)/signoff/$(MEASURE_PARTITION)/timing/$(mode)/FF/sta.tsv))
 
 # cells of both levels as synthesized and as routed, against the requirements' estimate
 CELL_PLAN ?= lanecodec_chan=24000 lanecodec=16000
