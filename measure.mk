@@ -86,7 +86,7 @@ mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1)
 endef
 
 .PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure boundary-hold \
-  test-measure-cases test-phy-wires-cases
+  test-measure-cases test-phy-wires-cases test-boundary-hold-cases
 
 # a report on the records in FOLDER, without new sessions
 # $(call flat_timing_report,FOLDER)
@@ -163,6 +163,11 @@ boundary-hold:
 	@$(call measure_report,boundary_hold,$(PYTHON) scripts/boundary_hold.py --flat $(BOUNDARY_FLAT) --corner ff \
 	  $(foreach mode,$(MEASURE_MODES),--top $(mode) $(BUILD)/signoff/$(MEASURE_TOP)/timing/$(mode)/FF/sta.tsv \
 	  --partition $(mode) $(BUILD)/signoff/$(MEASURE_PARTITION)/timing/$(mode)/FF/sta.tsv))
+
+# the report must stop on a path that a sign-off record lacks
+test-boundary-hold-cases:
+	MEASURE_CASES='measure_boundary_*' tests/cases/measure_cases.sh $(MEASURE)/cases
+ci: test-boundary-hold-cases
 
 # cells of both levels as synthesized and as routed, against the requirements' estimate
 CELL_PLAN ?= lanecodec_chan=24000 lanecodec=16000
