@@ -85,7 +85,7 @@ define measure_report
 mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1).txt; exit $$status
 endef
 
-.PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure boundary-hold \
+.PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure boundary-hold clock-path \
   test-measure-cases test-phy-wires-cases test-boundary-hold-cases
 
 # a report on the records in FOLDER, without new sessions
@@ -155,6 +155,16 @@ phy-wires:
 test-phy-wires-cases:
 	MEASURE_CASES='measure_phy_*' tests/cases/measure_cases.sh $(MEASURE)/cases
 ci: test-phy-wires-cases
+
+# The late clock path of each register in REGISTERS, stage by stage, flat,
+# in PATH_MODE at PATH_CORNER
+PATH_MODE ?= shift
+PATH_CORNER ?= ss
+clock-path: $(MEASURE_VIEWS)
+	@test -n "$(REGISTERS)" || { echo "clock path: name the registers in REGISTERS"; exit 1; }
+	@$(call layout,scripts/clock_path.tcl,$(MEASURE)/logs/clock_path.log,$(call flat_env,$(PATH_CORNER),clock_path) \
+	  PATH_MODE=$(PATH_MODE) REGISTERS='$(REGISTERS)')
+	@sed -n '/^clock path: /,$$p' $(MEASURE)/logs/clock_path.log > $(MEASURE)/clock_path.txt; cat $(MEASURE)/clock_path.txt
 
 # The worst flat hold paths into the partitions at FF, each beside the
 # figure of the top's and the partition's own sign-off, once both have run
