@@ -391,3 +391,52 @@ describe.
      - minor
      - Fixed: the hand-off LEF is written by the flow's own script from the final layout, and ``make check-lef-release`` compares its pins and outline with release 1.1's. Release 3.0's top LEF and the partition's LEF are byte for byte release 2.1's (compared with ``cmp``), and the top's timing views are new.
      - ``make check-lef-release`` of the release run, and ``cmp`` of both LEFs against release 2.1's release build.
+
+Release 3.1 review
+------------------
+
+Release 3.0's hand-off was read again at 237c88d, as a chip team reads a
+block before it takes it: its ``make signoff`` log, the clock-tree and
+flat-timing reports, the correlation record and the flow's settings. The
+rows below are what that reading found. Release 3.1 is the closure run
+that answers them (the record Release 3.1 closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R31-1
+     - The port capture registers were clocked about 15 ps late to reach the top's setup goal, and in shift that pushed them to 605.9 ps of insertion against the plan's 595 ps. The gain was bought with a clock target of the specification.
+     - serious
+     - Fixed at the cause of the late shift tree: the ``scan_clk`` way to the dfi_clk mux had grown from four to five buffers when the mux moved 37.8 um east, and was built as signal nets. The clock script now builds it from two clock buffers 120 um apart on clock nets under the trunk's rule, out of every repair's reach, and the mux is reached 79 ps sooner at SS. The capture buffers stay, since both modes fit.
+     - ``make measure`` (clock tree, every dfi_clk register in func and shift at SS, TT and FF) and ``make clock-path`` of the release run; the record Release 3.1 closure, section dfi_clk insertion in shift.
+   * - R31-2
+     - Flat timing read the paths from ``rx_cap`` into the partitions 8.7 to 10.9 ps below what the top's own sign-off read, so the top's repair could not see the +4.5 ps that missed the flat bound.
+     - serious
+     - Fixed: the partition's timing views were written without derates, so their setup and hold arcs left out 5% of the partition's own clock and data paths, which the top never derates. The views now keep the derates; their delay arcs come out unchanged.
+     - ``make boundary-hold`` and ``make measure`` (flat timing) of the release run.
+   * - R31-3
+     - The flow took one port-budget reference register for all corners and sign-off one at each, 15.5 ps apart in hold on the scheduler's write data in shift, covered only by delay-cell thresholds of 24 and 20 ps.
+     - moderate
+     - Fixed: the top's flow reads each mode's SDC at each corner in a session of its own, as sign-off does, and the thresholds are 10 ps from the differences that remain.
+     - ``make correlation`` of the release run; the record Flow timing against sign-off, section Release 3.1.
+   * - R31-4
+     - The partition's flow still takes one reference for all corners.
+     - minor
+     - Open: the partition keeps release 2.1's layout, whose sign-off meets the margin goals with its hold at +8.4 ps; the setting moves to the partition at its next respin.
+     - The partition's sign-off of the release run.
+   * - R31-5
+     - The top's hand-off views are written without derates, as the partition's were, so a chip that reads them misses about 5% of the top's own clock and data paths in the setup and hold arcs at its inputs.
+     - moderate
+     - Open: the integration notes tell the chip team to derate those arcs or time the top flat; the views and their check are unchanged in release 3.1.
+     - The integration notes, section Changes in release 3.1.
+   * - R31-6
+     - ``flow/functional_eco.tcl`` took every new cell's output as pin Y, so an ECO that adds a full adder stopped.
+     - minor
+     - Fixed: the outputs come from the library cell's terminals, and the cone step takes an adder's second output from the same new cell.
+     - ``make test-eco-adder-case`` (CI).

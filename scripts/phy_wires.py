@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Routed length of the PHY wires in the strip under the partitions, by channel and lane, from the top's DEF.
-
-Transmit runs from the partition's pin (or a register of the top) through the
-port buffer and any other buffer to the phy_tx port. Receive runs from the
-phy_rx port through the input buffer and the delay cells to the capture
-register in rx_cap, and from its output on into the partition's pin. A wire's
-length is the sum of its routed segments, vias and patches left out, and every
-net on the way counts whole, so a branch that a net also feeds (the scan
-chain's next flop on a capture register's output) counts in. The figures have
-no limit; the report fails only when the DEF can't give them.
-"""
+"""Routed length of the PHY wires in the strip under the partitions, by channel and lane, from the top's DEF."""
 
 import argparse
 import re
