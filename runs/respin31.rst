@@ -271,3 +271,54 @@ hold, the ECO's 5 ps and 5 ps for the difference, where release 3.0 needed
 24 and 20 ps. Run 1 then put one delay cell on those inputs. The other ports
 differ by up to 5.6 ps at FF; their worst in sign-off is
 ``u_wr_in3.in_lane_offset`` at +6.6 ps in shift, the top's worst hold.
+
+PHY wires in the strip
+----------------------
+
+``make phy-wires`` (in ``make measure``) gives the routed length of every
+PHY wire by channel and lane. On release 3.0 the transmit lanes of a channel
+stay within 1.30 of each other, but the receive lanes spread by 2 to 3.1
+times, and lanes 6 and 7 of channels 0 and 3 run 1.53 to 1.94 times their
+channel's median. Run 1 reads the same picture, since the strip is placed as
+before.
+
+We tried placing ``rx_cap``'s registers and the PHY port buffers in lane
+order by script, each cell at the x of its port and partition pin, legalized
+around the spare clusters, in three runs of the top from placement to the
+routed ECO on release 3.0's flow:
+
+===== =============================================== ============== ============== ========== ========
+run   change                                          rx max/min     tx max/min     flow setup overflow
+===== =============================================== ============== ============== ========== ========
+3.0   free placement                                  1.99 to 3.11   1.01 to 1.30   +17.7      473
+A     lane order                                      1.23 to 4.81   not measured   +5.9       498
+B     lane order, rx_cap delay cells at global route  not measured   not measured   +7.9       n/a
+C     as B, scheduler delay cells back in the ECO     1.23 to 1.78   1.07 to 2.17   +6.8       498
+===== =============================================== ============== ============== ========== ========
+
+Run C took every receive lane within 1.5 times its channel's median and cut
+the receive wire from 24,078 to 17,552 um, but the transmit wire grew from
+7,041 to 9,184 um and the flow's setup after the ECO fell from +17.7 to
++6.8 ps, below what sign-off's goal of +10 ps needs. The cause is room:
+with the lane cells in place, the two hold cells that the clock-tree stage
+puts in front of each capture register in channels 0 and 3 and the ECO's
+delay cells need about 105% of the 943 um of row under a partition, so
+legalizing pushed the transmit buffers aside and left delay cells up to
+37 um from their registers. More rows under the partitions, which the frozen
+outline and the grid's limit of 4.8 um don't give, or one hold cell a
+register would make room. Release 3.1 keeps the free placement, and the
+lane-order scripts are not part of the project. Flat timing at SS, TT and FF
+judges every PHY path.
+
+Functional ECO with a full adder
+--------------------------------
+
+``flow/functional_eco.tcl`` took every new cell's output as pin Y and
+stopped on a full adder (outputs CON and SN). The outputs now come from the
+library cell's terminals, and the cone step takes an adder's second output
+from the same new cell where it used to add a copy. ``make
+test-eco-adder-case`` (in CI) fails on the old lookup with ``key "Y" not
+known`` and on the old cone step with two adders for one, and passes now. A
+hand-made patch that feeds two ``retry_limit`` bits from one FAx1 ran through
+the stage on release 3.0's top in 25 s. No ECO with an adder has been signed
+off.
