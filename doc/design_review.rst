@@ -359,7 +359,7 @@ describe.
    * - R3-14
      - The PHY wires do not cross the strip straight, since ``phy_rx`` and the flag end at ``rx_cap`` and ``phy_tx`` passes a port buffer, and a placer can spread them over 16 rows.
      - moderate
-     - Reported, without a limit: ``make phy-wires``, part of ``make measure``, gives the routed length of every PHY wire from the top's DEF by channel and lane (the sum of a lane's 42 symbol bits; transmit from the partition's pin through the port buffer to ``phy_tx``, receive from ``phy_rx`` through the input buffer and delay cells to ``rx_cap``'s register and on into the partition's pin), each channel's spread over its lanes (max minus min, max/min), and marks a lane over 1.5 times its channel's median. It fails on a stage without routed wires and on a PHY net that it can't trace or parse. ``rx_cap`` and the port buffers are still placed freely in the strip, and flat timing judges every PHY path at SS, TT and FF.
+     - Reported, without a limit: ``make phy-wires``, part of ``make measure``, gives the routed length of every PHY wire from the top's DEF by channel and lane (the sum of a lane's 42 symbol bits; transmit from the partition's pin through the port buffer to ``phy_tx``, receive from ``phy_rx`` through the input buffer and delay cells to ``rx_cap``'s register and on into the partition's pin), each channel's spread over its lanes (max minus min, max/min), and marks a lane over 1.5 times its channel's median. It fails on a stage without routed wires and on a PHY net that it can't trace or parse. Placing ``rx_cap`` and the port buffers in lane order by script was tried in release 3.1 and left out: it brought the receive lanes within 1.78 of each other but spread the transmit lanes to 2.17 and cost 11 ps of the flow's setup, because the strip has no room for the lane cells and the hold cells together (the record Release 3.1 closure, section PHY wires in the strip). They stay placed freely, and flat timing judges every PHY path at SS, TT and FF.
      - ``make phy-wires MEASURE_STAGE_lanecodec=final`` on release 3.0's build (after the release run, which had no such report; runs/respin3.rst, section PHY wires in the strip): transmit lanes spread by 2.1 to 66.7 um within a channel (max/min 1.01 to 1.30), receive lanes by 467 to 739 um (max/min 1.99 to 3.11), and receive lanes 6 and 7 stand out in channel 0 (1.94 and 1.69 times its median) and channel 3 (1.53 and 1.56). ``make test-phy-wires-cases`` (CI); runs/lanecodec_strip_routed.png.
    * - R3-15
      - A taller strip with spares changes the ``rx_cap`` tree, its insertion and its lead in shift, on which the PHY inputs' hold without buffers and the 8.4 ps of shift hold at FF rest.
