@@ -204,3 +204,43 @@ the PHY inputs took 1,074 more for the 24 ps threshold, and the inputs into
 the partitions 511 more. The 12 strip clusters add 18 um2 and the 17 port
 capture clock buffers 1.2 um2; the 216 BUFx4f port buffers are counted with
 the other port buffers.
+
+Release 3.1
+-----------
+
+The same record on the build of release 3.1's release run (``make signoff``
+from a clean checkout of 98c6ccc), beside release 3.0's from the table
+above. The synthesized netlist has 23,914 cells besides the blocks (23,896
+in release 3.0): synthesis now reads the partition's derated views, and
+354 of its cells were taken out by repair.
+
+================================ =========== =========== ========= ========= ========= =========
+kind                             cells 3.0   cells 3.1   um2 3.0   um2 3.1   mW 3.0    mW 3.1
+================================ =========== =========== ========= ========= ========= =========
+logic (synthesized, resized)     13,256      13,171      1,073.8   1,062.6   3.76      3.83
+scan flops and lockup latches    10,261      10,261      3,736.2   3,736.2   12.15     12.15
+port buffers                     5,307       5,307       396.3     396.3     3.04      3.00
+repair buffers and rebuilt logic 8,361       8,434       916.5     912.2     7.42      7.28
+hold cells, PHY inputs           2,471       2,045       172.8     148.2     0.50      0.37
+hold cells, SRAM inputs          0           1           0.0       0.1       0.00      0.00
+hold cells, scan                 104         127         6.1       7.5       0.01      0.01
+hold cells, partition inputs     768         367         49.3      29.7      0.16      0.08
+hold cells, other endpoints      3,407       4,315       250.8     306.0     0.64      0.81
+clock tree                       823         758         136.0     135.6     4.81      4.77
+spares                           1,065       1,065       107.7     107.7     0.00      0.00
+placed cells                     45,823      45,851      6,847.1   6,842.1   32.48     32.33
+================================ =========== =========== ========= ========= ========= =========
+
+Hold cells by group moved with the closure's changes. The PHY inputs took
+426 fewer, since their delay cells now go in under 10 ps of flow hold, not
+24 ps, with the port budgets taken at each corner. The inputs into the
+partitions took 401 fewer and other endpoints 908 more, although the top now
+reads the partitions' hold arcs with their own derates. That shift was not
+traced cell by cell; the ECO's hold repair starts from a different routed
+top, whose references now differ at each corner. In
+all the hold cells rose by 105 (6,750 to 6,855; 7.2% of cell area against
+7.0%, under the 10% limit). The clock tree has 65 buffers fewer: the
+``scan_clk`` way has two where it had five, and the tree builder made a
+slightly smaller tree. The top's total power at TT, partitions and SRAMs
+included, is 119.92 mW against 120.06 mW, and its routed wire 509,736 um
+against 513,615 um.
