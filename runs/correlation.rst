@@ -466,3 +466,70 @@ whose difference is at most 3.8 ps.
 The extraction now covers 51,007 common nets at the top, with 87.69 against
 81.77 pF of capacitance and 30.25 against 44.62 pF of coupling, the same
 proportions as before on a top with 23% less wire.
+
+Release 3.1
+-----------
+
+``make correlation`` timed both final layouts of release 3.1's release run
+(``make signoff`` from a clean checkout of 98c6ccc) against that run's own
+sign-off records. The top's flow now reads each mode's constraints at each
+corner in a session of its own, so its port budgets count from the same
+kind of reference register as sign-off's (the record Release 3.1 closure,
+section Port budgets at each corner). The partition is release 2.1's layout
+and reads as before. Largest difference is flow minus sign-off among the
+compared endpoints, in ps:
+
+=============== ========= ===== ======== ========= ======== ========================================
+level           scene     check flow     sign-off  largest  endpoint of the largest
+=============== ========= ===== ======== ========= ======== ========================================
+lanecodec_chan  func SS   setup +30.7    +39.9     -7.3     ``u_rx_eb.out_data[85]`` D
+lanecodec_chan  shift SS  setup +638.9   +645.7    -3.3     ``u_tx_out.phy_tx_en`` SI
+lanecodec_chan  func TT   setup +161.0   +179.9    -18.9    ``phy_tx_sym[11]``
+lanecodec_chan  shift TT  setup +740.8   +741.4    -0.6     ``u_rx_reset_sync.stage1`` D
+lanecodec_chan  func SS   hold  +31.9    +31.1     +1.4     ``u_tx_out.phy_tx_sym[72]`` SI
+lanecodec_chan  shift SS  hold  +31.9    +31.1     +1.4     ``u_tx_out.phy_tx_sym[72]`` SI
+lanecodec_chan  func TT   hold  +18.1    +17.8     +1.1     ``u_tx_out.phy_tx_sym[72]`` SI
+lanecodec_chan  shift TT  hold  +18.1    +17.8     +1.1     ``u_tx_out.phy_tx_sym[72]`` SI
+lanecodec_chan  func FF   hold  +8.7     +8.4      +1.6     ``u_rx_eb.g_entry[3].buffer_mem[170]`` SI
+lanecodec_chan  shift FF  hold  +8.7     +8.4      +1.6     ``u_rx_eb.g_entry[3].buffer_mem[170]`` SI
+lanecodec       func SS   setup +18.9    +15.4     +4.8     ``u_cfg_dec2.latency_pending`` D
+lanecodec       shift SS  setup +162.6   +161.1    +3.8     ``u_chan3/rx_rst_n``
+lanecodec       func TT   setup +125.5   +126.8    +0.5     ``u_cfg_dec2.latency_pending`` D
+lanecodec       shift TT  setup +381.3   +378.8    +5.1     ``u_chan3/rx_rst_n``
+lanecodec       func SS   hold  +20.9    +21.1     +0.5     ``u_rx_cap2.rx_sym[46]`` D
+lanecodec       shift SS  hold  +39.4    +37.1     +2.8     ``u_rx_cap2.rx_sym[46]`` D
+lanecodec       func TT   hold  +16.8    +16.5     +0.7     ``u_rx_cap2.rx_sym[45]`` D
+lanecodec       shift TT  hold  +22.8    +20.4     +2.7     ``u_wr_in3.in_lane_offset`` D
+lanecodec       func FF   hold  +11.5    +11.2     +1.7     ``u_wr_in0.in_data[17]`` SI
+lanecodec       shift FF  hold  +8.8     +6.6      +2.2     ``u_wr_in3.in_lane_offset`` D
+=============== ========= ===== ======== ========= ======== ========================================
+
+Among the compared endpoints the top's hold now differs by 2.8 ps at most,
+against 15.5 ps in release 3.0. Over every endpoint of an input group, the
+largest difference in hold is, in ps:
+
+========= ========== ========== ========= ===========
+scene     PHY inputs write data write tag other ports
+========= ========== ========== ========= ===========
+func SS   +7.0       +9.8       +8.8      +9.8
+func TT   +3.9       +4.1       +2.7      +4.6
+func FF   +2.6       +4.2       +2.9      +4.5
+shift SS  +10.1      +8.9       +7.9      +10.1
+shift TT  +6.0       +5.6       +4.3      +7.0
+shift FF  +4.8       +4.4       +3.1      +5.6
+========= ========== ========== ========= ===========
+
+These come from the endpoints' slacks that ``make correlation`` writes for
+every scene and sign-off's records of the same run, taken by group with a
+short script that is not a target. Hold binds at FF, where the groups stay
+within 4.8 ps, so the three groups with a delay-cell step take a cell under
+10 ps of flow hold (the ECO's 5 ps and 5 ps for the difference). At SS and
+TT every group keeps 20 ps or more of hold in sign-off. The other ports,
+which have no such step, differ by up to 5.6 ps at FF, and their worst in
+sign-off, ``u_wr_in3.in_lane_offset`` at +6.6 ps in shift, is the top's
+worst hold, 1.6 ps over the goal. The setup margin of 18 ps stays, with the
+largest setup difference at 5.1 ps.
+
+The extraction covers 51,033 common nets at the top, with 86.72 against
+80.87 pF of capacitance and 29.88 against 43.95 pF of coupling, the same
+proportions as in release 3.0.
