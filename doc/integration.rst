@@ -787,3 +787,29 @@ The figures of the sections above are release 2.0's unless this section
 gives new ones. Sign-off reads the top's static drop as 1.40% on VDD
 (9.83 mV, at tag SRAM 3) and 1.45% on VSS (10.2 mV, beside partition 0's
 east edge), against 1.40% and 1.24% in release 2.0, within the 2.0% share.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 is release 3.0's closure run, in the same RTL, outline, pins and
+pin order. For the chip it changes the following.
+
+* The partition's layout, LEF and GDS are release 2.1's. Its timing views
+  now keep the derates when they are written, so their setup and hold arcs
+  at the inputs include 5% of the partition's own clock and data paths, as
+  flat timing sees them (about 10 ps longer hold arcs at FF in shift). Their
+  delay arcs are unchanged.
+* The top's LEF is release 2.0's byte for byte (``make check-lef-release``).
+  Its layout is new: the ``scan_clk`` way to the dfi_clk mux has two clock
+  buffers where it had five, so in shift every dfi_clk register is clocked
+  67 ps earlier at SS (at most 538.6 ps against 605.9 ps), and the
+  functional tree reaches 441.7 to 505.0 ps at SS with 63.3 ps of skew.
+* The top's sign-off reads +15.4 ps of setup and +6.6 ps of hold, and its
+  power at TT is 119.92 mW (120.06 mW). Its static drop is 1.48%.
+* The top's Liberty views are still written without derates, as listed in
+  the views' table above, so their setup and hold arcs leave out about 5% of
+  the top's own clock and data paths. A chip that times the top from these
+  views should derate those arcs, or time the top flat.
+* The view asks 4.7 ps less hold of ``sch_rd1_ready`` at TT and FF than the
+  routed top needs (``make check-handoff`` fails on it). A chip should keep
+  5 ps more hold on that input than the view gives.

@@ -23,6 +23,9 @@ release commit   what it is
                  top's margins at +15.5 ps of setup and +8.5 ps of hold;
                  not signed off: its ``make signoff`` missed two project
                  measurements
+3.1     afb9a67  release 3.0's closure run: the shift tree, flat hold and
+                 port budgets fixed at their cause; not signed off: its
+                 ``make signoff`` missed the hand-off view check
 ======= ======== ==========================================================
 
 The sections below give each release's rebuild command.
@@ -122,6 +125,27 @@ A first release run of 4656e20 failed the top's electrical check on the test
 mode net's slew, and its figures were not recorded (the record Release 3.0
 respin, run 13).
 
+Release 3.1
+-----------
+
+Release 3.1 keeps release 3.0's RTL, outline, pins and partition layout. The
+clock script builds the ``scan_clk`` way to the dfi_clk mux from clock
+buffers, the partition's timing views keep their derates, and the top's flow
+takes the port budgets at each corner (the record Release 3.1 closure). From
+a clean checkout of 98c6ccc, with ``build/`` empty, ``make signoff
+THREADS=14 SIGNOFF_FLAGS=--record`` built both levels to GDS and gave
+SIGNOFF PASS on the partition (27 checks) and the top (29 checks, the margin
+goals among them), in 41 minutes. The partition's DEF and LEF came out byte
+for byte release 2.1's, and its GDS apart from the time stamps of its
+records. Both measurements that release 3.0 missed passed, but ``make
+check-handoff`` failed on one input's hold arc in the top's view, which
+``signoff/pending`` lists, so release 3.1 is not signed off. Commit afb9a67
+adds the figures that the run recorded in ``signoff.csv``, and ``signoff run
+--release`` then ran at afb9a67 on both configurations. Excerpts:
+``release31-chan.txt`` and ``release31-top.txt``. To rebuild it, check out
+afb9a67 and run ``make signoff THREADS=14``, then ``signoff run --release``
+on both configurations.
+
 Recorded figures
 ----------------
 
@@ -134,10 +158,10 @@ it, and this table names the run behind each configuration's rows:
 ================== ==================================================== ===========
 rows               run                                                  recorded at
 ================== ==================================================== ===========
-``lanecodec_chan`` release run of release 3.0, ``make signoff`` from a  2ee57aa
-                   clean checkout of 417ebb8 (the same figures as
+``lanecodec_chan`` release run of release 3.1, ``make signoff`` from a  afb9a67
+                   clean checkout of 98c6ccc (the same figures as
                    release 2.1's run of 0ccc69b)
-``lanecodec``      the same run, release 3.0's top                      2ee57aa
+``lanecodec``      the same run, release 3.1's top                      afb9a67
 ================== ==================================================== ===========
 
 Release 1.1's rows for the ECO'd top (``lanecodec_eco1``) are kept at

@@ -23,6 +23,7 @@ run   commit  change                                     setup  hold   flat hold
 1     4ecb070 derated partition views, scan_clk way,     +15.4  +6.6   +8.7       538.6     465      45,851
               port budgets at each corner, delay-cell
               thresholds of 10 ps
+3.1   98c6ccc release run, the flow of run 1             +15.4  +6.6   +8.7       538.6     465      45,851
 ===== ======= ========================================== ====== ====== ========== ========= ======== ======
 
 Setup and hold are the top's worst in sign-off (ps, all modes and corners),
@@ -322,3 +323,78 @@ known`` and on the old cone step with two adders for one, and passes now. A
 hand-made patch that feeds two ``retry_limit`` bits from one FAx1 ran through
 the stage on release 3.0's top in 25 s. No ECO with an adder has been signed
 off.
+
+Release run
+-----------
+
+From a clean checkout of 98c6ccc, with ``build/`` empty, ``make signoff
+THREADS=14 SIGNOFF_FLAGS=--record`` built both levels and ran sign-off and
+every measurement in 41 minutes. The partition's DEF and LEF came out byte
+for byte release 2.1's, and its GDS differs only in the time stamps of its
+records. The top's DEF is run 1's byte for byte, and its LEF is release
+2.0's.
+
+============================= ======================================================
+item                          result
+============================= ======================================================
+``lanecodec_chan``            SIGNOFF PASS, 27 checks
+``lanecodec``                 SIGNOFF PASS, 29 checks, goals 6 of 6 (+15.4 / +6.6 ps)
+``make measure``              passed: clock trees, flat timing (+17.8 / +8.7 ps),
+                              cell shares, gaps; PHY wires reported
+``make xcheck``               passed
+scan shift, final netlists    passed
+``make check-handoff``        failed, 2 of 597 figures (below)
+``make check-lef-release``    passed
+``make spare-reach``          passed
+============================= ======================================================
+
+So ``make signoff`` exited non-zero, on one measurement that release 3.0
+had passed, and release 3.1 is not signed off. ``signoff run --release``
+then ran at afb9a67 on both configurations.
+
+The hand-off view's hold arc
+----------------------------
+
+``make check-handoff`` compares the top's Liberty views with the routed
+top's own timing at a sample of ports. Two figures failed::
+
+    FAIL tt sch_rd1_ready hold fall (dfi_clk): Liberty 192.03 ps, top 196.77 ps, -4.74 against 3.94
+    FAIL ff sch_rd1_ready hold fall (dfi_clk): Liberty 164.77 ps, top 169.35 ps, -4.58 against 3.39
+
+The view asks 4.7 ps less hold of ``sch_rd1_ready`` than the top needs, so a
+chip that reads it could miss hold by that much on this input. The top's
+own path runs from the port through an AND2 into a full adder's B pin, out
+of its CON pin and on through the cell's internal arc from CON to SN, into
+``u_rd_out1.fifo_count[1]``. CON drives nothing outside the cell. With the
+input's transition swept from 0 to 20 ps, the top's own figure and the
+view's table differ by the same 4.74 ps at every point (196.77 against
+192.03 at 0 ps, 189.49 against 184.76 at 20 ps), and the rising edge agrees
+exactly. So the view's writer times that one arc differently from the
+timer, and the path is new in release 3.1's top, since release 3.0's sample
+read within 1 ps on every scheduler input.
+
+Three attempts left it:
+
+1. The parasitics: the model's session extracts the top again and the
+   check's session reads ``final.spef``. Both give the same path to 0.01 ps.
+2. A zero load set on each of the 48 unloaded carry nets before the model
+   is written: the table did not change.
+3. The view written by the open timers instead of the layout tool, as the
+   tools' rules allow for a step that the team's tool was seen to fail at:
+   OpenSTA had not written one corner's view after 20 minutes, nor OpenROAD
+   after 15, both still short of their first report after reading the
+   layout, and the runs were stopped.
+
+The miss stands in ``signoff/pending`` with its figures. The partition's
+views are written by the same writer, and flat timing agrees with the top's
+sign-off within 1.6 ps at its worst paths into the partitions, so no such
+offset shows there.
+
+What is not checked
+-------------------
+
+The lane-order placement's runs were not signed off, and their figures are
+the flow's. The group differences above come from a script that is not a
+target. The top's hand-off views are still written without derates (Design
+review, R31-5). The partition's flow still takes one port-budget reference
+for all corners (R31-4).
