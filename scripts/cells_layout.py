@@ -1,10 +1,21 @@
 """Masters from LEF and placed components from DEF, as much as the measurements need."""
 
+import argparse
 import re
 
 from flat_tables import Missing
 
 TURNED = {"W", "E", "FW", "FE"}
+
+
+def layout_parser(description):
+    """Arguments that every report on a level's DEF takes."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--stage", default="")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--partition", required=True, help="master of the partition")
+    return parser
 
 
 def read_lefs(paths):

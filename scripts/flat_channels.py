@@ -1,19 +1,14 @@
 #!/usr/bin/env python3
 """Gaps between the hard blocks of the top's row, and between neighbouring partitions, from the top's DEF."""
 
-import argparse
 import sys
 
-from cells_layout import outline, read_def, read_lefs
+from cells_layout import layout_parser, outline, read_def, read_lefs
 from flat_tables import Missing, table, write_json
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--stage", default="")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--partition", required=True, help="master of the partition")
+    parser = layout_parser(__doc__)
     parser.add_argument("--gap-limit", type=float, required=True, help="widest gap in the row, um")
     parser.add_argument("--json", required=True)
     args = parser.parse_args()

@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Routed length of the PHY wires in the strip under the partitions, by channel and lane, from the top's DEF."""
 
-import argparse
 import re
 import statistics
 import sys
 
-from cells_layout import read_def, read_lefs
+from cells_layout import layout_parser, read_def, read_lefs
 from flat_tables import Missing, table, write_json
 
 ROUTING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
@@ -296,11 +295,7 @@ def spread(values):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--stage", default="")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--partition", required=True, help="master of the partition")
+    parser = layout_parser(__doc__)
     parser.add_argument("--lanes", type=int, required=True, help="lanes of each channel")
     parser.add_argument("--lane-bits", type=int, required=True, help="bits of each lane on the symbol bus")
     parser.add_argument("--outlier", type=float, required=True, help="a lane over this times its channel's median is marked")
