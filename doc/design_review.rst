@@ -440,3 +440,8 @@ that answers them (the record Release 3.1 closure).
      - minor
      - Fixed: the outputs come from the library cell's terminals, and the cone step takes an adder's second output from the same new cell.
      - ``make test-eco-adder-case`` (CI).
+   * - R31-7
+     - Release 3.1's release run found that the top's hand-off view asks 4.7 ps less hold of ``sch_rd1_ready`` at TT and FF than the routed top needs, on a path through a full adder's internal arc from CON to SN.
+     - moderate
+     - Open: the layout tool's model writer times that arc differently from its timer, by the same amount at every slew. Three attempts left it (the record Release 3.1 closure, section The hand-off view's hold arc), and the integration notes tell the chip to keep 5 ps more hold on that input.
+     - ``make check-handoff`` of the release run (fails, listed in ``signoff/pending``).
