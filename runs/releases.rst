@@ -141,8 +141,9 @@ records. Both measurements that release 3.0 missed passed, but ``make
 check-handoff`` failed on one input's hold arc in the top's view, which
 ``signoff/pending`` lists, so release 3.1 is not signed off. Commit afb9a67
 adds the figures that the run recorded in ``signoff.csv``, and ``signoff run
---release`` then ran at afb9a67 on both configurations. Excerpts:
-``release31-chan.txt`` and ``release31-top.txt``. To rebuild it, check out
+--release`` then ran at afb9a67 on both configurations (SIGNOFF PASS, 28
+checks on the partition and 30 on the top). Excerpts: ``release31-chan.txt``
+and ``release31-top.txt``. To rebuild it, check out
 afb9a67 and run ``make signoff THREADS=14``, then ``signoff run --release``
 on both configurations.
 

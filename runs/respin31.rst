@@ -350,7 +350,8 @@ scan shift, final netlists    passed
 
 So ``make signoff`` exited non-zero, on one measurement that release 3.0
 had passed, and release 3.1 is not signed off. ``signoff run --release``
-then ran at afb9a67 on both configurations.
+then passed at afb9a67 on both configurations (28 checks on the partition,
+30 on the top, goals 6 of 6).
 
 The hand-off view's hold arc
 ----------------------------

@@ -58,7 +58,8 @@ the layout tool's model writer times differently from its timer. Three
 attempts left it, and it stands in `signoff/pending`. **So `make signoff`
 exited non-zero and release 3.1 is not signed off; release 2.1 (340e9f9)
 stays the last signed-off release.** `signoff run --release` then passed at
-afb9a67 on both levels (excerpts for the [partition](runs/release31-chan.txt)
+afb9a67 on both levels (SIGNOFF PASS, 28 checks on the partition and 30 on
+the top; excerpts for the [partition](runs/release31-chan.txt)
 and the [top](runs/release31-top.txt)). Commit afb9a67 differs from 98c6ccc
 in the recorded figures, `signoff/pending` and documents only.
 
