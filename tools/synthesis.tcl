@@ -11,8 +11,9 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) { read_lef $lef }
 
 # Flops must map to DFFHQN, whose scan twin SDFH the floorplan step swaps in.
-# Clock gates come only from the clock_gate wrapper.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+# Clock gates come only from the clock_gate wrapper. A level may bar more
+# cells (EXTRA_DONT_USE, from the Makefile).
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*} $::env(EXTRA_DONT_USE)]
 
 # Sign-off pairs registers by name with the RTL, so none may be dropped,
 # merged or stored inverted.

@@ -9,11 +9,11 @@ SIMULATION_TOOL := poppy
 EQUIVALENCE_TOOL := eqcheck
 
 # synthesis of one level
-# $(call synthesize,LEVEL,OUT_DIR,SDC,RTL_FILES,BLACK_BOXES,MACRO_LIBERTY)
+# $(call synthesize,LEVEL,OUT_DIR,SDC,RTL_FILES,BLACK_BOXES,MACRO_LIBERTY,EXTRA_DONT_USE)
 define synthesize
 mkdir -p $(2)
 DESIGN=$(1) OUT_DIR=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
-RTL_FILES="$(abspath $(4))" BLACK_BOXES="$(5)" MACRO_LIBERTY_SS="$(6)" \
+RTL_FILES="$(abspath $(4))" BLACK_BOXES="$(5)" MACRO_LIBERTY_SS="$(6)" EXTRA_DONT_USE="$(7)" \
 $(SYNTHESIS_TOOL) $(TOOLS_DIR)synthesis.tcl > $(2)/synth.log 2>&1 \
   || { tail -n 20 $(2)/synth.log; exit 1; }
 grep -h 'FLOW-040' $(2)/synth.log || true
