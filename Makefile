@@ -52,6 +52,13 @@ lanecodec_chan_MACRO_LEFS :=
 lanecodec_MACRO_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef) $(BUILD)/lanecodec_chan/lanecodec_chan.lef
 lanecodec_chan_MACRO_LIBS :=
 lanecodec_MACRO_LIBS = $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib) $(BUILD)/lanecodec_chan/lanecodec_chan_ss.lib
+# Cells barred at synthesis beyond the common list. The top has no full
+# adder: the timing-model writer gives no credit to a path through an
+# adder's arc from one output to the other (CON to SN), so a view of a top
+# with adders in its input cones asks too little hold (Design review,
+# R31-7). The partition's port cones hold none, and its netlist stays.
+lanecodec_chan_DONT_USE :=
+lanecodec_DONT_USE := FAx1_ASAP7*
 lanecodec_chan_CLOCKS := dfi_clk rx_clk
 lanecodec_CLOCKS := dfi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 scan_clk
 
@@ -93,7 +100,7 @@ help:
 
 # synthesis
 $(BUILD)/%/synth.v: $$($$*_RTL) $(SDC_DIR)/%.func.sdc $$(wildcard $(SDC_DIR)/$$*.*.sdc) tools/synthesis.tcl $$($$*_MACRO_LIBS)
-	$(call synthesize,$*,$(BUILD)/$*,$(SDC_DIR)/$*.func.sdc,$($*_RTL),$($*_BOXES),$($*_MACRO_LIBS))
+	$(call synthesize,$*,$(BUILD)/$*,$(SDC_DIR)/$*.func.sdc,$($*_RTL),$($*_BOXES),$($*_MACRO_LIBS),$($*_DONT_USE))
 
 # layout stages, each from the database of the one before
 FLOW_SCRIPTS = flow/lib.tcl flow/$*/settings.tcl flow/spare_cells.tcl

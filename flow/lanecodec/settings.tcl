@@ -114,6 +114,8 @@ array set grid_settings {
 }
 
 # placement
+# No full adder at the top, as at synthesis (the Makefile's
+# lanecodec_DONT_USE): repair must not bring one back into an input's cone.
 array set place_settings {
     density 0.45
     seed 1
@@ -122,7 +124,7 @@ array set place_settings {
     port_buffer BUFx2_ASAP7_75t_R
     case_ports {test_mode scan_en}
     setup_margin 0
-    dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+    dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* FAx1_ASAP7*}
 }
 # Global placement's own repair buffers stay out: the repairs after it add
 # back what timing needs (4,700 fewer buffers in the trial, and 0.7 ps more
