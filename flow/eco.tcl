@@ -96,20 +96,49 @@ while {(($round == 0 && $rt(eco_repair_design)) || [failing $rt(eco_setup_margin
     puts "eco $round: [llength $slow] hold buffers over the slew limit"
 }
 
+# The registers that the non-clock inputs matching a pattern reach first:
+# their data, scan and enable pins, without the clock gates and macros
+proc input_registers {pattern} {
+    set ports {}
+    foreach port [get_ports -quiet $pattern] {
+        if {[get_property $port direction] eq "input" && ![llength [get_property $port clocks]]} { lappend ports $port }
+    }
+    if {![llength $ports]} { error "eco_hold_pins: no input matches $pattern" }
+    set block [ord::get_db_block]
+    set found {}
+    foreach pin [get_fanout -from $ports -endpoints_only] {
+        if {[get_property $pin is_port]} continue
+        set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+        lappend found $pin
+    }
+    return $found
+}
+
 # Where the settings name endpoints whose hold the flow reads better than
 # sign-off by more than the ECO's margin, each one still under its own margin
 # gets a delay cell in front of it, and only the nets that changed are laid
-# again.
+# again. An entry inputs:PATTERN names the registers that those inputs reach
+# first; a pin takes a cell in the first entry that names it only.
 if {[info exists rt(eco_hold_pins)]} {
     set before [lmap inst [$block getInsts] { $inst getName }]
     global_route -start_incremental
     set added {}
+    set named {}
     foreach {pattern margin cell} $rt(eco_hold_pins) {
         set count 0
-        foreach pin [get_pins $pattern] {
+        if {[string match inputs:* $pattern]} {
+            set pins [input_registers [string range $pattern 7 end]]
+        } else {
+            set pins [get_pins $pattern]
+        }
+        foreach pin $pins {
+            set full [get_full_name $pin]
+            if {[dict exists $named $full]} continue
+            dict set named $full 1
             set slack [get_property $pin slack_min]
             if {![string is double -strict $slack] || $slack >= $margin} continue
-            set name hold_port_[string map {/ _ . _ [ _ ] _ $ _} [get_full_name $pin]]
+            set name hold_port_[string map {/ _ . _ [ _ ] _ $ _} $full]
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
             incr count
         }

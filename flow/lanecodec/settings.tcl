@@ -235,7 +235,11 @@ set cts_settings(root_way_pitch) 120
 # outputs and cost 20 ps of setup there. With the port budgets taken at
 # each corner, the inputs differ by up to 4.8 ps at FF, where their hold
 # binds, so the PHY inputs into rx_cap and the scheduler's write data and
-# tag still under 10 ps of flow hold get a delay cell.
+# tag still under 10 ps of flow hold get a delay cell. Every other register
+# that an input reaches first (inputs:*) gets one under 11 ps, since the
+# other ports differ by up to 5.6 ps at FF. Release 3.1's top kept 6.6 ps of
+# hold, 1.6 over its goal, at u_wr_in3.in_lane_offset, which takes write
+# data but lay outside the groups' names.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
@@ -252,6 +256,7 @@ set route_settings(eco_hold_pins) {
     u_rx_cap*.rx_sym*/D 10 HB1xp67_ASAP7_75t_R
     u_wr_in*.in_data*/D 10 HB1xp67_ASAP7_75t_R
     u_wr_in*.in_tag*/D 10 HB1xp67_ASAP7_75t_R
+    inputs:* 11 HB1xp67_ASAP7_75t_R
 }
 
 # A metal-only change takes a spare only where its estimated stage fits the
