@@ -86,7 +86,7 @@ mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1)
 endef
 
 .PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure boundary-hold clock-path \
-  test-measure-cases test-phy-wires-cases test-boundary-hold-cases
+  test-measure-cases test-phy-wires-cases test-boundary-hold-cases port-cones port-cones-netlist test-port-cones-cases
 
 # a report on the records in FOLDER, without new sessions
 # $(call flat_timing_report,FOLDER)
@@ -166,6 +166,27 @@ clock-path: $(MEASURE_VIEWS)
 	  PATH_MODE=$(PATH_MODE) REGISTERS='$(REGISTERS)')
 	@sed -n '/^clock path: /,$$p' $(MEASURE)/logs/clock_path.log > $(MEASURE)/clock_path.txt; cat $(MEASURE)/clock_path.txt
 
+# Cells with an output-to-output arc (the full adder's CON to SN) in any
+# port's cone of each final level, which the timing-model writer would time
+# wrongly in the views (scripts/port_cones.tcl)
+PORT_CONES_THREADS ?= 2
+port-cones:
+	@mkdir -p $(MEASURE)/logs; status=0; for level in $(MEASURE_LEVELS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-cones-$$level || status=1; done; exit $$status
+port-cones-%:
+	@$(call layout,scripts/port_cones.tcl,$(MEASURE)/logs/port_cones_$*.log,$(call level_env,$*) \
+	  OUTPUT=$(abspath $(MEASURE))/port_cones_$*.txt) ; status=$$?; grep -h '^port_cones:' $(MEASURE)/logs/port_cones_$*.log; exit $$status
+# the same on a netlist, for the case that must fail
+PORT_CONES_NETLIST ?=
+PORT_CONES_TOP ?=
+port-cones-netlist:
+	@mkdir -p $(MEASURE)/logs; $(call layout,scripts/port_cones.tcl,$(MEASURE)/logs/port_cones_netlist.log,\
+	  NETLIST=$(abspath $(PORT_CONES_NETLIST)) NETLIST_TOP=$(PORT_CONES_TOP) OUTPUT=$(abspath $(MEASURE))/port_cones_netlist.txt \
+	  THREADS=$(PORT_CONES_THREADS)); status=$$?; grep -h '^port_cones:' $(MEASURE)/logs/port_cones_netlist.log; exit $$status
+test-port-cones-cases:
+	MEASURE_CASES='measure_port_cones_*' tests/cases/measure_cases.sh $(MEASURE)/cases
+ci: test-port-cones-cases
+
 # The worst flat hold paths into the partitions at FF, each beside the
 # figure of the top's and the partition's own sign-off, once both have run
 BOUNDARY_FLAT ?= $(MEASURE)/flat/timing_ff.tsv
@@ -205,7 +226,7 @@ ci: test-cell-kinds-cases
 
 # all six, each run even if another fails
 measure:
-	@status=0; for target in channels phy-wires cell-shares cell-counts flat-timing clock-tree; do \
+	@status=0; for target in channels phy-wires cell-shares cell-counts flat-timing clock-tree port-cones; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; done; exit $$status
 
 # each target must fail on its bad input
