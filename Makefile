@@ -92,6 +92,7 @@ help:
 	@echo "                            and for the top its LEF, Liberty and SPEF for the chip"
 	@echo "make check-handoff          the top's views against its own timing and final DEF"
 	@echo "make test-handoff-cases     that check fails on damaged views"
+	@echo "make test-handoff-fixture   the check on a small fixture, as written and damaged"
 	@echo "make check-lef-release      the top's LEF pins and outline against release 1.1's"
 	@echo "make signoff                every level to GDS, then the whole sign-off of each"
 	@echo "make correlation            flow slack against sign-off's at the worst endpoints of both levels"
@@ -241,13 +242,18 @@ $(HANDOFF_TIMING) &: $(BUILD)/lanecodec/final.v $(CHAN_VIEWS) scripts/handoff_ti
 CHECK_HANDOFF = $(PYTHON) scripts/check_handoff.py --level lanecodec --corners $(CORNERS) --timing $(HANDOFF_CHECK) \
   --def $(BUILD)/lanecodec/final.def --partition-liberty '$(BUILD)/lanecodec_chan/lanecodec_chan_{corner}.lib' \
   --sram-liberty $(SRAM_LIBERTY) --closed-layers $(TOP_CLOSED_LAYERS) --supply-layers $(TOP_SUPPLY_LAYERS)
-.PHONY: check-handoff test-handoff-cases
+.PHONY: check-handoff test-handoff-cases test-handoff-fixture
 check-handoff: $(TOP_VIEWS) $(HANDOFF_TIMING) scripts/check_handoff.py
 	$(CHECK_HANDOFF) --views $(TOP_VIEWS_DIR) --json $(HANDOFF_CHECK)/check.json
 
 # the check must fail on damaged views
 test-handoff-cases: $(TOP_VIEWS) $(HANDOFF_TIMING) scripts/check_handoff.py
 	tests/cases/handoff_cases.sh $(BUILD)/cases $(TOP_VIEWS_DIR) $(CHECK_HANDOFF)
+
+# the same check on a small fixture, without a layout: it passes as written,
+# and fails on an arc moved past the tolerance and on a port without rows
+test-handoff-fixture:
+	tests/cases/handoff_fixture.sh $(BUILD)/cases/handoff_fixture
 
 # the top's LEF against release 1.1's pins and outline
 RELEASE_LEF_PINS := tests/reference/lanecodec_lef_pins_1.1.txt
@@ -439,7 +445,7 @@ signoff: layout
 
 .PHONY: ci ci-chan ci-top test-floorplan-cases
 ci: unit function test-retry-limit-cases xcheck random-start scan-shift ci-chan ci-top test-floorplan-cases \
-  test-eco-layout-cases
+  test-eco-layout-cases test-handoff-fixture
 ci-chan: check-place-lanecodec_chan test-check-place-cases check-floorplan-lanecodec_chan equivalence-lanecodec_chan \
   signoff-early-lanecodec_chan
 ci-top: check-place-lanecodec check-floorplan-lanecodec signoff-early-lanecodec

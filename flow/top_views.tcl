@@ -21,13 +21,15 @@ write_spef $::env(SPEF_FILE)
 read_spef $::env(SPEF_FILE)
 
 # timing model
-# The chip's SDC gives the drivers and its own derates, so the model is
-# written without either.
+# The chip's SDC gives the drivers, so the model is written without them.
+# The derates stay on, as in the partition's views: the setup and hold arcs
+# then carry the top's own clock and data paths derated, as the top's
+# sign-off times them, while the delay and insertion arcs come out plain and
+# the chip derates them itself.
 set ::no_port_drivers 1
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-unset_timing_derate
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # macros behind each port's figures

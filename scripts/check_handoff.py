@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 """Checks the top's hand-off views against the routed top.
 
-Timing: for each sampled port, the Liberty's figure at zero slew and zero
+Timing: for every signal port, the Liberty's figure at zero slew and zero
 external load must lie within the tolerance of the same figure from the
-top's own timing at that corner (scripts/handoff_timing.tcl). An input's
-setup figure is its delay to the capturing pin less that clock's arrival
-there plus the setup time, and its hold figure the other way round. An
-output's figures are its early and late arrival from the clock's edge, and
-a clock's the earliest and latest arrival at any of its sinks, with a
-macro's own tree from its Liberty. Every arc of a sampled pin must be met
-on both sides.
+top's own timing at that corner (scripts/handoff_timing.tcl), and the
+Liberty and the top's timing must name the same ports. An input's setup
+figure is its delay to the capturing pin less that clock's arrival there
+plus the setup time, and its hold figure the other way round, both with
+the top's derates, which the views keep inside those arcs. An output's
+figures are its early and late arrival from the clock's edge, and a
+clock's the earliest and latest arrival at any of its sinks, with a
+macro's own tree from its Liberty, both plain as the views' delay arcs
+are. Every arc of a port must be met on both sides.
 
 Layout: every pin of the LEF must have exactly the name, layers and boxes
 of the final DEF's pin, the supply pins those of the DEF's pins and mesh
@@ -269,6 +271,11 @@ def check_timing(args, report):
                 raise CheckError(f"{path}: expected one cell")
             macros[cells[0]] = macro
         top, interfaces = read_timing(os.path.join(args.timing, f"timing_{corner}.tsv"), macros, args.macro_mode)
+        signal_pins = set(library.pins) - set(args.supply_nets)
+        for port in sorted(signal_pins - set(top)):
+            failures.append(f"{corner} {port}: the Liberty has the pin, the top's timing has no row for it")
+        for port in sorted(set(top) - signal_pins):
+            failures.append(f"{corner} {port}: the top's timing has the port, the Liberty has no such pin")
         for port in sorted(top, key=lambda name: (interfaces[name], name)):
             model = liberty_figures(library, port)
             measured = top[port]

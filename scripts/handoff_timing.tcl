@@ -1,5 +1,5 @@
-# The routed top's own timing at a sample of its ports and at every clock
-# sink, at one corner, for scripts/check_handoff.py
+# The routed top's own timing at every port and clock sink, at one corner,
+# for scripts/check_handoff.py
 
 source [file join [file dirname [info script]] .. flow lib.tcl]
 
@@ -9,42 +9,47 @@ read_db $results/final.odb
 set_wire_values
 read_spef $results/final.spef
 
-# The views are written without the chip's drivers, derates and clock
-# uncertainty, so they are left out here too.
+# The views are written without the chip's drivers and clock uncertainty,
+# so they are left out here too. They keep the SDC's derates: their setup
+# and hold arcs carry the top's derated clock and data paths, and their
+# delay and insertion arcs come out plain, for the chip to derate. So the
+# inputs are timed with the derates and the outputs and clock sinks without.
 set ::no_port_drivers 1
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 
-# sample of each interface
-set sample {
-    scheduler {
-        sch_wr0_valid sch_wr1_data[255] sch_wr3_data[0] sch_wrp0_ready sch_wrp2_ready sch_rd1_ready
-        sch_rrq3_ready sch_wr2_ready sch_wrp0_valid sch_wrp3_tag[23] sch_rd0_valid sch_rd3_data[255]
-        sch_rd1_tag[0] sch_rd2_restart sch_rrq1_valid sch_rrq0_len[23]
+# Every port, each in its interface
+proc interface {name} {
+    foreach {pattern interface} {
+        {^scan_(in|out)\[} scan
+        {^phy_tx} phy_tx
+        {^phy_rx(\d)_} phy_rx
+        {^(phy_err|sch_fault)} error
+        {^sch_} scheduler
+    } {
+        if {[regexp $pattern $name -> lane]} { return $interface[expr {$interface eq "phy_rx" ? $lane : ""}] }
     }
-    phy_tx {phy_tx0_en phy_tx1_sym[0] phy_tx2_sym[335] phy_tx3_sym[168]}
-    phy_rx0 {phy_rx0_valid phy_rx0_sym[0] phy_rx0_sym[335]}
-    phy_rx1 {phy_rx1_valid phy_rx1_sym[1] phy_rx1_sym[200]}
-    phy_rx2 {phy_rx2_valid phy_rx2_sym[42] phy_rx2_sym[334]}
-    phy_rx3 {phy_rx3_valid phy_rx3_sym[3] phy_rx3_sym[167]}
-    error {phy_err0 phy_err1 phy_err2 phy_err3 sch_fault0 sch_fault3}
-    config {sch_wr0_tag[23] sch_wr1_tag[8] dfi_rst_n rx_rst2_n test_mode scan_en}
-    scan {scan_in[0] scan_in[15] scan_out[0] scan_out[15]}
-    clocks {dfi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 scan_clk}
+    return config
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} { lappend clock_ports [get_full_name $source] }
+    }
+}
+# every signal port; the supply ports are the abstract's, not the model's
+set block [ord::get_db_block]
+set sample {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[[$block findBTerm $name] getSigType] in {POWER GROUND}} continue
+    dict lappend sample [expr {$name in $clock_ports ? "clocks" : [interface $name]}] $name
 }
 
 # A model's output tables start at the pin's own load.
-dict for {interface ports} $sample {
-    foreach name $ports {
-        set port [get_ports $name]
-        if {[get_property $port direction] eq "output"} { set_load 0 $port }
-    }
-}
-
-set output [open $::env(OUTPUT) w]
+set_load 0 [all_outputs]
 
 # A clock by the port that it is defined on, as the views name it
 proc clock_pin {clock} {
@@ -81,32 +86,13 @@ foreach instance [get_cells *] {
     }
 }
 
+# Rows of each port, written in the sample's order at the end
+set rows {}
+
+# Inputs, with the derates
 dict for {interface ports} $sample {
     foreach name $ports {
         set port [get_ports $name]
-        set found 0
-
-        # clock sinks: the registers and every macro clock pin
-        foreach clock [get_property $port clocks] {
-            set source [clock_pin $clock]
-            set clock [get_name $clock]
-            set sinks [all_registers -clock $clock -clock_pins]
-            foreach pin $macro_clock_pins {
-                if {$clock in [lmap other [get_property $pin clocks] { get_name $other }] && $pin ni $sinks} { lappend sinks $pin }
-            }
-            foreach pin $sinks {
-                set master [get_property [get_property $pin instance] ref_name]
-                set kind [expr {$master in $macros ? "macro" : "register"}]
-                set arrivals [sink_arrivals $clock $pin]
-                foreach edge {rise fall} {
-                    if {![dict exists $arrivals $edge]} continue
-                    lassign [dict get $arrivals $edge] early late
-                    puts $output [join [list $interface $name sink $edge $source $early $late [get_full_name $pin] $kind $master \
-                        [get_property $pin slew_min_$edge] [get_property $pin slew_max_$edge]] \t]
-                    incr found
-                }
-            }
-        }
 
         # setup and hold of an input: its arrival at the capturing pin less
         # its own, and the required time of that check, in each clock's
@@ -132,11 +118,39 @@ dict for {interface ports} $sample {
                         set clock [get_property $end endpoint_clock]
                         set start [lindex [get_property $end points] 0]
                         set period [expr {$clock eq "NULL" || $clock eq "" ? 0 : [get_property $clock period]}]
-                        puts $output [join [list $interface $name $kind $edge [clock_pin $clock] [get_property $end arrival] \
+                        dict lappend rows $name [join [list $interface $name $kind $edge [clock_pin $clock] [get_property $end arrival] \
                             [get_property $start arrival] [get_property $end required] $period \
                             [get_full_name [get_property $end endpoint]]] \t]
-                        incr found
                     }
+                }
+            }
+        }
+    }
+}
+
+# Outputs and clock sinks, without them
+unset_timing_derate
+dict for {interface ports} $sample {
+    foreach name $ports {
+        set port [get_ports $name]
+
+        # clock sinks: the registers and every macro clock pin
+        foreach clock [get_property $port clocks] {
+            set source [clock_pin $clock]
+            set clock [get_name $clock]
+            set sinks [all_registers -clock $clock -clock_pins]
+            foreach pin $macro_clock_pins {
+                if {$clock in [lmap other [get_property $pin clocks] { get_name $other }] && $pin ni $sinks} { lappend sinks $pin }
+            }
+            foreach pin $sinks {
+                set master [get_property [get_property $pin instance] ref_name]
+                set kind [expr {$master in $macros ? "macro" : "register"}]
+                set arrivals [sink_arrivals $clock $pin]
+                foreach edge {rise fall} {
+                    if {![dict exists $arrivals $edge]} continue
+                    lassign [dict get $arrivals $edge] early late
+                    dict lappend rows $name [join [list $interface $name sink $edge $source $early $late [get_full_name $pin] $kind $master \
+                        [get_property $pin slew_min_$edge] [get_property $pin slew_max_$edge]] \t]
                 }
             }
         }
@@ -151,14 +165,22 @@ dict for {interface ports} $sample {
             if {[llength $clocks] > 1} { error "$name is launched by more than one clock: $clocks" }
             if {[llength $clocks]} {
                 foreach edge {rise fall} {
-                    puts $output [join [list $interface $name output $edge [lindex $clocks 0] \
+                    dict lappend rows $name [join [list $interface $name output $edge [lindex $clocks 0] \
                         [get_property $port arrival_min_$edge] [get_property $port arrival_max_$edge]] \t]
-                    incr found
                 }
             }
         }
+    }
+}
 
-        if {!$found} { puts $output [join [list $interface $name none] \t] }
+set output [open $::env(OUTPUT) w]
+dict for {interface ports} $sample {
+    foreach name $ports {
+        if {[dict exists $rows $name]} {
+            foreach row [dict get $rows $name] { puts $output $row }
+        } else {
+            puts $output [join [list $interface $name none] \t]
+        }
     }
 }
 close $output

@@ -183,7 +183,9 @@ def main():
                  + " Their pin groups are marked too.")
     paragraphs = [
         "test_mode and scan_en at 0, clocks propagated through the routed trees, the top's own extraction, "
-        "and neither the chip's drivers, the derates nor clock uncertainty, which the chip's constraints add.",
+        "and neither the chip's drivers nor clock uncertainty, which the chip's constraints add. The derates "
+        "of the top's constraints are inside the setup and hold arcs, which the chip takes as they stand; "
+        "the delay and insertion arcs are plain, for the chip to derate.",
         f"Arcs: {kinds['setup_rising']} setup and {kinds['hold_rising']} hold checks on inputs against dfi_clk "
         "or the channel's rx_clk, clock to output from dfi_clk (the group with sdf_cond holds the early times, "
         "the other the late ones), and the insertion of each clock (min and max clock tree path).",

@@ -2,6 +2,7 @@
 # Each handoff_* case damages a copy of the top's views as its edit.txt says
 # (tests/cases/edit_views.py), and the check must then fail and print its
 # expected.txt.
+# HANDOFF_CASE_DIR names another folder of cases (the fixture's).
 # Usage: handoff_cases.sh WORK_DIR VIEWS_DIR CHECK_COMMAND...
 set -u
 
@@ -12,7 +13,7 @@ shift 2
 
 passed=0
 failed=0
-for case in "$here"/handoff_*/; do
+for case in "${HANDOFF_CASE_DIR:-$here}"/handoff_*/; do
     name=$(basename "$case")
     copy=$work/$name
     rm -rf "$copy" && mkdir -p "$copy"
