@@ -86,7 +86,7 @@ mkdir -p $(MEASURE); $(2) > $(MEASURE)/$(1).txt; status=$$?; cat $(MEASURE)/$(1)
 endef
 
 .PHONY: flat-timing clock-tree flat-timing-report clock-tree-report cell-shares channels phy-wires cell-counts measure boundary-hold clock-path \
-  test-measure-cases test-phy-wires-cases test-boundary-hold-cases port-cones port-cones-netlist test-port-cones-cases
+  test-measure-cases test-phy-wires-cases test-boundary-hold-cases port-cones port-cones-netlist test-port-cones-cases adder-model-probe
 
 # a report on the records in FOLDER, without new sessions
 # $(call flat_timing_report,FOLDER)
@@ -186,6 +186,14 @@ port-cones-netlist:
 test-port-cones-cases:
 	MEASURE_CASES='measure_port_cones_*' tests/cases/measure_cases.sh $(MEASURE)/cases
 ci: test-port-cones-cases
+
+# The timing-model writer against the timer on that one-adder netlist: the
+# table behind the port-cone check (Design review, R31-7)
+adder-model-probe:
+	@mkdir -p $(MEASURE)/logs; $(call layout,scripts/adder_model_probe.tcl,$(MEASURE)/logs/adder_model_probe.log,\
+	  NETLIST=$(abspath tests/cases/measure_port_cones_adder/netlist.v) OUTPUT_DIR=$(abspath $(MEASURE))/adder_model_probe \
+	  THREADS=$(PORT_CONES_THREADS))
+	@$(call measure_report,adder_model_probe,$(PYTHON) scripts/adder_model_probe.py $(MEASURE)/adder_model_probe)
 
 # The worst flat hold paths into the partitions at FF, each beside the
 # figure of the top's and the partition's own sign-off, once both have run
