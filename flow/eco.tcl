@@ -8,6 +8,8 @@ array set pl [array get place_settings]
 array set ct [array get cts_settings]
 array set rt [array get route_settings]
 if {![info exists rt(eco_repair_design)]} { set rt(eco_repair_design) 0 }
+if {![info exists rt(eco_move_hold_cells)]} { set rt(eco_move_hold_cells) 0 }
+if {![info exists rt(eco_hold_options)]} { set rt(eco_hold_options) {} }
 set_dont_use $pl(dont_use)
 set_routing_layers -signal $pl(signal_layers) -clock $pl(clock_layers)
 set_global_routing_layer_adjustment $pl(signal_layers) $rt(adjustment)
@@ -64,7 +66,7 @@ while {(($round == 0 && $rt(eco_repair_design)) || [failing $rt(eco_setup_margin
     if {$rt(eco_repair_design)} { repair_design {*}[tool_options design_repair] }
     repair_timing -setup -setup_margin $rt(eco_setup_margin)
     unset_dont_use $ct(hold_cells)
-    repair_timing -hold -hold_margin $rt(eco_hold_margin)
+    repair_timing -hold -hold_margin $rt(eco_hold_margin) {*}$rt(eco_hold_options)
     set_dont_use $ct(hold_cells)
     detailed_placement
 
@@ -96,6 +98,63 @@ while {(($round == 0 && $rt(eco_repair_design)) || [failing $rt(eco_setup_margin
     puts "eco $round: [llength $slow] hold buffers over the slew limit"
 }
 
+# Delay cells that sit where a setup path and the hold paths that needed
+# them share a net: each one on a path under the setup margin comes out, and
+# a cell of its kind goes in front of each endpoint behind it that then
+# misses the hold margin, where the settings ask for it. A move stands only
+# if every such endpoint then meets the hold margin and keeps the setup
+# margin, and every path through the cell's old place meets hold. Hold repair
+# treats a net's loads as they stand, so a cell put in before setup repair
+# built a buffer tree behind it lands on the trunk of that tree.
+# Returns the nets of the cells taken out, whose wires must be laid again.
+proc move_hold_cells {setup_margin hold_margin cells most} {
+    set block [ord::get_db_block]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^hold\d+$} $name] || [$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {![llength [lmap pattern $cells { expr {[string match $pattern $master] ? 1 : [continue]} }]]} continue
+        set slack [get_property [get_pins $name/Y] slack_max]
+        if {[string is double -strict $slack] && $slack < $setup_margin} { lappend candidates [list $slack $name $master] }
+    }
+    set nets {}
+    set moved 0
+    foreach item [lsort -real -index 0 $candidates] {
+        lassign $item - name master
+        set ends [lmap pin [get_fanout -from [get_pins $name/Y] -endpoints_only] {
+            expr {[get_property $pin is_port] ? [continue] : $pin}
+        }]
+        set names [list [get_full_name [get_nets -of_objects [get_pins $name/A]]] [get_full_name [get_nets -of_objects [get_pins $name/Y]]]]
+        begin_trial
+        remove_buffers [get_cells $name]
+        set net [lindex [lmap net_name $names { expr {[llength [get_nets -quiet $net_name]] ? $net_name : [continue]} }] 0]
+        set needs [lmap pin $ends { expr {[get_property $pin slack_min] < $hold_margin ? $pin : [continue]} }]
+        set ok [expr {[llength $needs] <= $most}]
+        foreach pin [expr {$ok ? $needs : {}}] {
+            set cell_name ${name}_moved_[incr ::moved_hold_cells]
+            insert_buffer -buffer_cell $master -load_pins $pin -buffer_name $cell_name -net_name ${cell_name}_net
+        }
+        foreach pin [expr {$ok ? $needs : {}}] {
+            if {[get_property $pin slack_min] < $hold_margin || [get_property $pin slack_max] < $setup_margin} { set ok 0 }
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+            if {[get_property $pin slack_min] < $hold_margin} { set ok 0 }
+        }
+        if {!$ok} {
+            end_trial -undo
+            continue
+        }
+        end_trial -keep
+        incr moved
+        lappend nets $net
+        puts "eco: $name ($master) moved in front of [llength $needs] endpoints"
+    }
+    puts "eco: [llength $candidates] delay cells under $setup_margin ps of setup, $moved moved"
+    return $nets
+}
+set ::moved_hold_cells 0
+
 # The registers that the non-clock inputs matching a pattern reach first:
 # their data, scan and enable pins, without the clock gates and macros
 proc input_registers {pattern} {
@@ -123,10 +182,15 @@ proc input_registers {pattern} {
 if {[info exists rt(eco_hold_pins)]} {
     set before [lmap inst [$block getInsts] { $inst getName }]
     global_route -start_incremental
+    set moved_nets {}
+    if {$rt(eco_move_hold_cells)} {
+        set moved_nets [move_hold_cells $rt(eco_setup_margin) $rt(eco_hold_margin) $ct(hold_cells) $rt(eco_move_most)]
+    }
     set added {}
     set named {}
     foreach {pattern margin cell} $rt(eco_hold_pins) {
         set count 0
+        set kept_out 0
         if {[string match inputs:* $pattern]} {
             set pins [input_registers [string range $pattern 7 end]]
         } else {
@@ -138,14 +202,26 @@ if {[info exists rt(eco_hold_pins)]} {
             dict set named $full 1
             set slack [get_property $pin slack_min]
             if {![string is double -strict $slack] || $slack >= $margin} continue
+            # A cell that would take the pin under the setup margin stays out.
             set name hold_port_[string map {/ _ . _ [ _ ] _ $ _} $full]
+            begin_trial
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+            if {[get_property $pin slack_max] < $rt(eco_setup_margin)} {
+                end_trial -undo
+                incr kept_out
+                continue
+            }
+            end_trial -keep
             incr count
         }
-        lappend added "$count before $pattern under $margin ps"
+        lappend added "$count before $pattern under $margin ps ($kept_out kept out for setup)"
     }
     detailed_placement
     set touched {}
+    foreach name $moved_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
     foreach inst [$block getInsts] {
         if {[$inst getName] in $before} continue
         foreach iterm [$inst getITerms] {

@@ -57,6 +57,7 @@ NAMED = [
     (r"\w+_port_buffer\d*", "port_buffer"),
     (r"hold\d+_drive", "repair_hold_drive"),
     (r"hold\d+", "hold"),
+    (r"hold\d+_moved_\d+", "hold"),
     (r"hold_port_\S+", "hold"),
     (r"rebuffer\d+", "repair_rebuffer"),
     (r"split\d+", "repair_split"),

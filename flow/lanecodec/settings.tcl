@@ -184,6 +184,7 @@ array set cts_settings {
     ndr half
     setup_margin 0
     hold_margin 5
+    hold_options -hold_missed_only
     early_buffer BUFx4_ASAP7_75t_L
     hold_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 }
@@ -227,19 +228,16 @@ set cts_settings(root_way_pitch) 120
 
 # routing
 # The ECO's margins cover what the flow reads better than sign-off (the
-# record Flow timing against sign-off, sections Release 3.0 and Release
-# 3.1), so that sign-off keeps the 10 ps of setup and 5 ps of hold that its
-# goals ask for. Setup: up to 6.2 ps on the scheduler's ports, 18 ps. Hold
-# on register paths differs by at most 3 ps and keeps 5 ps here; a margin
-# of 10 ps on every path put four delay cells on each of channel 2's phy_tx
-# outputs and cost 20 ps of setup there. With the port budgets taken at
-# each corner, the inputs differ by up to 4.8 ps at FF, where their hold
-# binds, so the PHY inputs into rx_cap and the scheduler's write data and
-# tag still under 10 ps of flow hold get a delay cell. Every other register
-# that an input reaches first (inputs:*) gets one under 11 ps, since the
-# other ports differ by up to 5.6 ps at FF. Release 3.1's top kept 6.6 ps of
-# hold, 1.6 over its goal, at u_wr_in3.in_lane_offset, which takes write
-# data but lay outside the groups' names.
+# record Flow timing against sign-off, sections Release 3.0 to 3.2), so that
+# sign-off keeps the 10 ps of setup and 5 ps of hold that its goals ask for.
+# Setup: up to 6.2 ps on the scheduler's ports, 18 ps. Hold repair pads only
+# the ends that miss its margin (-hold_missed_only), in the tree's repair
+# too: by default it also padded ends that met the margin, 2,291 cells in
+# one round at the routed top of release 3.2's first run, many of them on
+# the scheduler's setup paths, while the worst hold did not move. The ECO's
+# hold margin is 10 ps, the goal's 5 ps and up to 5 ps that the flow reads
+# better at FF. A delay cell left on the trunk of a path under the setup
+# margin goes in front of the endpoints behind it that need it, at most 10.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
@@ -247,9 +245,12 @@ array set route_settings {
     cleanup_rounds 2
     eco_rounds 4
     eco_setup_margin 18
-    eco_hold_margin 5
+    eco_hold_margin 10
+    eco_hold_options -hold_missed_only
     eco_slew_buffer BUFx2_ASAP7_75t_R
     eco_repair_design 1
+    eco_move_hold_cells 1
+    eco_move_most 10
     repair 0
 }
 set route_settings(eco_hold_pins) {
