@@ -4,19 +4,19 @@ lanecodec,bench_rd_latency_cycles,11
 lanecodec,bench_sustained_end_ns,2446
 lanecodec,bench_sustained_start_ns,1446
 lanecodec,bench_wr_latency_cycles,5
-lanecodec,cell_area_um2,6842.13
+lanecodec,cell_area_um2,6672.45
 lanecodec,core_area_um2,44319.1
 lanecodec,die_area_um2,44911.9
 lanecodec,excepted_endpoints,454
 lanecodec,exceptions,14
-lanecodec,hold_slack_ns,0.006584
+lanecodec,hold_slack_ns,0.006374
 lanecodec,max_delays_ns,1
 lanecodec,period_ns,1
-lanecodec,power_mw,119.917
-lanecodec,setup_slack_ns,0.015418
-lanecodec,synth_cells,23914
+lanecodec,power_mw,119.257
+lanecodec,setup_slack_ns,0.015613
+lanecodec,synth_cells,24026
 lanecodec,timed_endpoints,54170
-lanecodec,wire_length_um,509736
+lanecodec,wire_length_um,515184
 lanecodec_chan,bench_bursts_per_kcycle,1000
 lanecodec_chan,bench_rd_latency_cycles,11
 lanecodec_chan,bench_sustained_end_ns,2446
