@@ -433,8 +433,8 @@ that answers them (the record Release 3.1 closure).
    * - R31-5
      - The top's hand-off views are written without derates, as the partition's were, so a chip that reads them misses about 5% of the top's own clock and data paths in the setup and hold arcs at its inputs.
      - moderate
-     - Open: the integration notes tell the chip team to derate those arcs or time the top flat; the views and their check are unchanged in release 3.1.
-     - The integration notes, section Changes in release 3.1.
+     - Fixed in release 3.2: the top's views keep the derates, so their setup and hold arcs carry the top's derated clock and data paths, and their delay and insertion arcs stay plain for the chip to derate; ``make check-handoff`` times the inputs with the derates and the outputs and clock sinks without.
+     - ``make check-handoff`` of release 3.2's release run (2454cbb): 63,603 figures at SS, TT and FF within 1.26 ps; the integration notes, section Changes in release 3.2.
    * - R31-6
      - ``flow/functional_eco.tcl`` took every new cell's output as pin Y, so an ECO that adds a full adder stopped.
      - minor
@@ -443,5 +443,49 @@ that answers them (the record Release 3.1 closure).
    * - R31-7
      - Release 3.1's release run found that the top's hand-off view asks 4.7 ps less hold of ``sch_rd1_ready`` at TT and FF than the routed top needs, on a path through a full adder's internal arc from CON to SN.
      - moderate
-     - Open: the layout tool's model writer times that arc differently from its timer, by the same amount at every slew. Three attempts left it (the record Release 3.1 closure, section The hand-off view's hold arc), and the integration notes tell the chip to keep 5 ps more hold on that input.
-     - ``make check-handoff`` of the release run (fails, listed in ``signoff/pending``).
+     - Fixed at the cause in release 3.2: the timing-model writer does not credit a path through a cell's arc from one output to another, and took the slower direct arc from B to SN (the record Release 3.2 closure, section The view's hold arc: cause). The top is synthesized and laid out without full adders; the partition has none in its port cones. The integration notes no longer ask for 5 ps more hold on ``sch_rd1_ready``.
+     - ``make check-handoff`` and ``make port-cones`` of release 3.2's release run (2454cbb), both passing; ``make adder-model-probe``; the CI cases ``measure_port_cones_adder`` and ``make test-handoff-fixture``.
+
+Release 3.2 review
+------------------
+
+Release 3.1's miss of ``make check-handoff`` and its closure record were read
+again at 162493f, with the check run on every port of release 3.1's routed
+top and the routed ECO's logs of release 3.2's first runs. The rows below are
+what that reading found. Release 3.2 answers them (the record Release 3.2
+closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R32-1
+     - ``make check-handoff`` compared a sample of about 60 ports; release 3.1's miss showed only because its port was in the sample, and a second one (``sch_rrq2_ready``, setup at SS, 2.4 ps) was not.
+     - serious
+     - Fixed: every signal port is compared at SS, TT and FF, and the check fails where the view and the top's timing name different ports.
+     - ``make check-handoff`` of the release run; ``make test-handoff-fixture`` (CI) fails on an arc moved 5 ps and on a port without rows.
+   * - R32-2
+     - A cell with an arc from one output to another in a port's cone makes the view wrong, and nothing listed such cells at either level.
+     - moderate
+     - Fixed: ``make port-cones`` (in ``make measure``) lists them for both final levels and fails on any; the top has none, the partition none in its port cones.
+     - ``make port-cones`` of the release run; the CI case ``measure_port_cones_adder``; on release 3.1's top it fails with 8 adders.
+   * - R32-3
+     - By default hold repair also pads ends that already meet its margin: 2,291 cells in one round of the ECO on release 3.2's first routed top, with the worst hold unchanged, many on the scheduler's setup paths, which the ECO could then not bring over 11 ps.
+     - serious
+     - Fixed: both of the top's hold repairs pad only the ends that miss (``-hold_missed_only``), with the ECO's hold margin at 10 ps for the goal's 5 ps and the flow's optimism at FF.
+     - Sign-off of the release run (setup +15.6 ps, hold +6.4 ps, goals 6 of 6); ``make correlation`` of the release run (the record Flow timing against sign-off, section Release 3.2).
+   * - R32-4
+     - A delay cell put in by hold repair behind a port buffer fed both 9 registers that needed it and the tag SRAM's ``ce_in``, whose setup it took to +9.4 ps in sign-off.
+     - moderate
+     - Fixed: the routed ECO moves a delay cell on a path under the setup margin in front of the endpoints behind it that need it (at most 10), where they then meet both margins.
+     - The routed ECO's log of the release run (one cell moved in front of 9 registers) and its sign-off.
+   * - R32-5
+     - ``u_wr_in3.in_lane_offset`` held the top's worst hold in release 3.1, 1.6 ps over the goal: it takes write data but lay outside the delay-cell groups, which were named by register.
+     - moderate
+     - Fixed: the groups may be named by input port, and every register that a non-clock input reaches first takes a delay cell under 11 ps of flow hold unless setup forbids it.
+     - The routed ECO's log of the release run (3 cells, 1 kept out for setup); the group differences in the record Flow timing against sign-off, section Release 3.2 (at most 4.8 ps at FF).

@@ -564,7 +564,9 @@ view                              contents
                                   mesh, 24 M9 and 5 M8 stripes a net, 1.6 um wide at a
                                   20 um pitch
 ``lanecodec_{ss,tt,ff}.lib``      functional mode, one session a corner, trees built,
-                                  no port drivers, derates or uncertainty
+                                  no port drivers or uncertainty; from release 3.2
+                                  the top's derates inside the setup and hold arcs,
+                                  the delay and insertion arcs plain
 ``lanecodec_{ss,tt,ff}.spef``     the flow's extraction at each corner (one rules file,
                                   so the three differ only in rounding)
 ``lanecodec.func.sdc``,           the top's constraints of each mode, clocks propagated
@@ -596,6 +598,9 @@ clock               SS (ps)          TT (ps)          FF (ps)
 ``make check-handoff`` compares 199 port figures a corner with the top's own
 timing (largest difference 1.56 ps, at ``scan_out[15]`` at TT, against 2 ps or
 2%), and every LEF pin with the final DEF by name, layer and box (5,315 pins).
+From release 3.2 it compares every signal port, 63,603 figures over SS, TT
+and FF (largest difference 1.26 ps, at ``scan_out`` at SS), with the
+inputs' checks timed with the top's derates.
 It uses the same timer and views as the models, so it shows that the models
 reproduce the top, not that the abstracts are exact. Routing the chip to the
 pins was not tried.
@@ -813,3 +818,36 @@ pin order. For the chip it changes the following.
 * The view asks 4.7 ps less hold of ``sch_rd1_ready`` at TT and FF than the
   routed top needs (``make check-handoff`` fails on it). A chip should keep
   5 ps more hold on that input than the view gives.
+
+Changes in release 3.2
+----------------------
+
+Release 3.2 is release 3.0's RTL again, in the same outline, pins and pin
+order, with the top laid out anew. For the chip it changes the following.
+
+* The top's Liberty views keep the top's derates: their setup and hold arcs
+  carry the top's own clock and data paths with the 5% derates of its
+  constraints (the SRAMs' 10%), as the top's sign-off times them, so the
+  chip takes those arcs as they stand. The delay arcs (clock to output) and
+  the clock insertion arcs stay plain, and the chip derates them as its own
+  cells. Each view's header says so. A chip that followed release 3.1's
+  advice to derate the check arcs itself must stop doing so.
+* The views agree with the routed top's own timing at every signal port at
+  SS, TT and FF, within 2 ps or 2% (``make check-handoff``: 63,603 figures,
+  largest difference 1.26 ps). Release 3.1's advice to keep 5 ps more hold on
+  ``sch_rd1_ready`` than its view gives no longer holds: that miss came from
+  full adders in the input's cone, whose arc from one output to the other
+  the view's writer did not time as the top's timer does, and the top now
+  has no full adders.
+* The partition's layout, LEF, GDS and timing views are release 3.1's byte
+  for byte, its layout release 2.1's.
+* The top's LEF is release 2.0's byte for byte (``make check-lef-release``).
+  Its layout is new, since synthesis builds the read paths' ``fifo_count``
+  sums from plain gates: 43,757 placed cells against 45,851, 4,773 of them
+  hold cells against 6,855.
+* The top's sign-off reads +15.6 ps of setup and +6.4 ps of hold (release
+  3.1: +15.4 and +6.6 ps), its power at TT is 119.26 mW (119.92 mW) and its
+  static drop 1.40%. The dfi_clk tree reaches 428.9 to 476.5 ps in func and
+  489.6 to 537.2 ps in shift at SS, and rx_clk at most 310.9 ps.
+* The port loads in the views are those of the new layout; the port buffers
+  are the same cells as in release 3.1.

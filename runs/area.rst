@@ -244,3 +244,44 @@ all the hold cells rose by 105 (6,750 to 6,855; 7.2% of cell area against
 slightly smaller tree. The top's total power at TT, partitions and SRAMs
 included, is 119.92 mW against 120.06 mW, and its routed wire 509,736 um
 against 513,615 um.
+
+Release 3.2
+-----------
+
+The same record on the build of release 3.2's release run (``make signoff``
+from a clean checkout of 2454cbb), beside release 3.1's from the table
+above. The synthesized netlist has 24,026 cells besides the blocks (23,914
+in release 3.1): the top has no full adder, and the ``fifo_count`` sums of
+the four read paths are built from plain gates (cell area at synthesis
+22,815.2 um2 against 22,807.1 um2).
+
+================================ =========== =========== ========= ========= ========= =========
+kind                             cells 3.1   cells 3.2   um2 3.1   um2 3.2   mW 3.1    mW 3.2
+================================ =========== =========== ========= ========= ========= =========
+logic (synthesized, resized)     13,171      13,490      1,062.6   1,093.7   3.83      3.92
+scan flops and lockup latches    10,261      10,261      3,736.2   3,736.1   12.15     12.16
+port buffers                     5,307       5,307       396.3     396.3     3.00      3.02
+repair buffers and rebuilt logic 8,434       8,095       912.2     833.3     7.28      6.86
+hold cells, PHY inputs           2,045       1,965       148.2     156.1     0.37      0.38
+hold cells, SRAM inputs          1           1           0.1       0.1       0.00      0.00
+hold cells, scan                 127         40          7.5       2.3       0.01      0.00
+hold cells, partition inputs     367         697         29.7      47.5      0.08      0.15
+hold cells, other endpoints      4,315       2,070       306.0     167.6     0.81      0.44
+clock tree                       758         766         135.6     131.5     4.77      4.73
+spares                           1,065       1,065       107.7     107.7     0.00      0.00
+placed cells                     45,851      43,757      6,842.1   6,672.4   32.33     31.66
+================================ =========== =========== ========= ========= ========= =========
+
+Hold repair now pads only the ends that miss its margin, at the tree and in
+the routed ECO, where it also padded ends that met it. The hold cells fell
+by 2,082 (6,855 to 4,773; 5.6% of cell area against 7.2%, under the 10%
+limit), nearly all at endpoints outside the input groups (2,245 fewer),
+while the inputs into the partitions took 330 more; the ECO's hold margin
+is 10 ps where it was 5, which may account for them, but that shift was not
+traced cell by cell. The PHY inputs took 80 fewer, and the port delay-cell groups 3 cells in all
+(the record Release 3.2 closure). Setup repair then needed 339 buffers and
+rebuilt cells fewer. In all the top's placed cells fell by 2,094 and their
+area by 2.5%. The top's total power at TT, partitions and SRAMs included, is
+119.26 mW against 119.92 mW, its routed wire 515,184 um against 509,736 um,
+and its sign-off margins +15.6 ps of setup and +6.4 ps of hold against
++15.4 and +6.6 ps.

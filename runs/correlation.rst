@@ -533,3 +533,53 @@ largest setup difference at 5.1 ps.
 The extraction covers 51,033 common nets at the top, with 86.72 against
 80.87 pF of capacitance and 29.88 against 43.95 pF of coupling, the same
 proportions as in release 3.0.
+
+Release 3.2
+-----------
+
+``make correlation`` timed both final layouts of release 3.2's release run
+(``make signoff`` from a clean checkout of 2454cbb) against that run's own
+sign-off records. The partition is release 2.1's layout and reads as in
+release 3.1. The top is new: no full adders, and hold repair pads only the
+ends that miss its margin (the record Release 3.2 closure). Largest
+difference is flow minus sign-off among the compared endpoints, in ps:
+
+=============== ========= ===== ======== ========= ======== ========================================
+level           scene     check flow     sign-off  largest  endpoint of the largest
+=============== ========= ===== ======== ========= ======== ========================================
+lanecodec       func SS   setup +19.2    +15.6     +4.8     ``u_wr_in1.in_lane_offset`` D
+lanecodec       shift SS  setup +159.4   +156.8    +7.7     ``u_rx_cap2.rx_sym[106]`` SI
+lanecodec       func TT   setup +131.9   +130.0    +2.5     ``u_replay3.u_tag_ram.u_ram`` ce_in
+lanecodec       shift TT  setup +381.3   +379.1    +5.2     ``u_rx_cap2.rx_sym[106]`` SI
+lanecodec       func SS   hold  +21.1    +21.4     +0.7     ``u_rx_cap1.rx_sym[208]`` D
+lanecodec       shift SS  hold  +25.0    +21.2     +4.3     ``u_wr_in2.in_data[226]`` D
+lanecodec       func TT   hold  +17.0    +16.6     +0.9     ``u_cfg_dec1.cfg_lane_offset[31]`` SI
+lanecodec       shift TT  hold  +16.3    +15.1     +3.9     ``u_wr_in2.in_data[248]`` D
+lanecodec       func FF   hold  +10.2    +9.6      +2.7     ``u_rd_out0.g_fifo[0].slot_data[248]`` SI
+lanecodec       shift FF  hold  +8.7     +6.4      +3.1     ``u_rx_cap0.rx_sym[311]`` D
+=============== ========= ===== ======== ========= ======== ========================================
+
+The partition's rows are release 3.1's to the digit. The flow's setup
+margin of 18 ps covers the largest setup difference in func (4.8 ps), and
+the shift difference of 7.7 ps lies on a scan input that keeps 156 ps. The
+flow's own final figures differ from those above by a fresh extraction in
+the correlation session (the routed ECO read +18.0 ps of setup at func SS).
+Over every endpoint of an input group, the largest difference in hold is
+(by start port, from the same short script as in release 3.1, not a target):
+
+========= ========== ========== ========= ===========
+scene     PHY inputs write data write tag other ports
+========= ========== ========== ========= ===========
+func SS   +6.8       +10.0      +7.6      +7.1
+func TT   +5.1       +6.4       +4.3      +4.4
+func FF   +3.5       +4.8       +2.6      +2.7
+shift SS  +11.4      +9.3       +6.9      +8.4
+shift TT  +6.6       +5.7       +3.7      +5.5
+shift FF  +4.4       +4.0       +1.8      +3.6
+========= ========== ========== ========= ===========
+
+At FF, where hold binds, every group stays within 4.8 ps, and the other
+ports, which now take delay cells under 11 ps, within 2.7 ps (5.6 ps in
+release 3.1's first run). The extraction covers 48,903 common nets at the
+top, with 87.57 against 81.68 pF of capacitance and 30.11 against 44.36 pF
+of coupling.
