@@ -16,8 +16,7 @@ release commit   what it is
 2.0     8bff4c3  a full-layer respin with spare cells at both levels and
                  ECO 1 in the RTL
 2.1     340e9f9  release 2.0 with ECO 2 (a RETRY_LIMIT of 0 turns the limit
-                 off), a metal-only ECO on release 2.0's spares; the last
-                 signed-off release
+                 off), a metal-only ECO on release 2.0's spares
 3.0     541940b  a full-layer respin with ECO 2 and the RETRY_LIMIT offer in
                  the RTL, spares in the strip under the top's row, and the
                  top's margins at +15.5 ps of setup and +8.5 ps of hold;
@@ -26,6 +25,9 @@ release commit   what it is
 3.1     afb9a67  release 3.0's closure run: the shift tree, flat hold and
                  port budgets fixed at their cause; not signed off: its
                  ``make signoff`` missed the hand-off view check
+3.2     9f42a58  release 3.0's RTL with a top without full adders, whose
+                 views keep the derates and pass the check at every port;
+                 the last signed-off release
 ======= ======== ==========================================================
 
 The sections below give each release's rebuild command.
@@ -147,6 +149,29 @@ and ``release31-top.txt``. To rebuild it, check out
 afb9a67 and run ``make signoff THREADS=14``, then ``signoff run --release``
 on both configurations.
 
+Release 3.2
+-----------
+
+Release 3.2 keeps release 3.0's RTL, outline, pins and partition layout. The
+top is synthesized and laid out without full adders, whose arc from one
+output to the other the timing-model writer does not credit, its views keep
+the derates, ``make check-handoff`` compares every signal port, and the
+top's hold repair pads only the ends that miss its margin (the record
+Release 3.2 closure). From a clean checkout of 2454cbb, with ``build/``
+empty, ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` built both levels
+to GDS and exited 0 in 36 minutes: SIGNOFF PASS on the partition (27 checks)
+and the top (29 checks, the margin goals among them), and every project
+measurement passed, ``make check-handoff`` on all 63,603 figures among them.
+``signoff/pending`` is empty. The partition's DEF, LEF, netlist and timing
+views came out byte for byte release 3.1's, which are release 2.1's, and the
+top's LEF byte for byte release 2.0's. Commit 9f42a58 adds the figures that
+the run recorded in ``signoff.csv``, and ``signoff run --release`` then ran
+at 9f42a58 on both configurations (SIGNOFF PASS, 28 checks on the
+partition and 30 on the top). Excerpts: ``release32-chan.txt`` and
+``release32-top.txt``. To rebuild it, check out
+9f42a58 and run ``make signoff THREADS=14``, then ``signoff run --release``
+on both configurations.
+
 Recorded figures
 ----------------
 
@@ -159,10 +184,10 @@ it, and this table names the run behind each configuration's rows:
 ================== ==================================================== ===========
 rows               run                                                  recorded at
 ================== ==================================================== ===========
-``lanecodec_chan`` release run of release 3.1, ``make signoff`` from a  afb9a67
-                   clean checkout of 98c6ccc (the same figures as
+``lanecodec_chan`` release run of release 3.2, ``make signoff`` from a  9f42a58
+                   clean checkout of 2454cbb (the same figures as
                    release 2.1's run of 0ccc69b)
-``lanecodec``      the same run, release 3.1's top                      afb9a67
+``lanecodec``      the same run, release 3.2's top                      9f42a58
 ================== ==================================================== ===========
 
 Release 1.1's rows for the ECO'd top (``lanecodec_eco1``) are kept at

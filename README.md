@@ -20,56 +20,62 @@ The specification is in the [plan](doc/plan.rst) and the
 [runs/](runs). [Releases](runs/releases.rst) gives every release with its
 commit and how to rebuild it.
 
-## Release 3.1
+## Release 3.2
 
-Release 3.1 is commit afb9a67, the closure run of release 3.0: the same RTL,
-outline, pins and partition layout, with the two measurements that release
-3.0's `make signoff` missed fixed at their cause (the record
-[Release 3.1 closure](runs/respin31.rst)).
+**Release 3.2 is commit 9f42a58 and is signed off: it is the last
+signed-off release**, replacing release 2.1 (340e9f9). It keeps release
+3.0's RTL, outline, pins and partition layout, and closes the hand-off view
+miss that left release 3.1 unsigned (the record
+[Release 3.2 closure](runs/respin32.rst)).
 
-- The dfi_clk tree in shift ran 23 ps later than release 2.1's because the
-  `scan_clk` way from its west pin to the dfi_clk mux had grown to five
-  buffers on signal nets. The clock script now builds that way as part of the
-  clock structure (two clock buffers 120 um apart under the trunk's rule, out
-  of every repair's reach), and the latest register sits at 538.6 ps in shift
-  at SS against the plan's 595 ps (release 3.0: 605.9 ps). The port capture
-  registers keep their late clock, since both modes fit.
-- Flat timing read the paths from `rx_cap` into the partitions about 10 ps
-  below the top's own sign-off, because the partition's timing views were
-  written without derates and the top never derates their setup and hold
-  arcs. The views now keep them; flat hold at FF is +8.7 ps (release 3.0:
-  +4.5 ps) and flat and top agree within 1.6 ps on those paths
-  (`make boundary-hold`).
-- The top's flow takes each port budget's reference register at each corner,
-  as sign-off does, so its hold differs from sign-off's by 2.8 ps at most
-  where release 3.0's differed by 15.5 ps, and the PHY inputs and the
-  scheduler's write data and tag take delay cells under 10 ps of flow hold
-  instead of 24 and 20 ps ([Flow timing against sign-off](runs/correlation.rst),
-  section Release 3.1).
+- Cause: the layout tool's timing-model writer does not credit a path
+  through a cell's arc from one output to another. On `sch_rd1_ready` the
+  top's path ran through a full adder's CON to SN arc; the writer took the
+  slower direct arc from B to SN and gave 4.74 ps less hold. Disabling that
+  one arc made view and timer agree exactly, and `make adder-model-probe`
+  shows the same on one adder: they differ only where the timer's path runs
+  through CON.
+- Fix at the cause: the top is synthesized and laid out without full
+  adders. `make port-cones` (in `make measure`) lists any cell with such an
+  arc in a port's cone at both levels; the partition has none in its port
+  cones, so its layout and views stay release 2.1's.
+- The top's views keep the derates in their setup and hold arcs (R31-5),
+  and `make check-handoff` now compares every signal port at SS, TT and FF:
+  63,603 figures, largest difference 1.26 ps. On release 3.1's top the same
+  check finds the adders' miss at `sch_rd1_ready` and one more, at
+  `sch_rrq2_ready`, that the old sample had left out.
+- The new top was closed again. Hold repair now pads only the ends that
+  miss its margin (its default padding of ends that met it had put 2,291
+  delay cells in one round, many on setup paths), a delay cell left on a shared
+  trunk moves in front of the registers that need it, and every register
+  that a top input reaches first, `u_wr_in3.in_lane_offset` among them,
+  takes a delay cell under 11 ps of flow hold where setup allows it.
 
-From a clean checkout of 98c6ccc, with `build/` empty, `make signoff
-THREADS=14 SIGNOFF_FLAGS=--record` built both levels in 41 minutes and gave
-SIGNOFF PASS on the partition (27 checks) and the top (29 checks, both margin
-goals met at +15.4 ps of setup and +6.6 ps of hold). Every project
-measurement passed but one: `make check-handoff` found that the top's
-hand-off view asks 4.7 ps less hold of `sch_rd1_ready` at TT and FF than the
-routed top needs, on a path through a full adder's internal carry arc that
-the layout tool's model writer times differently from its timer. Three
-attempts left it, and it stands in `signoff/pending`. **So `make signoff`
-exited non-zero and release 3.1 is not signed off; release 2.1 (340e9f9)
-stays the last signed-off release.** `signoff run --release` then passed at
-afb9a67 on both levels (SIGNOFF PASS, 28 checks on the partition and 30 on
-the top; excerpts for the [partition](runs/release31-chan.txt)
-and the [top](runs/release31-top.txt)). Commit afb9a67 differs from 98c6ccc
-in the recorded figures, `signoff/pending` and documents only.
+From a clean checkout of 2454cbb, with `build/` empty, `make signoff
+THREADS=14 SIGNOFF_FLAGS=--record` exited 0 in 36 minutes: SIGNOFF PASS on
+the partition (27 checks) and the top (29 checks, goals 6 of 6 at +15.6 ps
+of setup and +6.4 ps of hold), every project measurement passed, and
+`signoff/pending` is empty. Commit 9f42a58 adds the recorded figures to
+2454cbb. `signoff run --release` at 9f42a58 gave SIGNOFF PASS, 28 checks
+on the partition and 30 on the top (excerpts for the
+[partition](runs/release32-chan.txt) and the [top](runs/release32-top.txt)).
 
 ![Strip under channel 0's partition, routed on M1 to M5, with the foot of the partition and the data SRAM column on the right](runs/lanecodec_strip_routed.png)
+
+## Release 3.1
+
+Release 3.1 (afb9a67) is not signed off. It was release 3.0's closure run:
+the `scan_clk` way to the dfi_clk mux built as clock structure, the
+partition's views with derates and the top's port budgets at each corner
+([Release 3.1 closure](runs/respin31.rst)). Its `make signoff` gave SIGNOFF
+PASS on both levels but exited non-zero on `make check-handoff`, the miss
+that release 3.2 fixes.
 
 ## Release 3.0
 
 Release 3.0 (541940b) is not signed off either. Its clean-checkout `make
-signoff` gave SIGNOFF PASS on both levels but exited non-zero on the two
-measurements that release 3.1 fixes: dfi_clk insertion in shift at SS
+signoff` gave SIGNOFF PASS on both levels but exited non-zero on two
+measurements that release 3.1 fixed: dfi_clk insertion in shift at SS
 (605.9 ps against the plan's 595 ps) and flat hold at FF in shift (+4.5 ps
 against the bound of +5 ps). It folded ECO 2 into the RTL and gave the
 scheduler a way out of an endless replay (a RETRY_LIMIT packet offered while
@@ -78,35 +84,35 @@ to give the strip under them spare clusters ([Releases](runs/releases.rst)).
 
 ## Targets
 
-The figures come from the release run of release 3.1 (`make signoff` from a
-clean checkout of 98c6ccc, figures in `runs/signoff.csv` at afb9a67), at SS
+The figures come from the release run of release 3.2 (`make signoff` from a
+clean checkout of 2454cbb, figures in `runs/signoff.csv` at 9f42a58), at SS
 with 5% derates and 30 ps setup uncertainty unless a row says otherwise.
-Release 3.0's come from its release run (417ebb8), and release 2.1's top
+Release 3.1's come from its release run (98c6ccc), and release 2.1's top
 figures are its ECO'd top's (`make signoff` from a clean checkout of
 0ccc69b). The bench figures come from the RTL, which is release 3.0's.
 
-| target | limit | release 3.1 | release 3.0 | release 2.1 | state |
+| target | limit | release 3.2 | release 3.1 | release 2.1 | state |
 |---|---|---|---|---|---|
 | throughput | 1000 bursts per 1000 cycles, each channel, both ways | 1000 (bench `test=workload`) | 1000 | 1000 | met |
 | write latency | at most 7 cycles | 5 (bench) | 5 | 5 | met |
 | read latency | at most 12 cycles without backlog | 11 (bench) | 11 | 11 | met |
-| sign-off | SIGNOFF PASS on every level and every project measurement in one run | partition PASS (27 checks), top PASS (29, goals 6 of 6); every measurement passed but `make check-handoff`, so `make signoff` exited non-zero | PASS on both levels, two measurements missed | PASS | not signed off (release 2.1 is the last signed-off release) |
-| routed setup (sign-off) | goal +10 ps, SS, both modes | partition +39.9 ps, top +15.4 ps | +39.9, +15.5 | +39.9, +4.7 | met |
-| routed hold (sign-off) | goal +5 ps, SS, TT, FF, both modes | partition +8.4 ps, top +6.6 ps (FF, shift) | +8.4, +8.5 | +8.4, +0.1 | met |
-| flat timing across both levels | +10 ps setup, +5 ps hold, SS, TT, FF, func and shift | setup +17.8 ps, hold +8.7 ps (FF) | +15.3, +4.5 | +9.4, +6.1 (bound 0) | met |
-| dfi_clk insertion and skew | 595 ps, 100 ps, func and shift, SS, TT, FF | func 441.7 to 505.0 ps, shift 475.3 to 538.6 ps, skew 63.3 ps (SS) | func 434.8 to 482.9, shift 557.8 to 605.9, skew 48.1 | func 450.6 to 488.0, shift 534.8 to 572.2 | met |
-| rx_clk insertion and skew | 350 ps, 80 ps, in func | at most 310.6 ps; skew 27.7, 30.1, 21.0, 38.0 ps (SS) | at most 311.4 | at most 317.9 | met |
-| scan_clk skew in shift | figure, no limit (flat shift timing judges it) | 172.8 ps at SS | 168.7 | 150.2 | shown |
-| flat hold at FF by group | +5 ps | SRAM inputs +26.7 / +23.1, top to partition +49.4 / +14.5, partition to top +27.8, PHY inputs +15.7 / +18.8 ps (func / shift) | +32.9, +50.5 / +4.5, +27.7, +22.3 / +22.1 | +28.6, +52.5 / +8.4, +25.9, +13.5 / +5.2 | met |
-| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.64% and 7.19% | 3.64%, 7.00% | 3.64%, 6.21% | met |
-| SLVT share | at most 35% of cells | 3.96% and 1.73% | 3.96%, 2.81% | 3.96%, 3.21% | met |
-| static IR drop, routing, DRC, LVS | sign-off | both levels pass; top's drop 1.48% | pass, 1.45% | pass | met |
+| sign-off | SIGNOFF PASS on every level and every project measurement in one run | partition PASS (27 checks), top PASS (29, goals 6 of 6), every measurement passed, `make signoff` exit 0 | PASS on both levels, `make check-handoff` missed | PASS | met (release 3.2 is the last signed-off release) |
+| routed setup (sign-off) | goal +10 ps, SS, both modes | partition +39.9 ps, top +15.6 ps | +39.9, +15.4 | +39.9, +4.7 | met |
+| routed hold (sign-off) | goal +5 ps, SS, TT, FF, both modes | partition +8.4 ps, top +6.4 ps (FF, shift, PHY input) | +8.4, +6.6 | +8.4, +0.1 | met |
+| flat timing across both levels | +10 ps setup, +5 ps hold, SS, TT, FF, func and shift | setup +15.8 ps, hold +8.7 ps (FF) | +17.8, +8.7 | +9.4, +6.1 (bound 0) | met |
+| dfi_clk insertion and skew | 595 ps, 100 ps, func and shift, SS, TT, FF | func 428.9 to 476.5 ps, shift 489.6 to 537.2 ps, skew 47.6 ps (SS) | func 441.7 to 505.0, shift 475.3 to 538.6, skew 63.3 | func 450.6 to 488.0, shift 534.8 to 572.2 | met |
+| rx_clk insertion and skew | 350 ps, 80 ps, in func | at most 310.9 ps; skew 29.6, 32.5, 32.5, 21.5 ps (SS) | at most 310.6 | at most 317.9 | met |
+| scan_clk skew in shift | figure, no limit (flat shift timing judges it) | 169.6 ps at SS | 172.8 | 150.2 | shown |
+| flat hold at FF by group | +5 ps | SRAM inputs +18.1 / +18.1, top to partition +47.1 / +10.5, partition to top +24.2, PHY inputs +20.9 / +20.9 ps (func / shift) | +26.7 / +23.1, +49.4 / +14.5, +27.8, +15.7 / +18.8 | +28.6, +52.5 / +8.4, +25.9, +13.5 / +5.2 | met |
+| hold buffers and delay cells | 8% partition, 10% top, of cell area | 3.64% and 5.60% | 3.64%, 7.19% | 3.64%, 6.21% | met |
+| SLVT share | at most 35% of cells | 3.96% and 3.73% | 3.96%, 1.73% | 3.96%, 3.21% | met |
+| static IR drop, routing, DRC, LVS | sign-off | both levels pass; top's drop 1.40% | pass, 1.48% | pass | met |
 | outline and pins | 5:1, frozen | 473.904 x 94.77 um; the top's LEF byte for byte release 2.0's (`make check-lef-release`) | the same | frozen | met |
-| hand-off views | the top's views within 2 ps or 2% of its own timing | 595 of 597 figures; `sch_rd1_ready` hold fall 4.7 ps under at TT and FF | all | all | missed (Open) |
-| utilization | 54% partition, 52% top, at the floorplan | 53.9% and 51.9%; 58.8% and 59.2% routed, spares counted | the same | 58.8%, 59.7% routed | met |
+| hand-off views | the top's views within 2 ps or 2% of its own timing | every signal port at SS, TT and FF: 63,603 figures, largest difference 1.26 ps, derates kept | 595 of 597 sampled figures, no derates | sampled | met |
+| utilization | 54% partition, 52% top, at the floorplan | 53.9% and 51.9%; 58.8% and 58.4% routed, spares counted | the same; 58.8%, 59.2% | 58.8%, 59.7% routed | met |
 | spare cells | about 1% to 2% of cell area, every register within the plan's reach | 25 clusters and 71; every register within reach at both levels (`make spare-reach`) | the same | the strip had none | met |
-| cells | about 24,000, 16,000 and 112,000 | 16,355 and 23,914 synthesized; 20,525 and 45,851 routed (spares included); 127,951 in the whole block | 16,355, 23,896; 20,525, 45,823 | 20,525, 46,929 routed | partition below, top above plan |
-| power (sign-off, TT, func) | figure | 119.92 mW (top with partitions) | 120.06 | 123.07 | shown |
+| cells | about 24,000, 16,000 and 112,000 | 16,355 and 24,026 synthesized; 20,525 and 43,757 routed (spares included); 125,857 in the whole block | 16,355, 23,914; 20,525, 45,851; 127,951 | 20,525, 46,929 routed | partition below, top above plan |
+| power (sign-off, TT, func) | figure | 119.26 mW (top with partitions) | 119.92 | 123.07 | shown |
 | mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20 | the same | the same | met |
 | coverage | 90% lines and branches | 100% and 100% at both levels | 100% | 100% | met |
 | no unknown control output after reset | four-state run | none unknown (`make xcheck`) | none | none | met |
@@ -114,27 +120,28 @@ figures are its ECO'd top's (`make signoff` from a clean checkout of
 
 ## Open
 
-`signoff/pending` lists the one project measurement that release 3.1's
-release run missed. What stays open or weak:
+`signoff/pending` is empty: release 3.2's release run passed every check.
+What stays open or weak:
 
-- The top's hand-off view asks 4.7 ps less hold of `sch_rd1_ready` at TT and
-  FF than the routed top needs (`make check-handoff`). The path runs through
-  a full adder's internal arc from CON to SN, which the layout tool's model
-  writer times differently from its timer by the same amount at every slew.
-  Writing the view with the open timers had not finished one corner after
-  15 to 20 minutes (the record [Release 3.1 closure](runs/respin31.rst), section The
-  hand-off view's hold arc). Until that is fixed, a chip should add 5 ps of
-  hold to that input.
-- The top's hand-off views are written without derates, as the partition's
-  were in release 3.0, so their setup and hold arcs leave out about 5% of
-  the top's own clock and data paths; the chip must derate them or time the
-  top flat (Design review, R31-5). The partition's flow still takes one
-  port-budget reference for all corners, since its layout is release 2.1's
-  (R31-4).
-- The top's hold goal is met by 1.6 ps: its worst hold in sign-off is
-  +6.6 ps on `u_wr_in3.in_lane_offset` in shift at FF, a scheduler input
-  outside the three groups that take delay cells by threshold, whose flow
-  hold differs from sign-off's by up to 5.6 ps at FF.
+- The timing-model writer's fault with arcs from one output to another is
+  avoided, not cured: the top has no full adders, and `make port-cones`
+  fails if any such cell enters a port's cone at either level. Whether any
+  other arc of the kit is timed differently by the writer is known only for
+  the cells of this release's netlists, through the full-port check.
+- The partition's flow still takes one port-budget reference for all
+  corners, since its layout is release 2.1's (Design review, R31-4).
+- The top's hold goal is met by 1.4 ps: its worst hold in sign-off is
+  +6.4 ps on `u_rx_cap0.rx_sym[163]` in shift at FF, a PHY input. The routed
+  ECO read every such register at 10 ps or more, so it took no delay cell,
+  but a fresh extraction of the final layout reads it at 9.0 ps, and the
+  final fill and routing steps are not timed again before sign-off. Every
+  input group differs from sign-off by under 5 ps at FF ([Flow timing
+  against sign-off](runs/correlation.rst), section Release 3.2), so the
+  margin rests on measured differences, but it stays small.
+- Transmit lanes of channel 3 spread to 1.65 times their shortest in
+  release 3.2's strip (lane 5 at 1.44 times the median), where release 3.1
+  kept every channel's transmit lanes within 1.31; the other channels' stay
+  within 1.02 (`make phy-wires`, no limit).
 - The RETRY_LIMIT offer acts whatever holds ready low, not only a replay, so
   a scheduler with the limit at 0 must keep RETRY_LIMIT packets off the port
   until ready is high unless it means to end a replay. The offer turns an
@@ -148,15 +155,14 @@ release run missed. What stays open or weak:
   (`make test-spare-eco-cases`, in CI).
 - `rx_cap` and the port buffers are placed freely in the strip. `make
   phy-wires` (in `make measure`) reports the PHY wires' routed length by
-  lane without a limit: in release 3.1 a channel's longest receive lane is
-  2.23 to 3.22 times its shortest, and receive lanes 6 and 7 of channels 0
-  to 2 (and lane 5 of channel 2) run 1.51 to 1.92 times their channel's
-  median, while the transmit lanes stay within 1.31 of each other.
-  Placing them in lane order by script brought the receive lanes within 1.78
-  of each other but spread the transmit lanes to 2.17 and cost 11 ps of the
-  flow's setup, from a strip without room for the lane cells and the hold
-  cells together, so it was left out (Design review, R3-14; the record
-  [Release 3.1 closure](runs/respin31.rst), section PHY wires in the strip).
+  lane without a limit: in release 3.2 a channel's longest receive lane is
+  1.83 to 3.03 times its shortest, and receive lanes 6 and 7 of channels 0
+  to 2 run 1.69 to 1.94 times their channel's median. Placing them in lane
+  order by script (tried on release 3.0's flow) brought the receive lanes
+  within 1.78 of each other but spread the transmit lanes to 2.17 and cost
+  11 ps of the flow's setup, so it was left out (Design review, R3-14; the
+  record [Release 3.1 closure](runs/respin31.rst), section PHY wires in the
+  strip).
 - Two control mutants survive, each with a proof outside CI.
   `make prove-need-req` proves `~need_req` in `cfg_dec` equal at the top's
   ports (the record [Configuration decoder: the `~need_req`
@@ -195,18 +201,21 @@ layout flow through placement of both levels with their checks and failing
 cases (constraints, macros, supplies, unclocked registers, floorplan and
 scan targets), the equivalence proof of the partition's placed netlist, the
 ECO stages' failing cases (functional and metal-only, a full adder's two
-outputs among them), the spare-reach, cell-kind, PHY wire and boundary-hold
-cases, and `signoff run --early` on both levels.
+outputs among them), the spare-reach, cell-kind, PHY wire, boundary-hold and
+port-cone cases, the hand-off check on a small fixture (as written, with an
+arc moved and with a port missing), and `signoff run --early` on both
+levels.
 
 `make signoff`, outside CI, builds both levels to GDS and their hand-off
 views, runs the sign-off command on the partition and then the top, and runs
 the project's measurements: flat timing and clock trees across both levels
-at SS, TT and FF in both modes, cell shares, gaps, PHY wire lengths and cell
-counts (`make measure`), the four-state check, a scan shift through the
-final netlists, the check of the top's views (`make check-handoff`), the top's LEF against
+at SS, TT and FF in both modes, cell shares, gaps, PHY wire lengths, cell
+counts and the cells with an output-to-output arc in any port's cone (`make
+measure`), the four-state check, a scan shift through the final netlists,
+the check of the top's views at every signal port (`make check-handoff`), the top's LEF against
 release 1.1's pins and outline (`make check-lef-release`) and the distance
 from every register to the nearest spare of each kind (`make spare-reach`).
-Where a release carries an ECO (`SIGNOFF_ECO`, none in release 3.1), it
+Where a release carries an ECO (`SIGNOFF_ECO`, none in release 3.2), it
 then applies the ECO to the top it built, signs the ECO'd top off with its
 own configuration and runs the same measurements on it (`make eco-measure`).
 It fails when any of these fails. Other targets: `make bench`, `make
@@ -216,7 +225,9 @@ ECO_NAME=NAME` (the same for an ECO'd top), `make prove-need-req` and
 CI), `make pictures`, `make area-record` (the top's cells by kind after
 each stage), `make boundary-hold` (the worst flat hold paths into the
 partitions beside each level's own sign-off figure), `make clock-path
-REGISTERS=...` (a register's late clock path stage by stage), `make model`,
+REGISTERS=...` (a register's late clock path stage by stage), `make
+adder-model-probe` (the timing-model writer against the timer on one full
+adder), `make model`,
 and the
 ECO stage in [eco/](eco/README.rst) for the next change after a release.
 
