@@ -104,7 +104,7 @@ $(BUILD)/%/synth.v: $$($$*_RTL) $(SDC_DIR)/%.func.sdc $$(wildcard $(SDC_DIR)/$$*
 	$(call synthesize,$*,$(BUILD)/$*,$(SDC_DIR)/$*.func.sdc,$($*_RTL),$($*_BOXES),$($*_MACRO_LIBS),$($*_DONT_USE))
 
 # layout stages, each from the database of the one before
-FLOW_SCRIPTS = flow/lib.tcl flow/$*/settings.tcl flow/spare_cells.tcl
+FLOW_SCRIPTS = flow/lib.tcl flow/$*/settings.tcl flow/spare_cells.tcl tools/layout_hooks.tcl
 
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/scan.tcl flow/%/floorplan.tcl $$(FLOW_SCRIPTS) \
     $$($$*_MACRO_LEFS)

@@ -477,7 +477,7 @@ closure).
    * - R32-3
      - By default hold repair also pads ends that already meet its margin: 2,291 cells in one round of the ECO on release 3.2's first routed top, with the worst hold unchanged, many on the scheduler's setup paths, which the ECO could then not bring over 11 ps.
      - serious
-     - Fixed: both of the top's hold repairs pad only the ends that miss (``-hold_missed_only``), with the ECO's hold margin at 10 ps for the goal's 5 ps and the flow's optimism at FF.
+     - Fixed: both of the top's hold repairs pad only the ends that miss the margin (the settings ``hold_missed_only`` and ``eco_hold_missed_only``, and Tools, section Files, for the layout tool's option), with the ECO's hold margin at 10 ps for the goal's 5 ps and the flow's optimism at FF.
      - Sign-off of the release run (setup +15.6 ps, hold +6.4 ps, goals 6 of 6); ``make correlation`` of the release run (the record Flow timing against sign-off, section Release 3.2).
    * - R32-4
      - A delay cell put in by hold repair behind a port buffer fed both 9 registers that needed it and the tag SRAM's ``ce_in``, whose setup it took to +9.4 ps in sign-off.

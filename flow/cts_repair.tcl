@@ -15,8 +15,8 @@ report_scenes tree
 repair_design {*}[tool_options design_repair]
 repair_timing -setup -setup_margin $ct(setup_margin)
 unset_dont_use $ct(hold_cells)
-if {![info exists ct(hold_options)]} { set ct(hold_options) {} }
-repair_timing -hold -hold_margin $ct(hold_margin) {*}$ct(hold_options)
+if {![info exists ct(hold_missed_only)]} { set ct(hold_missed_only) 0 }
+repair_timing -hold -hold_margin $ct(hold_margin) {*}[tool_options hold_repair $ct(hold_missed_only)]
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -9,11 +9,19 @@ array set ct [array get cts_settings]
 array set rt [array get route_settings]
 if {![info exists rt(eco_repair_design)]} { set rt(eco_repair_design) 0 }
 if {![info exists rt(eco_move_hold_cells)]} { set rt(eco_move_hold_cells) 0 }
-if {![info exists rt(eco_hold_options)]} { set rt(eco_hold_options) {} }
+if {![info exists rt(eco_hold_missed_only)]} { set rt(eco_hold_missed_only) 0 }
 set_dont_use $pl(dont_use)
 set_routing_layers -signal $pl(signal_layers) -clock $pl(clock_layers)
 set_global_routing_layer_adjustment $pl(signal_layers) $rt(adjustment)
 report_scenes routed
+
+# A trial's begin, keep or undo, in the layout tool's own commands from its
+# hooks: a change taken back must take its wires with it.
+proc trial {action} {
+    set commands [tool_options trial]
+    if {![dict exists $commands $action]} { error "eco: the layout hooks give no command to $action a trial" }
+    {*}[dict get $commands $action]
+}
 
 # Setup and hold are held to the ECO's margins, since sign-off's own
 # extraction reads a few ps apart from the flow's.
@@ -66,7 +74,7 @@ while {(($round == 0 && $rt(eco_repair_design)) || [failing $rt(eco_setup_margin
     if {$rt(eco_repair_design)} { repair_design {*}[tool_options design_repair] }
     repair_timing -setup -setup_margin $rt(eco_setup_margin)
     unset_dont_use $ct(hold_cells)
-    repair_timing -hold -hold_margin $rt(eco_hold_margin) {*}$rt(eco_hold_options)
+    repair_timing -hold -hold_margin $rt(eco_hold_margin) {*}[tool_options hold_repair $rt(eco_hold_missed_only)]
     set_dont_use $ct(hold_cells)
     detailed_placement
 
@@ -126,7 +134,7 @@ proc move_hold_cells {setup_margin hold_margin cells most} {
             expr {[get_property $pin is_port] ? [continue] : $pin}
         }]
         set names [list [get_full_name [get_nets -of_objects [get_pins $name/A]]] [get_full_name [get_nets -of_objects [get_pins $name/Y]]]]
-        begin_trial
+        trial begin
         remove_buffers [get_cells $name]
         set net [lindex [lmap net_name $names { expr {[llength [get_nets -quiet $net_name]] ? $net_name : [continue]} }] 0]
         set needs [lmap pin $ends { expr {[get_property $pin slack_min] < $hold_margin ? $pin : [continue]} }]
@@ -142,10 +150,10 @@ proc move_hold_cells {setup_margin hold_margin cells most} {
             if {[get_property $pin slack_min] < $hold_margin} { set ok 0 }
         }
         if {!$ok} {
-            end_trial -undo
+            trial undo
             continue
         }
-        end_trial -keep
+        trial keep
         incr moved
         lappend nets $net
         puts "eco: $name ($master) moved in front of [llength $needs] endpoints"
@@ -204,14 +212,14 @@ if {[info exists rt(eco_hold_pins)]} {
             if {![string is double -strict $slack] || $slack >= $margin} continue
             # A cell that would take the pin under the setup margin stays out.
             set name hold_port_[string map {/ _ . _ [ _ ] _ $ _} $full]
-            begin_trial
+            trial begin
             insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
             if {[get_property $pin slack_max] < $rt(eco_setup_margin)} {
-                end_trial -undo
+                trial undo
                 incr kept_out
                 continue
             }
-            end_trial -keep
+            trial keep
             incr count
         }
         lappend added "$count before $pattern under $margin ps ($kept_out kept out for setup)"

@@ -112,7 +112,7 @@ for {set round 1} {$round <= 2} {incr round} {
         set slack 1e9
         foreach output [eco_output_nets $master $pins] {
             foreach scene [sta::scenes] {
-                set path [lindex [find_timing_paths -through [get_nets $output] -path_delay max -scene [$scene name]] 0]
+                set path [lindex [find_timing_paths -through [get_nets $output] -path_delay max -scenes [$scene name]] 0]
                 if {$path ne ""} { set slack [expr {min($slack, [get_property $path slack])}] }
             }
         }
@@ -132,7 +132,7 @@ puts "functional eco: [llength $eco_new_cells] cells added, [llength $eco_remove
 foreach net_name $eco_new_nets {
     foreach scene [sta::scenes] {
         foreach path_type {max min} {
-            set path [lindex [find_timing_paths -through [get_nets $net_name] -path_delay $path_type -scene [$scene name]] 0]
+            set path [lindex [find_timing_paths -through [get_nets $net_name] -path_delay $path_type -scenes [$scene name]] 0]
             if {$path ne ""} {
                 puts [format "functional eco: %s %s %s slack %.1f" $net_name [$scene name] $path_type [get_property $path slack]]
             }

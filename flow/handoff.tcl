@@ -15,5 +15,5 @@ foreach mode $flow_modes {
     read_mode_constraints $mode
     set_mode $mode
     set_propagated_clock [all_clocks]
-    write_sdc -mode $mode $results/final.$mode.sdc
+    write_sdc $results/final.$mode.sdc
 }

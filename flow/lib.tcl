@@ -12,12 +12,20 @@ if {[info exists ::env(SETTINGS)]} {
     source $flow_dir/$level/settings.tcl
 }
 
-# Options of the layout tool's own, which its hooks give where LAYOUT_HOOKS
-# names them; without hooks a step runs with OpenROAD's defaults.
+# Options, commands and messages of the layout tool's own, which its hooks
+# give where LAYOUT_HOOKS names them; without hooks a step runs with
+# OpenROAD's defaults.
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 proc tool_options {step args} {
     if {[info commands ::${step}_options] eq ""} { return {} }
     ${step}_options {*}$args
+}
+
+# Lines of a read's messages that tell of a constraint matching nothing:
+# OpenROAD's "not found" and any phrases of the tool's own from the hooks
+proc unmatched_constraints {messages} {
+    set phrases [concat {{not found}} [tool_options unmatched_constraint]]
+    regexp -all -inline -line "^.*(?:[join $phrases |]).*\$" $messages
 }
 
 # The slow corner unless a session names another set of libraries.
@@ -39,7 +47,7 @@ proc read_constraints {{sdc ""}} {
     if {$sdc eq ""} { set sdc $::env(SDC_FILE) }
     tee -variable messages -quiet [list read_sdc $sdc]
     puts $messages
-    set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|is left out).*$} $messages]
+    set unmatched [unmatched_constraints $messages]
     if {[llength $unmatched]} {
         error "[llength $unmatched] constraints of [file tail $sdc] match nothing:\n[join $unmatched \n]"
     }
@@ -90,7 +98,7 @@ proc read_mode_constraints {mode} {
     global platform
     set sdc $::env(SDC_DIR)/$::level.$mode.sdc
     tee -variable messages -quiet [list read_sdc -mode $mode $sdc]
-    set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|is left out).*$} $messages]
+    set unmatched [unmatched_constraints $messages]
     if {[llength $unmatched]} {
         error "[llength $unmatched] constraints of [file tail $sdc] match nothing:\n[join $unmatched \n]"
     }
@@ -191,7 +199,7 @@ proc corner_budgets {parasitics} {
     foreach mode $::flow_modes {
         foreach corner $::flow_corners {
             tee -variable messages -quiet [list read_sdc -mode ${mode}_$corner $folder/${mode}_$corner.sdc]
-            set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|is left out).*$} $messages]
+            set unmatched [unmatched_constraints $messages]
             if {[llength $unmatched]} {
                 error "[llength $unmatched] resolved constraints of ${mode}_$corner match nothing:\n[join $unmatched \n]"
             }

@@ -21,7 +21,7 @@ foreach net_name $nets {
         set slack ""
         foreach scene [sta::scenes] {
             set path [lindex [find_timing_paths -through [get_nets [string map {[ \\[ ] \\]} $net_name]] \
-                -path_delay $path_delay -scene [$scene name]] 0]
+                -path_delay $path_delay -scenes [$scene name]] 0]
             if {$path ne ""} { set slack [expr {$slack eq "" ? [get_property $path slack] : min($slack, [get_property $path slack])}] }
         }
         append line [expr {$slack eq "" ? [format " %s %7s" [expr {$path_delay eq "max" ? "setup" : "hold"}] untimed] \

@@ -9,8 +9,8 @@ array set pl [array get place_settings]
 set_dont_use $pl(dont_use)
 set_routing_layers -signal $pl(signal_layers) -clock $pl(clock_layers)
 
-global_placement -timing_driven -density $pl(density) -random_seed $pl(seed) \
-    {*}[tool_options placement [expr {[info exists pl(keep_repair)] ? $pl(keep_repair) : 1}]]
+global_placement -timing_driven -density $pl(density) \
+    {*}[tool_options placement $pl(seed) [expr {[info exists pl(keep_repair)] ? $pl(keep_repair) : 1}]]
 
 if {[info exists scan_settings(partitions)]} {
     foreach chain [scan_stitch_top $scan_settings(partitions) $scan_settings(chains_each) \
@@ -71,7 +71,7 @@ set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $port_buffers] port buffers kept"
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[tool_options design_repair]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $pl(setup_margin)

@@ -206,7 +206,7 @@ The measurements of ``make eco-measure`` on the ECO'd top:
     eco2 scan-shift-final: 3 passed, 0 failed
     eco2 check-handoff: check_handoff: PASS, 597 timing figures at ss tt ff and 5315 pins compared, 0 failures
     eco2 check-eco-lef: lef pins: build/eco2/lanecodec/handoff/lanecodec.lef matches build/eco2/lanecodec/eco/release_lef_pins.txt, 5315 pins and the outline
-    eco2 check-eco-partition: PASS the partition is the release's own, /var/cache/lanecodec/release21-build/lanecodec_chan
+    eco2 check-eco-partition: PASS the partition is the release's own
     eco2 spare-reach: make[2]: *** [measure.mk:156: spare-reach] Error 1
     eco2 check-eco-used: PASS eco/eco2/used_spares.txt lists the 13 spares that the stage used
 

@@ -28,3 +28,35 @@ spares-top-hold12,61a67f8,lanecodec,ECO,-222.7,-1233.9,6.3,,,,ECO hold margin 12
 spares-top-portcells,b9c7714,lanecodec,ECO,-223.6,-1520.6,5.5,,0,,68 delay cells on the rx_cap inputs under 12 ps; placed far from their flops in channel 0's strip
 spares-top-lead280,55a400c,lanecodec,final,3.0,0,-1.1,,0,,rx_cap shift branch 280 ps ahead; sign-off slack only: 2 endpoints 1.1 ps short of hold
 spares-top-final,3cd5488,lanecodec,final,3.0,0,0.2,,0,,16 delay cells on the rx_cap inputs still under 12 ps; sign-off slack only: passed
+respin30-run1,working tree before 4629162,lanecodec,ECO,-11.6,,10.3,,,,partitions 2.88 um higher with strip spares; SRAMs' clock lead given to placement; ECO margins 16 / 10 ps and PHY inputs 20 ps
+respin30-run2,working tree before 4629162,lanecodec,ECO,11.8,,11.6,,,,as run 1 without the clock lead at placement; phy_tx2 outputs took four hold cells each under the 10 ps hold margin
+respin30-run3,working tree before 4629162,lanecodec,global route,,,,,,,release 2.1's strip with the clock lead; global route failed in channel 0's strip
+respin30-run4,working tree before 4629162,lanecodec,ECO,6.1,,6.2,,,,as run 2 with hold margin 5 ps and PHY inputs 22 ps
+respin30-run5,working tree before 4629162,lanecodec,ECO,-9.5,,7.0,,,,as run 4 with setup margin 20 ps at placement and tree
+respin30-run6,working tree before 4629162,lanecodec,ECO,,,,,,,as run 4 with the tree builder's own useful skew (15 ps); flow figures the same as run 4
+respin30-run7,working tree before 4629162,lanecodec,ECO,8.3,,8.8,,,,as run 4 with BUFx4f on the decode inputs and the RETRY_LIMIT offer's RTL
+respin30-run8,working tree before 4629162,lanecodec,ECO,15.5,,5.1,,,,as run 7 with a clock buffer before the port capture registers; sign-off slack +14.7 / -3.3 ps
+respin30-run9,working tree before 4629162,lanecodec,ECO,16.2,,10.5,,,,as run 8 with placement keeping no repair buffers
+respin30-run10,working tree before 4629162,lanecodec,ECO,16.6,,10.2,,,,as run 8 with the partitions 1.728 um higher (4.8 um)
+respin30-run11,working tree before 4629162,lanecodec,ECO,16.0,,11.4,,,,as runs 10 and 9 with delay cells on the write data and tag under 20 ps; sign-off slack +9.8 / +0.7 ps
+respin30-run12,working tree before 4629162,lanecodec,ECO,6.6,,7.9,,,,as run 11 with the scheduler inputs' shift hold timed against 15 ps less input delay; taken out
+respin30-run13,4656e20,lanecodec,ECO,18.6,,10.5,,,,first release run: as run 11 without a capture buffer on fifo_count; setup margin 18 ps; PHY inputs under 24 ps; sign-off slack +8.3 / +2.9 ps; electrical check failed on the test mode net's slew (0.83 ns)
+respin30-run14,working tree after 4656e20,lanecodec,ECO,17.7,,10.3,,,,ECO alone on run 13's routed top with slew and long-wire repair on the routed wires in each round; sign-off slack +15.5 / +8.5 ps
+release30,417ebb8,lanecodec_chan,final,39.9,,8.4,,,3097.2,release 3.0's release run; SIGNOFF PASS (27 checks); layout byte for byte release 2.1's
+release30,417ebb8,lanecodec,final,15.5,,8.5,473,0,6847.1,release 3.0's release run; SIGNOFF PASS (29 checks); make signoff failed on dfi_clk insertion in shift (605.9 ps) and flat hold at FF in shift (+4.5 ps)
+lane-order-A,release 3.0's flow (study),lanecodec,ECO,5.9,,,498,,,rx_cap registers and PHY port buffers placed in lane order by script; receive lanes 1.23 to 4.81 max/min
+lane-order-B,release 3.0's flow (study),lanecodec,ECO,7.9,,,,,,as A with rx_cap delay cells at global route
+lane-order-C,release 3.0's flow (study),lanecodec,ECO,6.8,,,498,,,as B with the scheduler delay cells back in the ECO; receive lanes 1.23 to 1.78 and transmit lanes 1.07 to 2.17 max/min; dropped
+closure31-run1,4ecb070,lanecodec,final,15.4,,6.6,465,,,derated partition views; scan_clk way; port budgets at each corner; delay-cell thresholds of 10 ps; flat hold +8.7 ps; dfi_clk insertion in shift 538.6 ps at SS; 45851 routed cells
+release31,98c6ccc,lanecodec_chan,final,39.9,,8.4,,,3097.2,release 3.1's release run; SIGNOFF PASS (27 checks); DEF and LEF byte for byte release 2.1's
+release31,98c6ccc,lanecodec,final,15.4,,6.6,465,,6842.1,release 3.1's release run (the flow of closure31-run1); SIGNOFF PASS (29 checks); make signoff failed on check-handoff (2 of 597 figures at sch_rd1_ready)
+closure32-run1,ed731b1,lanecodec,ECO,9.1,,8.9,,,,no full adders at the top and the port-register group; worst setup sch_rrq1_ready to a clock gate in u_rd_out1 through a 34 ps delay cell
+closure32-run2,working tree before 793bb7e,lanecodec,ECO,6.8,,9.1,,,,delay cells on paths under the setup margin taken out where hold keeps its margin in every ECO round; did not converge
+closure32-run3,working tree before 793bb7e,lanecodec,ECO,9.2,,8.8,,,,as run 2 in the first ECO round only with 10 ps to spare
+closure32-run4,working tree before 793bb7e,lanecodec,ECO,10.8,,9.0,,,,delay cells free to setup repair
+closure32-run5,working tree before 793bb7e,lanecodec,ECO,8.8,,10.1,,,,ECO hold repair pads only ends under its margin of 10 ps; the new port group's cells then broke setup (-14.3 ps)
+closure32-run6,working tree before 793bb7e,lanecodec,ECO,10.5,,10.2,,,,the tree's hold repair likewise; port delay cells that would break setup stay out; sign-off slack +9.4 / +6.4 ps
+closure32-run7,working tree before 793bb7e,lanecodec,ECO,10.5,,10.2,,,,a delay cell on a setup path's trunk moves in front of the endpoints that need it (at most 4)
+closure32-run8,793bb7e,lanecodec,ECO,18.0,,10.2,,,,as run 7 with at most 10 endpoints; sign-off slack +15.6 / +6.4 ps
+release32,2454cbb,lanecodec_chan,final,39.9,,8.4,,,3097.2,release 3.2's release run; SIGNOFF PASS (27 checks); DEF and LEF byte for byte release 3.1's
+release32,2454cbb,lanecodec,final,15.6,,6.4,,,6672.4,release 3.2's release run; SIGNOFF PASS (29 checks; goals 6 of 6); every project measurement passed; make signoff exit 0

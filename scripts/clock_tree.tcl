@@ -55,7 +55,7 @@ foreach mode $modes {
 
     # The SDC's clock-path slew limits, as the timer holds them
     set written $output/constraints_${mode}_$corner.sdc
-    write_sdc -mode $mode $written
+    write_sdc $written
     set handle [open $written]
     set limits {}
     foreach line [split [read $handle] \n] {

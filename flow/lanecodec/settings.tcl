@@ -184,7 +184,7 @@ array set cts_settings {
     ndr half
     setup_margin 0
     hold_margin 5
-    hold_options -hold_missed_only
+    hold_missed_only 1
     early_buffer BUFx4_ASAP7_75t_L
     hold_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 }
@@ -231,13 +231,14 @@ set cts_settings(root_way_pitch) 120
 # record Flow timing against sign-off, sections Release 3.0 to 3.2), so that
 # sign-off keeps the 10 ps of setup and 5 ps of hold that its goals ask for.
 # Setup: up to 6.2 ps on the scheduler's ports, 18 ps. Hold repair pads only
-# the ends that miss its margin (-hold_missed_only), in the tree's repair
-# too: by default it also padded ends that met the margin, 2,291 cells in
-# one round at the routed top of release 3.2's first run, many of them on
-# the scheduler's setup paths, while the worst hold did not move. The ECO's
-# hold margin is 10 ps, the goal's 5 ps and up to 5 ps that the flow reads
-# better at FF. A delay cell left on the trunk of a path under the setup
-# margin goes in front of the endpoints behind it that need it, at most 10.
+# the ends that miss its margin (eco_hold_missed_only, and hold_missed_only
+# in the tree's repair): by default it also padded ends that met the margin,
+# 2,291 cells in one round at the routed top of release 3.2's first run,
+# many of them on the scheduler's setup paths, while the worst hold did not
+# move. The ECO's hold margin is 10 ps, the goal's 5 ps and up to 5 ps that
+# the flow reads better at FF. A delay cell left on the trunk of a path
+# under the setup margin goes in front of the endpoints behind it that need
+# it, at most 10.
 array set route_settings {
     adjustment 0.15
     congestion_iterations 100
@@ -246,7 +247,7 @@ array set route_settings {
     eco_rounds 4
     eco_setup_margin 18
     eco_hold_margin 10
-    eco_hold_options -hold_missed_only
+    eco_hold_missed_only 1
     eco_slew_buffer BUFx2_ASAP7_75t_R
     eco_repair_design 1
     eco_move_hold_cells 1
