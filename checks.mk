@@ -48,7 +48,8 @@ $(VERIF)/cells.v: scripts/xcheck_cell_models.py
 # reset X check on the RTL and the synthesized netlists, and its failure case
 .PHONY: xcheck
 xcheck: $(VERIF)/cells.v $(BUILD)/lanecodec_chan/synth.v $(BUILD)/lanecodec/synth.v tests/xcheck/xcheck_tb.sv
-	SIMULATE='$(call simulate_cells,FILE_LIST,xcheck_tb,1)' tests/xcheck/run_xcheck.sh $(VERIF)/xcheck \
+	SIMULATE='$(call simulate_cells,FILE_LIST,xcheck_tb,1)' REFERENCE=$(dir $(DESIGN_JSON))tb/lanecodec_ref_pkg.sv \
+	  tests/xcheck/run_xcheck.sh $(VERIF)/xcheck \
 	  $(VERIF)/cells.v "$(SRAM_MODELS)" "$(DESIGN_RTL)" $(BUILD)/lanecodec_chan/synth.v $(BUILD)/lanecodec/synth.v
 
 # the bench from random start states of the design's flops and memories,
@@ -100,6 +101,18 @@ test-retry-limit-cases:
 test-retry-off-cases:
 	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_off_cases.sh $(BUILD)/cases/retry_off
 ci: test-retry-off-cases
+
+# ECO 3's bench patch alone on the checkout's RTL, which starts the CRC at 0:
+# the top bench's run crc_start and the partition's own bench must fail
+.PHONY: test-crc-start-cases
+test-crc-start-cases:
+	@status=0; \
+	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_off_cases.sh $(BUILD)/cases/crc_start \
+	  tests/cases/crc_start_release32 || status=1; \
+	SIMULATE='$(call simulate,FILE_LIST,TOP,1)' tests/cases/crc_start_cases.sh $(BUILD)/cases/crc_start_chan \
+	  tests/cases/crc_start_chan_release32 || status=1; \
+	exit $$status
+ci: test-crc-start-cases
 
 # The rx_demap survivor (out_valid without its reset) against the RTL, by a
 # proof that the partition's buffer sees the same writes under legal clocks

@@ -103,7 +103,10 @@ runs. The order between the two ports is free.
 
 A received burst becomes a reissue when it has a CRC error, an unused code or an
 illegal symbol, when it was lost in the elastic buffer, or when it is good but
-finds the return queue full. The return queue holds four bursts, the one on
+finds the return queue full. The CRC is checked with a start of 0xFF (the
+Ukulele-LaneCodec plan, section CRC), so a word of all ``00`` symbols, which
+a receive path stuck at -1 delivers, is a CRC error, and so is a burst that
+the device closed with a start of zero. The return queue holds four bursts, the one on
 ``sch_rd{c}`` included. The outcome of each burst is decided in the cycle after
 it leaves the partition, in this order:
 

@@ -33,10 +33,20 @@ Symbol coding
 CRC
 ~~~
 
-The CRC-8 uses x^8 + x^2 + x + 1 (0x07), starts at zero, takes ``d[255]`` first,
-and has no final inversion. One step for input bit b is
-``crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ b) ? 8'h07 : 8'h00)``. For example the
-all-zero burst has CRC 0x00, and a burst with only ``d[0]`` set has CRC 0x07.
+The CRC-8 uses x^8 + x^2 + x + 1 (0x07), starts at 0xFF, takes ``d[255]``
+first, and has no final inversion. One step for input bit b is
+``crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ b) ? 8'h07 : 8'h00)``, from
+``crc = 8'hFF`` before ``d[255]``. For example the all-zero burst has CRC
+0xF5, and a burst with only ``d[0]`` set has CRC 0xF2. The frame length is
+fixed, so the CRC from 0xFF is the CRC from zero XOR 0xF5.
+
+The start matters on the receive side. From a start of zero, a receive word
+of all ``00`` symbols (every lane at -1) decodes to the all-zero burst with a
+matching CRC of 0x00, so a receive path stuck at -1 would hand back zeros as
+good reads. From 0xFF that word is a CRC error and becomes a reissue. The
+device must close and check its bursts with the same start. Releases 3.2 and
+earlier start at zero (the integration notes, section Changes in release
+3.3).
 
 Frame and groups
 ~~~~~~~~~~~~~~~~

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Patched sources of an ECO, in a copy under the build folder.
 
-The released RTL, bench and design.json are copied as they stand into
-OUTPUT, and the ECO's patches are applied to the copy in name order. The
-copy's design.json then names its own files, relative to the project's
-root, so that the sign-off command and the bench read the patched design
+The released RTL, bench, design.json and the partition's design file in
+designs/ are copied as they stand into OUTPUT, and the ECO's patches are
+applied to the copy in name order. The copy's design files then name its
+own files, relative to the project's root, so that the sign-off command and the bench read the patched design
 while rtl/ and tb/ keep the release.
 
 A patch that does not apply cleanly, or that touches a file outside the
@@ -18,7 +18,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ("rtl", "tb", "design.json")
+COPIED = ("rtl", "tb", "designs", "design.json")
 
 
 def patched_paths(patch):
@@ -65,27 +65,29 @@ def main():
             sys.exit(f"eco: {patch} does not apply cleanly to the release's sources")
         print(f"eco: applied {patch}")
 
-    # the copy's design.json names the copy's files
-    design_path = os.path.join(output, "design.json")
-    with open(design_path) as handle:
-        design = json.load(handle)
-
+    # the copy's design files name the copy's files
     def local(path):
         copied = os.path.join(output, path)
         if path.split("/")[0] in COPIED and os.path.exists(copied):
             return copied
         if not os.path.exists(path):
-            sys.exit(f"eco: design.json names {path}, which is neither in the copy nor in the project")
+            sys.exit(f"eco: a design file names {path}, which is neither in the copy nor in the project")
         return path
 
-    design["files"] = [local(path) for path in design["files"]]
-    design["bench"]["files"] = [local(path) for path in design["bench"]["files"]]
-    design["bench"]["data"] = [local(path) for path in design["bench"]["data"]]
-    if design.get("model"):
-        design["model"] = local(design["model"])
-    with open(design_path, "w") as handle:
-        json.dump(design, handle, indent=2)
-        handle.write("\n")
+    design_paths = [os.path.join(output, "design.json")]
+    design_paths += sorted(os.path.join(output, "designs", name) for name in os.listdir(os.path.join(output, "designs"))
+                           if name.endswith(".json"))
+    for design_path in design_paths:
+        with open(design_path) as handle:
+            design = json.load(handle)
+        design["files"] = [local(path) for path in design["files"]]
+        design["bench"]["files"] = [local(path) for path in design["bench"]["files"]]
+        design["bench"]["data"] = [local(path) for path in design["bench"]["data"]]
+        if design.get("model"):
+            design["model"] = local(design["model"])
+        with open(design_path, "w") as handle:
+            json.dump(design, handle, indent=2)
+            handle.write("\n")
 
     with open(args.stamp, "w") as handle:
         handle.write("".join(f"{patch}\n" for patch in sorted(args.patches)))

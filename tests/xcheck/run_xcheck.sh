@@ -4,6 +4,8 @@
 # expected.txt. SIMULATE is the simulator's command, FILE_LIST in it standing
 # for the file list.
 # Usage: run_xcheck.sh WORK_DIR CELL_MODELS SRAM_MODELS RTL_FILES PARTITION_NETLIST TOP_NETLIST
+# REFERENCE names the reference model, the bench's own by default (an ECO's
+# patched copy in ECO mode).
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -15,7 +17,7 @@ srams=$3
 rtl=$4
 partition=$5
 top=$6
-bench="tb/lanecodec_ref_pkg.sv tests/xcheck/xcheck_tb.sv"
+bench="${REFERENCE:-tb/lanecodec_ref_pkg.sv} tests/xcheck/xcheck_tb.sv"
 : "${SIMULATE:?SIMULATE must hold the simulator command}"
 mkdir -p "$work"
 
