@@ -423,10 +423,12 @@ signoff-early-%: $(BUILD)/%/3_place.odb signoff/%.toml
 .PHONY: layout signoff
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(CHAN_VIEWS) $(TOP_VIEWS)
 SIGNOFF_FLAGS ?=
-# The ECO that the release carries is applied to this build's final top and
-# signed off with its own configuration and measurements.
+# The ECO that the release carries is applied to this build's final layout
+# and signed off with its own configurations, the partition's first where it
+# has one, and its measurements.
 SIGNOFF_ECO ?=
-SIGNOFF_CONFIGS = lanecodec_chan lanecodec $(if $(SIGNOFF_ECO),lanecodec_$(SIGNOFF_ECO))
+SIGNOFF_CONFIGS = lanecodec_chan lanecodec \
+  $(if $(SIGNOFF_ECO),$(basename $(notdir $(wildcard signoff/lanecodec_chan_$(SIGNOFF_ECO).toml))) lanecodec_$(SIGNOFF_ECO))
 SIGNOFF_MEASUREMENTS := measure xcheck scan-shift-final check-handoff check-lef-release spare-reach \
   $(if $(SIGNOFF_ECO),eco-measure)
 signoff: layout

@@ -183,6 +183,90 @@ two AND2x2 serve both. That is 13 spares and four ties. The record is
 that release 2.1 has used, copied from the stage's
 ``build/eco2/lanecodec/eco/used_spares.txt``.
 
+ECO 3
+-----
+
+ECO 3 makes the CRC-8 start at 0xFF instead of zero, on the transmit side
+and in the receive check (the plan, section CRC). It is the first change
+inside the partition since its layout was frozen in release 2.1, and makes
+release 3.3 from release 3.2. ``eco/eco3/rtl.patch`` gives ``tx_crc`` the
+start's share of the CRC, a constant XORed onto each bit's tree, which
+``rx_crc`` shares. ``eco/eco3/bench.patch`` changes the reference model,
+puts the run ``test=crc_start`` in place of ``read_errors``, whose rounds it
+keeps, in both design files, and adds the start's checks to the partition's
+own bench (``tb/README.rst`` in the patch). ``make test-crc-start-cases``
+(in CI) shows both benches failing on release 3.2's RTL.
+
+The frame length is fixed, so the new CRC is the old one XOR 0xF5, and six
+of the eight bits invert on each side. No register is added. The change is
+made in metal on release 3.2's final partition, which is placed four times,
+so one layout carries it to every channel, and the top keeps release 3.2's
+layout byte for byte.
+
+The mapping ``eco/eco3/spares.txt`` names the partition with a ``level``
+line and has seven changes, each an ``invert`` edit through one spare
+INVx2:
+
+============= ==================================== =====================================
+change        registers                            edit
+============= ==================================== =====================================
+``txcrc{b}``  ``u_tx_map.group0_crc[b]`` for b in  the inverse of one pin of the bit's
+              0, 2, 4, 5, 6 and 7, one change each CRC tree, found by the cone step where
+                                                   it changes no other register
+``rxcrc``     the six ``buffer_mem[257]`` entries  the received CRC's bits 0, 2, 4, 5, 6
+              (the CRC error flag)                 and 7 inverted at every load of the
+                                                   frame register's QN but its scan chain
+============= ==================================== =====================================
+
+A change that names its pins with ``at`` lines takes exactly those pins, and
+its edits stand only together. An input pin is edited alone, an output pin
+at every load of its net but the scan inputs. Without ``at`` the cone step
+tries every pin of the register's cone as for the other edits, and the
+layout step takes the plan with the most setup slack. A plan whose pins an
+earlier change has moved, or whose net it has edited, no longer stands.
+The receive change names its pins because no single inversion fixes the
+error flag: it is the OR of eight compares, and six of them must turn at
+once. The transmit changes name none, because at the D pins the trees' last
+full adder had to drive the wire to the spare, which cost up to 117 ps
+(``runs/eco3.rst``).
+
+How a partition's ECO runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``level lanecodec_chan`` line in the mapping makes the partition the
+ECO's level. In ECO mode the patched partition is synthesized from the copy,
+the cone and layout steps run on the release's final partition as they do
+on a top, and the partition's GDS, hand-off files and views are written
+again from the ECO'd database by the release's own rules. Its LEF must come
+out byte for byte as the release's. The view shows the top the exact shapes
+on M4 and M5 outside its closed area (the channel and the margins at the
+pins), so the layout step stops when a changed net has a shape there.
+Blocking those areas for the router instead shorted every held port wire
+in them.
+
+The top is the release's: its synthesized and hand-off netlists, database,
+DEF, parasitics and constraints are copied from the release's build. Its GDS
+is merged again with the ECO'd partition, and its views are written again
+over the partition's new views, so ``check-handoff`` times them.
+
+The measurements of ``eco-measure`` for a partition's ECO are those of a
+top's ECO, with ``check-eco-top`` (the top's DEF byte for byte the
+release's) in place of ``check-eco-partition``, and ``check-eco-supply``
+(the partition's special nets, M5's straps among them, byte for byte the
+release's), since M5 also carries signals and sign-off's ``[frozen]`` can't
+hold its straps apart. ``check-eco-function`` simulates the ECO'd hand-off
+netlist against the patched synthesis on the cone step's rounds of values
+and fails where any register differs. ``check-eco-lef`` compares the
+partition's LEF byte for byte and the top's by pins and outline.
+
+``make test-spare-eco-chan-cases`` (in CI) runs the partition's own cases on
+the placed partition: the cone step must fail on
+``tests/cases/spare_eco_points_wrong``, whose receive change inverts bit 1 in
+place of bit 0, the netlist check must pass on the partition's own
+synthesis and fail on the patched one, and the view-area check must name a
+wire drawn in the pin margin and pass one drawn in the middle. The top's
+cases cover the rest of the stage.
+
 Setting up the next ECO
 -----------------------
 

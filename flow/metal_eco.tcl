@@ -1,7 +1,8 @@
-# Metal-only ECO on a routed top: spare cells rewired, only their nets
+# Metal-only ECO on a routed level: spare cells rewired, only their nets
 # routed again, every cell where it was
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] view_area.tcl]
 
 read_corner_libraries
 read_db $::env(START_DATABASE)
@@ -63,7 +64,7 @@ proc pin_slack {pins path_delay} {
     set slack 1e9
     foreach scene [sta::scenes] {
         foreach pin $pins {
-            set path [lindex [find_timing_paths -through [sta_pin $pin] -path_delay $path_delay -scene [$scene name]] 0]
+            set path [lindex [find_timing_paths -through [sta_pin $pin] -path_delay $path_delay -scenes [$scene name]] 0]
             if {$path ne ""} { set slack [expr {min($slack, [get_property $path slack])}] }
         }
     }
@@ -81,9 +82,14 @@ set used_here {}
 set touched {}
 set mapping {}
 set wire_cost $rt(spare_wire_cost)
+set spare_margin [expr {[info exists rt(spare_setup_margin)] ? $rt(spare_setup_margin) : $rt(eco_setup_margin)}]
 
+# Free spares of a kind by wire to the anchors. Those whose cluster still
+# holds every spare of the kind come first, so that a cluster keeps one of a
+# kind that it has two of and the registers keep their reach to that kind.
 proc nearest_spare {kind anchors} {
-    set best {}
+    set full {}
+    set others {}
     dict for {name entry} $::free {
         if {[dict get $entry kind] ne $kind} continue
         set wire 0.0
@@ -91,9 +97,14 @@ proc nearest_spare {kind anchors} {
             lassign $anchor x y
             set wire [expr {$wire + abs([dict get $entry x] - $x) + abs([dict get $entry y] - $y)}]
         }
-        lappend best [list $name $wire]
+        set taken 0
+        dict for {other other_entry} [dict get $::candidates spares] {
+            if {[dict get $other_entry kind] eq $kind && [dict get $other_entry cluster] == [dict get $entry cluster] \
+                && ![dict exists $::free $other]} { set taken 1 }
+        }
+        if {$taken} { lappend others [list $name $wire] } else { lappend full [list $name $wire] }
     }
-    lsort -real -index 1 $best
+    concat [lsort -real -index 1 $full] [lsort -real -index 1 $others]
 }
 
 proc touch {net} {
@@ -136,13 +147,24 @@ foreach change [dict get $candidates changes] {
     # the plan with the most setup slack at its pins
     set best_plan {}
     set best_slack -1e9
+    # A plan whose pins an earlier change has moved, or whose net it has
+    # edited, was judged against a netlist that no longer stands.
     foreach plan [dict get $change plans] {
+        set stands 1
+        foreach edit $plan {
+            if {[dict exists $touched [dict get $edit net]]} { set stands 0 }
+            foreach pin [dict get $edit pins] {
+                if {[[[find_iterm $pin] getNet] getName] ne [dict get $edit net]} { set stands 0 }
+            }
+        }
+        if {!$stands} continue
         set slack 1e9
         foreach edit $plan {
             set slack [expr {min($slack, [pin_slack [dict get $edit pins] max])}]
         }
         if {$slack > $best_slack} { set best_plan $plan; set best_slack $slack }
     }
+    if {![llength $best_plan]} { error "metal eco: no plan of $change_name stands once the changes before it are made" }
 
     set shared {}
     foreach edit $best_plan {
@@ -220,7 +242,7 @@ foreach change [dict get $candidates changes] {
                 lassign $option name wire
                 if {$asked ne "" && $asked ne "null" && $name ne $asked} continue
                 set delay [expr {$rt(spare_stage_delay) + $wire * $cost}]
-                if {$delay <= $setup - $rt(eco_setup_margin) || $asked ne "" && $asked ne "null"} {
+                if {$delay <= $setup - $spare_margin || $asked ne "" && $asked ne "null"} {
                     set chosen [list $name $wire $delay]
                     break
                 }
@@ -322,22 +344,17 @@ proc near_window {xmin ymin xmax ymax} {
     return 0
 }
 proc hold_net {net} {
-    set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
-            set box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+    foreach item [wire_shapes [$net getWire]] {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item - via x y
+            odb::dbSBox_create $swire $via $x $y NONE
         } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            lassign $item - layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
         }
     }
-    odb::dbWire_destroy $wire
+    odb::dbWire_destroy [$net getWire]
     $net setSpecial
 }
 set held 0
@@ -354,4 +371,16 @@ puts "metal eco: $held neighbouring nets held as they are"
 lassign [split $pl(signal_layers) -] bottom top
 detailed_route -output_drc $results/reports/metal_eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
     -droute_end_iter $rt(end_iteration) -verbose 1
+
+# A partition's view gives the top the exact shapes outside its closed area,
+# in the channel and the margins at the pins, so a changed net that runs
+# there would change the view, and the stage stops on it. Blocking those
+# areas for the router instead shorted every held port wire in them.
+set outside [view_area_shapes $block [dict keys $touched]]
+if {[llength $outside]} {
+    error "metal eco: [llength $outside] shapes of changed nets lie in the view's open area: [join [lrange $outside 0 4] {, }]"
+}
+if {[info exists abstract_settings(channel_closed_layers)]} {
+    puts "metal eco: every changed net stays inside the view's closed area on $abstract_settings(channel_closed_layers)"
+}
 write_def $results/eco/routed.def

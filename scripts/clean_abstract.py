@@ -170,6 +170,30 @@ def rect_line(box, indent):
     return f"{indent}RECT {box[0]:g} {box[1]:g} {box[2]:g} {box[3]:g} ;"
 
 
+def supply_last(lines):
+    """The supply pins moved to just ahead of the obstructions, where the
+    flow's own database lists them. A database read back from DEF, as a
+    metal-only ECO's is, lists them first, and the view would differ from
+    the release's in order alone."""
+    kept, supply, block, name = [], [], None, None
+    for line in lines:
+        if block is None and (match := re.match(r"^\s*PIN\s+(\S+)", line)):
+            block, name = [line], match.group(1)
+            continue
+        if block is not None:
+            block.append(line)
+            if re.match(rf"^\s*END\s+{re.escape(name)}\s*$", line):
+                power = any(re.match(r"^\s*USE\s+(POWER|GROUND)\s*;", text) for text in block)
+                (supply if power else kept).extend(block)
+                block = None
+            continue
+        kept.append(line)
+    if block is not None:
+        raise ValueError(f"the abstract's pin {name} has no END")
+    obs = next(index for index, line in enumerate(kept) if re.match(r"^\s*OBS\b", line))
+    return kept[:obs] + supply + kept[obs:]
+
+
 def write(lines, pins, added, obstructions, path):
     insert = {}
     for name, shapes in added.items():
@@ -200,6 +224,7 @@ def write(lines, pins, added, obstructions, path):
         out.append(line)
     if not any(re.match(r"^\s*OBS\b", line) for line in lines):
         raise ValueError("the abstract has no OBS section")
+    out = supply_last(out)
     with open(path, "w") as file:
         file.write("\n".join(out) + "\n")
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Metal-only ECO: the changed cones mapped onto spare cells of a routed top.
+"""Metal-only ECO: the changed cones mapped onto spare cells of a routed level.
 
 The release's netlist and the patched one are simulated on the same values
 of their start points, uniform random ones and values shaped like packet
@@ -8,11 +8,12 @@ which reach the decodes of configuration packets that uniform values miss.
 Registers whose next value differs are the changed cones.
 
 Each change of the mapping names the registers it fixes and an edit of one
-pin in their old cones: a tie to a constant, or the pin's net combined with
-a term of register bits through a small network of spare kinds. Every pin
-of the cones and every edit is tried, and an edit stands only where it makes
-each of its registers equal to the patched netlist and leaves every other
-sink as it was, in every round of values. The layout step judges the edits
+pin in their old cones: a tie to a constant, the pin's net combined with a
+term of register bits through a small network of spare kinds, or the pin's
+net inverted. Every pin of the cones and every edit is tried, or only the
+pins that the change names, and an edit stands only where it makes each of
+its registers equal to the patched netlist and leaves every other sink as it
+was, in every round of values. The layout step judges the edits
 that stand by their slack and takes the nearest unused spares.
 """
 
@@ -73,6 +74,7 @@ class Change:
         self.registers = registers
         self.edit = None        # "tie" or "gate"
         self.term = None        # (polarity, [register, ...])
+        self.points = []        # pins named for the edits, all taken together
         self.networks = {}      # op -> [(kind, [input, ...])]
         self.spares = {}        # position in the network -> spare asked for
 
@@ -88,6 +90,8 @@ def read_mapping(path, kinds):
             continue
         if words[0] == "channels":
             channels = [int(word) for word in words[1:]]
+            continue
+        if words[0] == "level":
             continue
         expanded.append((number, words))
     for channel in channels or [None]:
@@ -110,7 +114,12 @@ def read_mapping(path, kinds):
                     fail(f"{where}: a term is 'low' or 'high' bits")
                 current.edit = "gate"
                 current.term = (words[1], words[2:])
-            elif words[0] in ("or", "and"):
+            elif words[0] == "invert":
+                current.edit = "gate"
+                current.term = ("low", [])
+            elif words[0] == "at":
+                current.points += words[1:]
+            elif words[0] in ("or", "and", "not"):
                 network = []
                 for item in words[1:]:
                     match = re.fullmatch(r"(\w+)\(([^)]*)\)(?:=(\S+))?", item)
@@ -127,7 +136,7 @@ def read_mapping(path, kinds):
                 fail(f"{where}: unknown line '{words[0]}'")
     for change in changes:
         if not change.registers or change.edit is None:
-            fail(f"change {change.name} needs registers and a tie or a term")
+            fail(f"change {change.name} needs registers and a tie, a term or an inversion")
         if change.edit == "gate" and not change.networks:
             fail(f"change {change.name} has a term but no network")
     return changes
@@ -320,10 +329,12 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--ignore", nargs="*", default=["u_chan*/scan_in*", "scan_out*", "*/SI"])
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the routed top, for places")
-    parser.add_argument("--mapping", required=True)
+    parser.add_argument("--mapping")
     parser.add_argument("--used", help="spares that earlier changes took, one name a line")
     parser.add_argument("--flavor", default="_ASAP7_75t_L", help="suffix of the spare cells' masters")
-    parser.add_argument("--candidates", required=True, help="the edits that stand, as a Tcl dict for the layout step")
+    parser.add_argument("--candidates", help="the edits that stand, as a Tcl dict for the layout step")
+    parser.add_argument("--verify", action="store_true",
+                        help="pass only where no register's next state differs, as after the ECO")
     parser.add_argument("--rounds", type=int, default=STRUCTURED_ROUNDS)
     parser.add_argument("--reach-limit", default="22:18", help="MAX:P95 in um, the plan's spare reach")
     parser.add_argument("--apart", nargs="*", default=[], help="X0:Y0:X1:Y1 in um, areas that the plan leaves without spares")
@@ -338,8 +349,10 @@ def main():
             spares[name] = (match.group(2), int(match.group(1)))
     kinds = {kind for kind, _ in spares.values()}
     if not spares:
-        fail("the routed top has no spare cells")
-    changes = read_mapping(args.mapping, kinds)
+        fail("the routed level has no spare cells")
+    if not args.verify and not (args.mapping and args.candidates):
+        fail("a mapping and a file for the candidates are needed, unless --verify")
+    changes = read_mapping(args.mapping, kinds) if args.mapping else []
 
     # spares taken before: listed, or no longer on their tie
     used = set()
@@ -397,6 +410,13 @@ def main():
                 changed.add(sink)
     if missing:
         fail(f"{len(missing)} sinks of the patched netlist are not in the routed one, such as {sorted(missing)[:5]}")
+    if args.verify:
+        if changed:
+            fail(f"{len(changed)} sinks differ from the patched netlist, such as {', '.join(sorted(changed)[:5])}")
+        compared = len([sink for sink in rounds[0][1].sinks
+                        if not any(fnmatch.fnmatchcase(sink, pattern) for pattern in args.ignore)])
+        print(f"spare eco: no sink differs from the patched netlist, {compared} sinks in {len(rounds)} rounds")
+        return
     if not changed:
         fail("no register's next state differs")
     others = sorted(sink for sink in changed if "/" in sink or sink not in release.instances)
@@ -486,8 +506,12 @@ def main():
                     for pin in edit["pins"]:
                         pins[tuple(pin.rsplit("/", 1))] = value
                 moved = propagator.run(pins)
+                # Every other sink keeps the release's value, a register of
+                # another change too: one edit that also turned another
+                # change's register would be turned back by that change.
                 for sink, new in moved.items():
-                    if sink not in registers and not np.array_equal(new, patched_sim.sinks.get(sink, new)):
+                    before = release_sim.sinks.get(sink, patched_sim.sinks.get(sink, new))
+                    if sink not in registers and not np.array_equal(new, before):
                         return None
                 for register in registers:
                     final = moved.get(register, release_sim.sinks[register])
@@ -496,8 +520,33 @@ def main():
             return fixed
 
         ops = ["tie0", "tie1"] if change.edit == "tie" else list(change.networks)
+
+        # Named pins: an input pin is edited alone, an output pin at every
+        # load of its net but those left out of the comparison (scan inputs).
+        # The edits stand only together.
+        plans = []
+        for op in ops if change.points else []:
+            plan = []
+            for point in change.points:
+                name, pin = point.rsplit("/", 1)
+                if name not in release.instances or pin not in release.instances[name][1]:
+                    fail(f"change {change.name}: no pin {point} in the routed netlist")
+                cell = cells[release.instances[name][0]]
+                net = release.instances[name][1][pin][0]
+                loads = [point]
+                if cell.pins.get(pin) == "output":
+                    loads = [f"{load}/{load_pin}" for load, load_pin in first_sim.loads.get(net, []) if load != "assign"]
+                    loads = [load for load in loads if not any(fnmatch.fnmatchcase(load, pattern) for pattern in args.ignore)]
+                    if not loads:
+                        fail(f"change {change.name}: {point} drives no load to edit")
+                plan.append({"pins": loads, "net": net, "depth": 0, "op": op, "fixes": []})
+            if outcome(plan) == set(registers):
+                plans.append(plan)
+        if change.points and not plans:
+            fail(f"change {change.name}: the edits at {' '.join(change.points)} don't make {', '.join(registers)} match")
+
         edits = []
-        for pins, net, depth in targets:
+        for pins, net, depth in [] if change.points else targets:
             for op in ops:
                 edit = {"pins": [f"{name}/{pin}" for name, pin in pins], "net": net, "depth": depth, "op": op}
                 fixed = outcome([edit])
@@ -506,7 +555,8 @@ def main():
                     edits.append(edit)
 
         # plans: one edit for every register, or one edit for each
-        plans = [[edit] for edit in edits if set(edit["fixes"]) == set(registers)]
+        if not change.points:
+            plans = [[edit] for edit in edits if set(edit["fixes"]) == set(registers)]
         if not plans:
             choices = [[edit for edit in edits if edit["fixes"] == [register]] for register in registers]
             combined = [[]]
@@ -524,7 +574,8 @@ def main():
                                    for position, (kind, inputs) in enumerate(network)]
         result["changes"].append({"name": change.name, "registers": registers, "literals": literals,
                                   "plans": plans, "networks": network_entries})
-        print(f"spare eco: change {change.name}: {len(registers)} registers, {len(targets)} edits tried, "
+        print(f"spare eco: change {change.name}: {len(registers)} registers, "
+              f"{f'{len(change.points)} named pins' if change.points else f'{len(targets)} edits tried'}, "
               f"{len(plans)} plans stand: " + "; ".join(", ".join(f"{' '.join(edit['pins'])} {edit['op']}" for edit in plan)
                                                        for plan in plans[:4]))
     uncovered = sorted(changed - covered)

@@ -123,6 +123,15 @@ array set route_settings {
     repair 1
 }
 
+# A metal-only change takes a spare only where its estimated stage fits the
+# slack at the pins it edits with the goal's 10 ps of setup left over: about
+# 20 ps for the gate and the plan's wire cost per um behind an x1 or x2
+# drive at SS.
+set route_settings(spare_stage_delay) 20
+set route_settings(spare_wire_cost) {1 0.93 2 0.52}
+set route_settings(spare_setup_margin) 10
+set route_settings(spare_tie_reach) 20
+
 # extraction
 # Cut resistance in ohms for the routed extraction, the kit's values from
 # setRC.tcl and 6.3 on V9, as sign-off's extraction takes them.
