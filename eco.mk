@@ -57,7 +57,7 @@ ci: test-spare-eco-cases
 # where the pins that a change names leave its registers unmatched, the
 # check of an ECO'd netlist must pass on the partition's own synthesis and
 # fail on the patched one, and the view-area check of the layout step must
-# name a wire in the pin margin and pass one in the middle.
+# name a wire and a via stack in the pin margin and pass a wire in the middle.
 SPARE_ECO_CHAN = $(PYTHON) scripts/spare_eco.py --top lanecodec_chan --liberty $(LIBERTY_SS) --hold scan_en=0
 SPARE_ECO_CHAN_CASES := $(BUILD)/cases/spare_eco_chan
 SPARE_ECO_CHAN_RTL = $(addprefix $(SPARE_ECO_CHAN_CASES)/src/,$(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv rtl/chan/*.v)))
@@ -88,7 +88,7 @@ test-spare-eco-chan-cases: $(SCAN_DIR)/lanecodec_chan.v $(BUILD)/lanecodec_chan/
 	@$(call layout,$(abspath tests/cases/metal_eco_view_area.tcl),$(SPARE_ECO_CHAN_CASES)/view_area.log,$(call level_env,lanecodec_chan) \
 	  FLOW_DIR=$(abspath flow) DATABASE=$(abspath $(BUILD)/lanecodec_chan/3_place.odb))
 	@grep -h '^case:' $(SPARE_ECO_CHAN_CASES)/view_area.log
-	@echo "pass the view-area check names a wire in the partition's pin margin and passes one in its middle"
+	@echo "pass the view-area check names a wire and a via stack in the partition's pin margin and passes a wire in its middle"
 ci: test-spare-eco-chan-cases
 
 .PHONY: test-eco-layout-cases
@@ -308,7 +308,7 @@ check-eco-partition:
 
 # the list of used spares kept in the ECO's folder is the stage's own
 .PHONY: check-eco-used
-check-eco-used: $(BUILD)/lanecodec/final.odb
+check-eco-used: $(BUILD)/$(ECO_LEVEL)/final.odb
 	@test -f eco/$(ECO_NAME)/used_spares.txt || { echo "FAIL eco/$(ECO_NAME)/used_spares.txt is missing"; exit 1; }
 	@diff <(grep -v '^#' eco/$(ECO_NAME)/used_spares.txt) $(ECO_WORK)/used_spares.txt \
 	  && echo "PASS eco/$(ECO_NAME)/used_spares.txt lists the $$(wc -l < $(ECO_WORK)/used_spares.txt) spares that the stage used" \

@@ -56,6 +56,11 @@ if {!$check_only} {
     set_routing_layers -signal $pl(signal_layers) -clock $pl(clock_layers)
     set_global_routing_layer_adjustment $pl(signal_layers) $rt(adjustment)
     load_eco_timing "metal eco start"
+    set handle [open $results/eco/start_slack.txt w]
+    foreach scene [sta::scenes] {
+        puts $handle "[$scene name] [worst_slack -max -scene [$scene name]] [worst_slack -min -scene [$scene name]]"
+    }
+    close $handle
 }
 
 # worst setup and hold slack through pins, over every scene

@@ -30,3 +30,26 @@ foreach net_name $nets {
     puts $line
 }
 check_placement -verbose
+
+# The routed change must leave each scene's worst slack within the margins,
+# setup and hold, or no worse than the release's where the release was
+# already under them. The edited pins' own slack, which chose the spares,
+# leaves out the other loads of the nets that the spares now load.
+array set rt [array get route_settings]
+set setup_margin [expr {[info exists rt(spare_setup_margin)] ? $rt(spare_setup_margin) : $rt(eco_setup_margin)}]
+set handle [open $results/eco/start_slack.txt]
+set faults {}
+foreach line [split [string trim [read $handle]] \n] {
+    lassign $line scene start_setup start_hold
+    set setup [worst_slack -max -scene $scene]
+    set hold [worst_slack -min -scene $scene]
+    if {$setup < min($setup_margin, $start_setup) - 0.05} {
+        lappend faults [format "%s setup %.1f ps (release %.1f, margin %.1f)" $scene $setup $start_setup $setup_margin]
+    }
+    if {$hold < min($rt(eco_hold_margin), $start_hold) - 0.05} {
+        lappend faults [format "%s hold %.1f ps (release %.1f, margin %.1f)" $scene $hold $start_hold $rt(eco_hold_margin)]
+    }
+}
+close $handle
+if {[llength $faults]} { error "metal eco: the routed change leaves [join $faults {, }]" }
+puts "metal eco: every scene's worst slack is within the margins of setup ($setup_margin ps) and hold ($rt(eco_hold_margin) ps) or the release's"

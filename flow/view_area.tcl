@@ -15,12 +15,24 @@ proc view_area_shapes {block net_names} {
         set wire [[$block findNet $net_name] getWire]
         if {$wire eq "NULL"} continue
         foreach item [wire_shapes $wire] {
-            if {[lindex $item 0] eq "via"} continue
-            lassign $item - tech_layer xmin ymin xmax ymax
-            set layer [$tech_layer getName]
-            if {$layer ni $::abstract_settings(channel_closed_layers)} continue
-            if {$xmin < $x0 || $ymin < $y0 || $xmax > $x1 || $ymax > $y1} {
-                lappend outside "$net_name on $layer at [dbu_to_microns $xmin] [dbu_to_microns $ymin]"
+            if {[lindex $item 0] eq "via"} {
+                # a via's metal on its bottom and top layers, over its own box
+                lassign $item - via dx dy
+                set box [$via getBBox]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                set xmin [expr {[$box xMin] + $dx}]
+                set ymin [expr {[$box yMin] + $dy}]
+                set xmax [expr {[$box xMax] + $dx}]
+                set ymax [expr {[$box yMax] + $dy}]
+            } else {
+                lassign $item - tech_layer xmin ymin xmax ymax
+                set layers [list [$tech_layer getName]]
+            }
+            foreach layer $layers {
+                if {$layer ni $::abstract_settings(channel_closed_layers)} continue
+                if {$xmin < $x0 || $ymin < $y0 || $xmax > $x1 || $ymax > $y1} {
+                    lappend outside "$net_name on $layer at [dbu_to_microns $xmin] [dbu_to_microns $ymin]"
+                }
             }
         }
     }

@@ -137,10 +137,11 @@ keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "cl
 layers = ["V5", "M6"]
 
 # The ECO's own targets, from its mapping (build/eco3/lanecodec_chan/eco): no
-# cell added, removed, resized or moved, and exactly the 31 nets whose pins
+# cell added, removed, resized or moved, and exactly the 36 nets whose pins
 # changed routed again. Those are the outputs of the 12 spare inverters used,
 # the 12 nets that they now take their input from and that lost the edited
-# pins, and the tie nets of the seven clusters that the spares' inputs left.
+# pins, and the tie nets of the 12 clusters that the spares' inputs left
+# (one inverter a cluster, so that each keeps one).
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -159,5 +160,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 31
-max = 31
+min = 36
+max = 36
