@@ -489,3 +489,93 @@ closure).
      - moderate
      - Fixed: the groups may be named by input port, and every register that a non-clock input reaches first takes a delay cell under 11 ps of flow hold unless setup forbids it.
      - The routed ECO's log of the release run (3 cells, 1 kept out for setup); the group differences in the record Flow timing against sign-off, section Release 3.2 (at most 4.8 ps at FF).
+
+Release 3.3 review
+------------------
+
+ECO 3 (the CRC-8 starts at 0xFF, made in metal in the partition) was read
+against its requirements by a reviewer with no part in the change, with the
+patches, the mapping, the stage's code and both sign-off configurations, and
+two trial runs of the stage on release 3.2's partition. The rows below are
+what that reading found. The records are ``runs/eco3.rst`` and
+``eco/README.rst``, section ECO 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R33-1
+     - The plan's section CRC cited the integration notes' section Changes in release 3.3, which did not exist, and no document said that the device must close and check its bursts with the same start and that releases 3.2 and earlier need a start of zero.
+     - moderate
+     - Fixed: the integration notes' section Changes in release 3.3 says both, and the plan and the interface document give the new start.
+     - This document set; ``test=crc_start`` and the partition's own bench check the start the notes give.
+   * - R33-2
+     - The ECO'd partition's LEF listed VDD and VSS first, since its database is read back from the spliced DEF, and so differed from release 3.2's in order alone. Its check then stopped on a shell quoting fault and compared nothing.
+     - serious
+     - Fixed: the view's writer puts the supply pins just ahead of the obstructions, as the flow's own database lists them (release 3.2's LEF comes out unchanged), and the partition's LEF check is a target of its own.
+     - ``check-eco-chan-lef`` of the release run (byte for byte); seen to fail on a LEF with one word changed (``runs/eco3.rst``, section Checks seen to fail).
+   * - R33-3
+     - In the first trial an edit of one change also turned another change's register (``group0_crc[5]`` and ``[7]``), which the cone step accepted because it compared the other register with the patched netlist; the second change then turned it back.
+     - serious
+     - Fixed: every sink outside a change's registers must keep the release's value, and a plan whose pins an earlier change has moved or whose net it has edited no longer stands. ``check-eco-function`` simulates the whole ECO'd netlist against the patched synthesis.
+     - ``check-eco-function`` of the release run (no sink differs, 4,670 sinks in 7 rounds); ``make test-spare-eco-chan-cases`` (CI), where the check fails on the patched synthesis.
+   * - R33-4
+     - The view-area check skipped vias: a via stack from M3 to M5 in the pin margin, with no wire on M4 or M5, was passed.
+     - moderate
+     - Fixed: a via's metal on its bottom and top layers is judged too.
+     - ``make test-spare-eco-chan-cases`` (CI): the check names the via stack's M4 and M5 metal in the margin.
+   * - R33-5
+     - The layout step judges only the paths through the edited pins: the net ``tx_input_data[67]`` lost 16.2 ps of flow setup (+92.5 to +76.3 ps) on ``group_high[27]``, a path with no edited pin, since its source now drives the wire to a spare too.
+     - weakness
+     - The stage now stops where the routed change leaves any scene's worst slack under the setup margin (10 ps in the partition) or the hold margin (5 ps), or under the release's where that was already lower. Single paths may still lose slack within those margins.
+     - The stage's log of the release run (every scene within the margins); seen to stop attempt 1 at -26.8 ps; sign-off of ``lanecodec_chan_eco3``.
+   * - R33-6
+     - The transmit inverter of bit 6 stands in a cluster among rx_clk flops, 13 um from its source and load, while nearer inverters in the transmit area were passed over because their clusters had already given one.
+     - weakness
+     - Kept: a cluster keeps one spare of each kind it holds two of, so that the registers keep their reach to that kind. In the first trial, with both inverters of 7 clusters taken, a register was 21.2 um from the nearest inverter against the plan's 18 um. The wire costs slack, not function, and the bit keeps over 250 ps of setup.
+     - ``spare-reach`` of the release run; ``runs/eco3.rst``, the mapping with each spare's wire and slack.
+   * - R33-7
+     - The spare's delay estimate (20 ps and the wire cost behind the spare) leaves out the load that the spare and its wire put on the source: at the D pins the last full adder of a CRC tree went from 70.0 to 153.2 ps, 112.6 ps in all against an estimate of 28.5 ps.
+     - weakness
+     - Open: the estimate only orders the spares. The routed change is judged on its extracted timing (R33-5), and the transmit changes edit the pin of each tree with the most slack.
+     - The stage's routed judgment; ``runs/eco3.rst``, attempt 1.
+   * - R33-8
+     - The stage never judged its routed result: attempt 1 wrote its database and GDS at -26.8 ps of setup, and the second trial carried on with a new net that drove nothing.
+     - moderate
+     - Fixed: the routed judgment of R33-5, and plans that an earlier change has undone no longer stand (R33-3).
+     - The stage's log of the release run; the judgment run on attempt 1's layout stops with "func_ss setup -26.8 ps".
+   * - R33-9
+     - ``check-eco-top``, ``check-eco-supply`` and the partition's LEF check had never been seen to fail.
+     - moderate
+     - Each was run once against a copy of release 3.2's files with one change: a cell of the top moved by 1 database unit, a supply strap of the partition moved by 1, a word of the partition's LEF broken. Each failed.
+     - ``runs/eco3.rst``, section Checks seen to fail; each check in ``eco-measure`` of the release run.
+   * - R33-10
+     - ``test-crc-start-cases`` kept only each bench's first failure on release 3.2's RTL, so the transmit CRC check and the old-start check were never seen failing at the top.
+     - moderate
+     - Fixed: four more cases run each bench with one side alone at 0xFF. With the transmit side at zero the transmit CRC check fails, with the receive check at zero the all-00 word and the flag checks fail.
+     - ``make test-crc-start-cases`` (CI), six cases.
+   * - R33-11
+     - The goal ``nets_rerouted`` was written by hand as 31 from the first trial's mapping, while the committed mapping routes 36 nets.
+     - minor
+     - Fixed: 36, the count of ``eco/nets.txt`` of the release run; a wrong count fails sign-off's goals, as the test run at 31 did.
+     - Sign-off of ``lanecodec_chan_eco3`` (goals).
+   * - R33-12
+     - ``check-eco-used`` depended on the top's database, not the ECO'd level's.
+     - minor
+     - Fixed.
+     - ``eco-measure`` of the release run.
+   * - R33-13
+     - The receive inversion has more slack before the frame register (+360.8 ps or more) than after it (+264.7 ps or more).
+     - note
+     - Kept after the register: inverted before it, the register would hold the complement of the patched design's, and equivalence compares register by register. Both sides keep over 100 ps above the goal. On the transmit side the inversion goes before ``group0_crc``, since behind it bit 7 has only +40.1 ps in the flow.
+     - Sign-off's ``equiv`` and ``slack`` of ``lanecodec_chan_eco3``.
+   * - R33-14
+     - ``test-crc-start-cases`` and ``test-spare-eco-chan-cases`` apply ECO 3's patches to the checkout's sources, so they stop applying once ECO 3 is folded into them.
+     - note
+     - Open: the fold must turn them into cases on the folded sources, as the ``retry_limit_*`` cases were for ECO 1.
+     - ``eco/README.rst``, section ECO 3.

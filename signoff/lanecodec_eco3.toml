@@ -127,13 +127,16 @@ from = ["u_cfg_dec*.cfg_lane_offset"]
 to = ["u_chan*.cfg_lane_offset"]
 reason = "held data: the offsets stay steady from the request until cfg_ack, and the partition loads them on its synchronized request toggle"
 
-# The top itself does not change: its netlist, every cell with its master and
-# place, fill included, the clock tree, the ports and pins and every routing
-# layer with its vias are release 3.2's.
+# The top itself does not change: its netlist, ports and clock tree are
+# release 3.2's hand-off netlist's. Sign-off refuses a start that is byte for
+# byte the final layout, which the top's DEF is by design here, so the
+# placement, the base layers and every routing layer are held by make
+# check-eco-top instead, which compares the two DEFs byte for byte. From a
+# netlist sign-off counts cells added, removed and resized, but not moved
+# cells or rerouted nets, which the DEF comparison covers too.
 [frozen]
-start = "$release/lanecodec/final.def"
-keep = ["netlist", "base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+start = "$release/lanecodec/final.v"
+keep = ["netlist", "ports", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
@@ -147,10 +150,3 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
