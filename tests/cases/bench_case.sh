@@ -46,3 +46,25 @@ files += design["bench"]["files"]
 open(listing, "w").write("\n".join(files) + "\n")
 PYTHON
 }
+
+# Applies a case's patches to a copy of the checkout's sources, and counts
+# the case as failed where they don't apply.
+# Usage: apply_case_patches NAME COPY LOG PATCH...
+apply_case_patches() {
+    local name=$1 copy=$2 log=$3
+    shift 3
+    if ! python3 scripts/eco_source.py --output "$copy" --stamp "$copy/applied" "$@" > "$log" 2>&1; then
+        echo "FAIL $name (the patches do not apply)"
+        tail -n 3 "$log" | sed 's/^/    /'
+        failed=$((failed + 1))
+        return 1
+    fi
+}
+
+# Counts a case as failed where its file list could not be written.
+# Usage: list_failed NAME LOG
+list_failed() {
+    echo "FAIL $1 (the file list could not be written)"
+    sed 's/^/    /' "$2"
+    failed=$((failed + 1))
+}

@@ -39,17 +39,9 @@ for case in "${cases[@]}"; do
     mkdir -p "$work/$name"
 
     # the checkout's sources with the case's patches
-    if ! python3 scripts/eco_source.py --output "$copy" --stamp "$copy/applied" "${patches[@]}" \
-         > "$work/$name/source.log" 2>&1; then
-        echo "FAIL $name (the patches do not apply)"
-        tail -n 3 "$work/$name/source.log" | sed 's/^/    /'
-        failed=$((failed + 1))
-        continue
-    fi
+    apply_case_patches "$name" "$copy" "$work/$name/source.log" "${patches[@]}" || continue
     if ! write_bench_list "$copy/design.json" "$list" "$args" > "$work/$name/list.log" 2>&1; then
-        echo "FAIL $name (the file list could not be written)"
-        sed 's/^/    /' "$work/$name/list.log"
-        failed=$((failed + 1))
+        list_failed "$name" "$work/$name/list.log"
         continue
     fi
 
