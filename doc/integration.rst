@@ -851,3 +851,37 @@ order, with the top laid out anew. For the chip it changes the following.
   489.6 to 537.2 ps in shift at SS, and rx_clk at most 310.9 ps.
 * The port loads in the views are those of the new layout; the port buffers
   are the same cells as in release 3.1.
+
+Changes in release 3.3
+----------------------
+
+Release 3.3 is release 3.2 with ECO 3, which makes the CRC-8 of every burst
+start at 0xFF instead of zero, on the transmit side and in the receive check
+(the Ukulele-LaneCodec plan, section CRC). For the chip it changes the
+following.
+
+* The device must check the CRC of the write bursts it receives, and close
+  the read bursts it sends, with the same start of 0xFF. A device that keeps a start of zero sees
+  every write burst as a CRC error and flags it, and every read burst it
+  sends comes back as a reissue. Releases 3.2 and earlier need a start of
+  zero, so a device that serves both must be set for the release it talks
+  to.
+* With the new start, a receive word of all ``00`` symbols (every lane at
+  -1, as a receive path stuck low delivers) is a CRC error and becomes a
+  reissue request. From a start of zero it decoded to an all-zero burst with
+  a matching CRC and came back as a good read of zeros. For example, the
+  all-zero burst now has CRC 0xF5 and a burst with only ``d[0]`` set 0xF2.
+* The change is made in metal in the partition: 12 spare inverters are
+  wired in and 36 nets routed again, with no cell added, moved or resized.
+  The partition's LEF is release 3.2's byte for byte, its GDS, netlist,
+  parasitics and timing views are new, and its timing at the ports is
+  unchanged within the views' rounding.
+* The top's layout is release 3.2's: its DEF is release 3.2's byte for byte,
+  and its LEF release 2.0's. Its GDS carries the new partition, and its
+  Liberty views are written again over the partition's new views
+  (``make check-handoff``: 63,603 figures, largest difference 1.60 ps).
+* The partition's sign-off reads +39.8 ps of setup and +8.4 ps of hold
+  (release 3.2: +39.9 and +8.4 ps), the top's +15.6 ps and +6.4 ps as in release 3.2, with a power of
+  119.30 mW at TT (119.26 mW) and a static drop of 1.40%, and flat timing
+  across both levels +15.2 ps of setup and +8.6 ps of hold (release 3.2:
+  +15.8 and +8.7 ps).

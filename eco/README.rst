@@ -100,8 +100,10 @@ it:
 #. The stage writes ``final.odb`` and ``final.def``, the mapping (one line
    per spare) in ``eco/mapping.txt``, the routed nets in ``eco/nets.txt``
    and every spare used so far in ``eco/used_spares.txt``. It then times the
-   routed result on extracted wires and prints each rerouted net's length
-   and its worst setup and hold slack.
+   routed result on extracted wires, prints each rerouted net's length and
+   its worst setup and hold slack, and stops where any scene's worst slack
+   falls under the setup or hold margin, or under the release's where that
+   was already lower.
 
 The GDS, hand-off and view steps follow as in the release. The list of used
 spares goes into the ECO's folder (``eco/NAME/used_spares.txt``, copied from
@@ -132,8 +134,13 @@ target                  what it does
 ``eco-source``          the patched copy under ``build/NAME/src``
 ``eco-function``        the sign-off command's function checks of the patched design
 ``eco-layout``          the ECO'd top, its GDS and its views in ``build/NAME``
-``check-eco-lef``       the ECO'd top's LEF against the release's, by pins and outline
-``eco-measure``         the project's measurements on the ECO'd top, each logged to
+``check-eco-lef``       the ECO'd top's LEF against the release's, by pins and outline,
+                        and for a partition's ECO the partition's LEF byte for byte
+``check-eco-function``  a metal-only ECO's hand-off netlist against the patched
+                        synthesis: no register may differ
+``check-eco-top``       a partition's ECO: the top's DEF byte for byte the release's
+``check-eco-supply``    a partition's ECO: its special nets byte for byte the release's
+``eco-measure``         the project's measurements on the ECO'd levels, each logged to
                         ``build/signoff/NAME-TARGET.log``
 ======================  ==============================================================
 

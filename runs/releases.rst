@@ -26,8 +26,10 @@ release commit   what it is
                  port budgets fixed at their cause; not signed off: its
                  ``make signoff`` missed the hand-off view check
 3.2     9f42a58  release 3.0's RTL with a top without full adders, whose
-                 views keep the derates and pass the check at every port;
-                 the last signed-off release
+                 views keep the derates and pass the check at every port
+3.3     db40c5b  release 3.2 with ECO 3 (the CRC-8 starts at 0xFF), a
+                 metal-only ECO on release 3.2's partition spares; the last
+                 signed-off release
 ======= ======== ==========================================================
 
 The sections below give each release's rebuild command.
@@ -172,6 +174,31 @@ partition and 30 on the top). Excerpts: ``release32-chan.txt`` and
 9f42a58 and run ``make signoff THREADS=14``, then ``signoff run --release``
 on both configurations.
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with ECO 3, whose patches stay in ``eco/eco3``
+while ``rtl/`` and ``tb/`` keep release 3.2's sources (the record ECO 3).
+From a clean checkout of 435b91a, with ``build/`` empty, ``make signoff
+SIGNOFF_ECO=eco3 THREADS=14 SIGNOFF_FLAGS=--record`` rebuilt release 3.2,
+applied ECO 3 to its final partition and exited 0 in 74 minutes:
+SIGNOFF PASS on ``lanecodec_chan`` (27 checks), ``lanecodec``
+(29), ``lanecodec_chan_eco3`` (28) and ``lanecodec_eco3``
+(30), and every project measurement passed on both releases' levels.
+``signoff/pending`` is empty. Commit db40c5b adds the recorded figures,
+and ``signoff run --release`` then ran at db40c5b on both ECO
+configurations (excerpts: ``release33-chan.txt`` and ``release33-top.txt``).
+To rebuild it, check out db40c5b and run ``make signoff SIGNOFF_ECO=eco3
+THREADS=14``, then ``signoff run --release`` on ``lanecodec_chan_eco3`` and
+``lanecodec_eco3``.
+
+Release 3.2 still rebuilds: the same run built it from this commit's
+sources and flow, which differ from 9f42a58's by the layout tool's own
+options moved behind hooks, and its partition's DEF, LEF, netlist,
+parasitics and timing views and its top's DEF came out byte for byte those
+of release 3.2's release run, with every measurement passing and SIGNOFF
+PASS on both of its configurations.
+
 Recorded figures
 ----------------
 
@@ -181,14 +208,16 @@ configuration it runs, and its record check compares every later run with
 it. The file therefore keeps sign-off's own format, with no line of ours in
 it, and this table names the run behind each configuration's rows:
 
-================== ==================================================== ===========
-rows               run                                                  recorded at
-================== ==================================================== ===========
-``lanecodec_chan`` release run of release 3.2, ``make signoff`` from a  9f42a58
-                   clean checkout of 2454cbb (the same figures as
-                   release 2.1's run of 0ccc69b)
-``lanecodec``      the same run, release 3.2's top                      9f42a58
-================== ==================================================== ===========
+======================== ==================================================== ===========
+rows                     run                                                  recorded at
+======================== ==================================================== ===========
+``lanecodec_chan``       release run of release 3.3, which rebuilt release    db40c5b
+                         3.2 (the same figures as release 3.2's run of
+                         2454cbb and release 2.1's of 0ccc69b)
+``lanecodec``            the same run, release 3.2's top                      db40c5b
+``lanecodec_chan_eco3``  the same run, release 3.3's partition                db40c5b
+``lanecodec_eco3``       the same run, release 3.3's top                      db40c5b
+======================== ==================================================== ===========
 
 Release 1.1's rows for the ECO'd top (``lanecodec_eco1``) are kept at
 8303607, and release 2.1's (``lanecodec_eco2``) at 340e9f9; neither is in

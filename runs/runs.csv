@@ -60,3 +60,7 @@ closure32-run7,working tree before 793bb7e,lanecodec,ECO,10.5,,10.2,,,,a delay c
 closure32-run8,793bb7e,lanecodec,ECO,18.0,,10.2,,,,as run 7 with at most 10 endpoints; sign-off slack +15.6 / +6.4 ps
 release32,2454cbb,lanecodec_chan,final,39.9,,8.4,,,3097.2,release 3.2's release run; SIGNOFF PASS (27 checks); DEF and LEF byte for byte release 3.1's
 release32,2454cbb,lanecodec,final,15.6,,6.4,,,6672.4,release 3.2's release run; SIGNOFF PASS (29 checks; goals 6 of 6); every project measurement passed; make signoff exit 0
+eco3-attempt1,working tree before 917fc0a,lanecodec_chan,metal ECO,-26.8,-26.8,8.7,,4175,3097.2,inverters at the D pins of group0_crc; the trees' last full adders drove the spares' wire (bit 0 -26.8 ps; bit 4 +2.5 ps); the router's 4175 violations lay between held port wires and the blockages of the view's open area
+eco3-attempt2,working tree before 917fc0a,lanecodec_chan,metal ECO,30.4,0,8.7,,0,3097.2,each transmit bit a change of its own; two changes edited one net and left an inverter driving nothing
+eco3-attempt3,working tree before 917fc0a,lanecodec_chan,metal ECO,30.7,0,8.7,,0,3097.2,check-eco-function: group0_crc[5] and [7] differ; spare reach 21.2 um against 18; LEF differs in the supply pins' order
+eco3-attempt4,917fc0a,lanecodec_chan,metal ECO,30.7,0,8.7,,0,3097.2,12 inverters in 12 clusters; every measurement passed; sign-off test +39.8 / +8.4 ps
