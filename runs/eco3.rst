@@ -164,6 +164,11 @@ The release run's sign-off lines of the two ECO configurations:
    lanecodec_eco3: PASS  goals        9 of 9 items passed
    SIGNOFF PASS lanecodec_eco3: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+``signoff run --release`` at db40c5b, the commit that adds the recorded
+figures, gave SIGNOFF PASS on ``lanecodec_chan_eco3`` (29 checks) and
+``lanecodec_eco3`` (31 checks), the record check among them
+(``release33-chan.txt`` and ``release33-top.txt``).
+
 The top's power at TT is 119.30 mW (release 3.2: 119.26 mW), its static drop
 1.40%, and its views agree with its own timing over the new partition at
 every signal port, 63,603 figures with the largest difference 1.60 ps

@@ -187,7 +187,8 @@ SIGNOFF PASS on ``lanecodec_chan`` (27 checks), ``lanecodec``
 (30), and every project measurement passed on both releases' levels.
 ``signoff/pending`` is empty. Commit db40c5b adds the recorded figures,
 and ``signoff run --release`` then ran at db40c5b on both ECO
-configurations (excerpts: ``release33-chan.txt`` and ``release33-top.txt``).
+configurations (SIGNOFF PASS, 29 checks on the partition and 31 on the top;
+excerpts: ``release33-chan.txt`` and ``release33-top.txt``).
 To rebuild it, check out db40c5b and run ``make signoff SIGNOFF_ECO=eco3
 THREADS=14``, then ``signoff run --release`` on ``lanecodec_chan_eco3`` and
 ``lanecodec_eco3``.

@@ -62,7 +62,8 @@ and its top's DEF, LEF and views came out byte for byte those of release
 3.2's own release run. Commit db40c5b adds the recorded figures to 435b91a,
 after a commit that only folds the bench case scripts' shared steps and
 adds the picture below. `signoff run --release` at db40c5b gave SIGNOFF
-PASS on both ECO configurations (excerpts for the
+PASS on both ECO configurations, 29 checks on the partition and 31 on the
+top (excerpts for the
 [partition](runs/release33-chan.txt) and the [top](runs/release33-top.txt)).
 
 ![The ECO'd partition with its 12 used spare inverters and the 36 rerouted nets highlighted](runs/lanecodec_chan_eco3_spares.png)
