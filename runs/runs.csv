@@ -64,3 +64,5 @@ eco3-attempt1,working tree before 917fc0a,lanecodec_chan,metal ECO,-26.8,-26.8,8
 eco3-attempt2,working tree before 917fc0a,lanecodec_chan,metal ECO,30.4,0,8.7,,0,3097.2,each transmit bit a change of its own; two changes edited one net and left an inverter driving nothing
 eco3-attempt3,working tree before 917fc0a,lanecodec_chan,metal ECO,30.7,0,8.7,,0,3097.2,check-eco-function: group0_crc[5] and [7] differ; spare reach 21.2 um against 18; LEF differs in the supply pins' order
 eco3-attempt4,917fc0a,lanecodec_chan,metal ECO,30.7,0,8.7,,0,3097.2,12 inverters in 12 clusters; every measurement passed; sign-off test +39.8 / +8.4 ps
+release33,435b91a,lanecodec_chan_eco3,final,39.8,,8.4,,,3097.2,release 3.3's release run; ECO 3 in metal on release 3.2's partition (12 spares; 36 nets); SIGNOFF PASS (28 checks; 29 with --release at db40c5b); LEF byte for byte release 3.2's
+release33,435b91a,lanecodec_eco3,final,15.6,,6.4,,,6672.4,release 3.3's release run; release 3.2's top (DEF byte for byte) over the ECO'd partition; SIGNOFF PASS (30 checks; 31 with --release at db40c5b); every project measurement passed; make signoff exit 0
