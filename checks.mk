@@ -102,16 +102,16 @@ test-retry-off-cases:
 	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_off_cases.sh $(BUILD)/cases/retry_off
 ci: test-retry-off-cases
 
-# ECO 3's bench patch alone on the checkout's RTL, which starts the CRC at 0,
-# and with one side alone at 0xFF: the top bench's run crc_start and the
-# partition's own bench must fail on each
+# The bench's run crc_start and the partition's own bench on the RTL with
+# the CRC started at zero, on both sides and on either side alone: each must
+# fail
 .PHONY: test-crc-start-cases
 test-crc-start-cases:
 	@status=0; \
 	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_off_cases.sh $(BUILD)/cases/crc_start \
-	  tests/cases/crc_start_release32 tests/cases/crc_start_tx_old tests/cases/crc_start_rx_old || status=1; \
+	  tests/cases/crc_start_zero tests/cases/crc_start_tx_old tests/cases/crc_start_rx_old || status=1; \
 	SIMULATE='$(call simulate,FILE_LIST,TOP,1)' tests/cases/crc_start_cases.sh $(BUILD)/cases/crc_start_chan \
-	  tests/cases/crc_start_chan_release32 tests/cases/crc_start_chan_tx_old tests/cases/crc_start_chan_rx_old || status=1; \
+	  tests/cases/crc_start_chan_zero tests/cases/crc_start_chan_tx_old tests/cases/crc_start_chan_rx_old || status=1; \
 	exit $$status
 ci: test-crc-start-cases
 

@@ -100,7 +100,7 @@
       "+test=workload +seed=1",
       "+test=write_errors_min +seed=2",
       "+test=write_errors_max +seed=3",
-      "+test=read_errors +seed=4",
+      "+test=crc_start +seed=4",
       "+test=backpressure +seed=5",
       "+test=lane_offsets +seed=6",
       "+test=config +seed=7",

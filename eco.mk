@@ -53,20 +53,21 @@ test-spare-eco-cases: $(SCAN_DIR)/lanecodec.v $(BUILD)/lanecodec/3_place.odb $(B
 ci: test-spare-eco-cases
 
 # The partition's metal-only stage on the placed partition, against the
-# partition synthesized from ECO 3's patched copy: the cone step must fail
-# where the pins that a change names leave its registers unmatched, the
-# check of an ECO'd netlist must pass on the partition's own synthesis and
-# fail on the patched one, and the view-area check of the layout step must
-# name a wire and a via stack in the pin margin and pass a wire in the middle.
+# partition synthesized from a copy with the CRC started at zero: the cone
+# step must fail where the pins that a change names leave its registers
+# unmatched, the check of an ECO'd netlist must pass on the partition's own
+# synthesis and fail on the patched one, and the view-area check of the
+# layout step must name a wire and a via stack in the pin margin and pass a
+# wire in the middle.
 SPARE_ECO_CHAN = $(PYTHON) scripts/spare_eco.py --top lanecodec_chan --liberty $(LIBERTY_SS) --hold scan_en=0
 SPARE_ECO_CHAN_CASES := $(BUILD)/cases/spare_eco_chan
 SPARE_ECO_CHAN_RTL = $(addprefix $(SPARE_ECO_CHAN_CASES)/src/,$(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv rtl/chan/*.v)))
 .PHONY: test-spare-eco-chan-cases
 test-spare-eco-chan-cases: $(SCAN_DIR)/lanecodec_chan.v $(BUILD)/lanecodec_chan/3_place.odb $(BUILD)/lanecodec_chan/synth.v \
-    scripts/spare_eco.py scripts/eco_source.py flow/view_area.tcl tests/cases/metal_eco_view_area.tcl $(wildcard eco/eco3/*.patch)
+    scripts/spare_eco.py scripts/eco_source.py flow/view_area.tcl tests/cases/metal_eco_view_area.tcl tests/cases/crc_start_zero/crc_zero.patch
 	@mkdir -p $(SPARE_ECO_CHAN_CASES)
 	$(PYTHON) scripts/eco_source.py --output $(SPARE_ECO_CHAN_CASES)/src --stamp $(SPARE_ECO_CHAN_CASES)/src/applied \
-	  $(wildcard eco/eco3/*.patch) > $(SPARE_ECO_CHAN_CASES)/source.log
+	  tests/cases/crc_start_zero/crc_zero.patch > $(SPARE_ECO_CHAN_CASES)/source.log
 	@$(call synthesize,lanecodec_chan,$(SPARE_ECO_CHAN_CASES)/patched,$(SDC_DIR)/lanecodec_chan.func.sdc,$(SPARE_ECO_CHAN_RTL),,,)
 	@case=tests/cases/spare_eco_points_wrong; \
 	if $(SPARE_ECO_CHAN) --release $(SCAN_DIR)/lanecodec_chan.v --patched $(SPARE_ECO_CHAN_CASES)/patched/synth.v \

@@ -115,8 +115,10 @@ module chan_handshake_tb;
 
   // receive model
   typedef struct {
-    burst_t data;
-    bit     sure;
+    burst_t      data;
+    bit          sure;
+    start_kind_t kind;
+    bit          whole;
   } expected_t;
 
   expected_t expected [$];
@@ -126,6 +128,27 @@ module chan_handshake_tb;
   int        sent = 0;
   int        received = 0;
   int        dropped = 0;
+
+  // Every fourth burst sent fails only the CRC started at 0xFF: a burst of
+  // all 00 symbols and one closed with the CRC started at 0, in turn.
+  int        start_count = 0;
+  bit        zero_due = 1'b0;
+  bit        zero_next = 1'b0;
+  int        start_flagged [3] = '{0, 0, 0};
+  int        zero_whole = 0;
+
+  // transmit model: each burst on tx_in leaves phy_tx three registers later
+  typedef struct {
+    burst_t data;
+    int     number;
+    int     due;
+  } transmit_t;
+
+  prng       tx_rng;
+  bit        tx_on = 1'b0;
+  transmit_t tx_expected [$];
+  int        tx_sent = 0;
+  int        tx_checked = 0;
 
   // checks, in the middle of each dfi_clk cycle
   function automatic void check_outputs(bit any_reset);
@@ -175,6 +198,27 @@ module chan_handshake_tb;
       ack_seen = 1'b0;
     end
 
+    // phy_tx, group 0 first, because only it holds CRC bits
+    if (phy_tx_en === 1'b1) begin
+      if (tx_expected.size() == 0 || tx_expected[0].due != cycle) begin
+        fail("phy_tx_en high with no burst due");
+      end else begin
+        transmit_t t;
+        t = tx_expected.pop_front();
+        if (group0_crc(phy_tx_sym) !== crc8(t.data)) begin
+          fail($sformatf("transmit burst %0d: CRC %02h in group 0, the model gives %02h", t.number,
+                         group0_crc(phy_tx_sym), crc8(t.data)));
+        end else if (phy_tx_sym !== encode(t.data)) begin
+          fail($sformatf("transmit burst %0d: phy_tx_sym differs from the model", t.number));
+        end else begin
+          tx_checked++;
+        end
+      end
+    end else if (tx_expected.size() != 0 && tx_expected[0].due <= cycle) begin
+      fail($sformatf("phy_tx_en low in the cycle of transmit burst %0d", tx_expected[0].number));
+      void'(tx_expected.pop_front());
+    end
+
     // rx_out
     if (rx_out_lost !== 3'd0) fail($sformatf("rx_out_lost %0d", rx_out_lost));
     if (rx_out_valid === 1'b1) begin
@@ -188,7 +232,15 @@ module chan_handshake_tb;
         if (rx_out_data !== expected[0].data) begin
           fail($sformatf("rx_out_data %h, expected %h", rx_out_data[63:0], expected[0].data[63:0]));
         end
-        if (rx_out_crc_err !== 1'b0 || rx_out_code_err !== 1'b0) fail("good burst flagged on rx_out");
+        if (expected[0].kind == START_GOOD) begin
+          if (rx_out_crc_err !== 1'b0 || rx_out_code_err !== 1'b0) fail("good burst flagged on rx_out");
+        end else if (rx_out_crc_err !== 1'b1 || rx_out_code_err !== 1'b0) begin
+          fail($sformatf("%s on rx_out with rx_out_crc_err %b and rx_out_code_err %b, expected 1 and 0",
+                         start_name(expected[0].kind), rx_out_crc_err, rx_out_code_err));
+        end else begin
+          start_flagged[expected[0].kind]++;
+          if (expected[0].whole) zero_whole++;
+        end
         void'(expected.pop_front());
         received++;
       end
@@ -244,30 +296,70 @@ module chan_handshake_tb;
     word_t w;
     burst_t data;
     bit valid;
+    bit had_tail;
+    bit whole;
+    start_kind_t kind;
     #(RX_HOLD);
     rx_count++;
     if (rx_reset_wanted && rx_rst_n) mark_unsure();
     rx_rst_n = !rx_reset_wanted;
     w = rng.word();
+    if (zero_next) w = '0;
+    zero_next = 1'b0;
     valid = 1'b0;
+    had_tail = tail_pending;
     if (tail_pending) w = place_tail(w, tail_burst, tail_offsets);
     tail_pending = 1'b0;
     if (traffic && gap == 0) begin
       data = rng.burst();
       valid = 1'b1;
-      tail_burst = encode(data);
+
+      // An all-00 burst waits for a word that holds no tail, so that with
+      // the gap after it both its words are all 00.
+      start_count++;
+      if (start_count % 8 == 1) zero_due = 1'b1;
+      kind = START_GOOD;
+      whole = 1'b0;
+      if (zero_due && !had_tail) begin
+        kind = START_ZERO_WORD;
+        zero_due = 1'b0;
+        data = '0;
+        w = '0;
+        whole = !gap_free;
+      end else if (start_count % 8 == 5) begin
+        kind = START_OLD_CRC;
+      end
+      tail_burst = kind == START_ZERO_WORD ? word_t'(0) : kind == START_OLD_CRC ? encode_old_start(data) : encode(data);
+
       tail_offsets = rx_offsets;
       tail_pending = 1'b1;
       w = place_head(w, tail_burst, rx_offsets);
       // bursts that meet an asserted reset are never received
-      if (rx_rst_n && dfi_rst_n) expected.push_back('{data: data, sure: 1'b1});
+      if (rx_rst_n && dfi_rst_n) expected.push_back('{data: data, sure: 1'b1, kind: kind, whole: whole});
       sent++;
       gap = gap_free ? 0 : rng.range(0, 2);
+      if (whole) begin
+        if (gap == 0) gap = 1;
+        zero_next = 1'b1;
+      end
     end else if (gap > 0) begin
       gap--;
     end
     phy_rx_valid <= valid;
     phy_rx_sym <= w;
+  end
+
+  // transmit bursts at random gaps while traffic runs, the all-zero burst and
+  // d[0] alone first
+  always @(posedge dfi_clk) begin
+    #(HOLD);
+    tx_in_valid = 1'b0;
+    if (tx_on && tx_rng.percent(60)) begin
+      tx_in_valid = 1'b1;
+      tx_in_data = tx_sent == 0 ? '0 : tx_sent == 1 ? 256'd1 : tx_rng.burst();
+      tx_expected.push_back('{data: tx_in_data, number: tx_sent, due: cycle + 4});
+      tx_sent++;
+    end
   end
 
   // stimulus steps
@@ -329,14 +421,16 @@ module chan_handshake_tb;
     forget_unsure();
     rx_offsets = offsets;
     traffic = 1'b1;
+    tx_on = 1'b1;
     while (sent < bursts) rx_cycles(1);
     traffic = 1'b0;
+    tx_on = 1'b0;
   endtask
 
   task automatic drain();
     int waited;
     waited = 0;
-    while (expected.size() != 0) begin
+    while (expected.size() != 0 || tx_expected.size() != 0) begin
       dfi_cycles(1);
       waited++;
       if (waited > 40 + int'(10.0 * rx_ratio)) begin
@@ -419,6 +513,7 @@ module chan_handshake_tb;
     void'($value$plusargs("train=%d", train));
     void'($value$plusargs("period_ns=%f", period_ns));
     rng = new(seed);
+    tx_rng = new(seed + 1000);
     rx_period = period_ns * rx_ratio;
     rx_phase = rx_period * (real'(rng.below(1000)) + 0.5) / 1000.0;
     $display("run seed %0d, dfi_clk %0.0f ps, rx_clk %0.0f ps, phase %0.0f ps", seed, 1000.0 * period_ns,
@@ -510,6 +605,12 @@ module chan_handshake_tb;
     $display("cfg_ack rose at most %0d cycles after a request, %0d after a release", longest_load, longest_release);
     $display("%0d bursts received, %0d dropped at resets", received, dropped);
     if (loads != requests) fail($sformatf("%0d requests but %0d loads", requests, loads));
+    if (start_flagged[START_ZERO_WORD] == 0) fail("no all-00 burst came out with rx_out_crc_err");
+    if (zero_whole == 0) fail("no pair of all-00 words came out with rx_out_crc_err");
+    if (start_flagged[START_OLD_CRC] == 0) fail("no old-start burst came out with rx_out_crc_err");
+    if (tx_checked == 0) fail("no transmit burst was checked");
+    $display("CRC start: %0d all-00 bursts (%0d in two words of 00) and %0d old-start bursts with rx_out_crc_err, %0d of %0d transmit CRCs as the model",
+             start_flagged[START_ZERO_WORD], zero_whole, start_flagged[START_OLD_CRC], tx_checked, tx_sent);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

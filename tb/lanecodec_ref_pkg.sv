@@ -90,12 +90,19 @@ package lanecodec_ref_pkg;
   // Symbol coding
   // ---------------------------------------------------------------------------
 
-  function automatic logic [7:0] crc8(burst_t d);
+  // the CRC register's value before d[255] (ECO 3; 0 up to release 3.2)
+  localparam logic [7:0] CRC_START = 8'hFF;
+
+  function automatic logic [7:0] crc8_from(burst_t d, logic [7:0] start);
     logic [7:0] crc;
-    crc = '0;
+    crc = start;
     for (int i = 255; i >= 0; i--)
       crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ d[i]) ? 8'h07 : 8'h00);
     return crc;
+  endfunction
+
+  function automatic logic [7:0] crc8(burst_t d);
+    return crc8_from(d, CRC_START);
   endfunction
 
   // seven symbols of one group value, t0 in [1:0]
@@ -137,12 +144,31 @@ package lanecodec_ref_pkg;
 
   // Group g sits in lane g / 3 at slots 7 (g % 3) onwards, which is bit 14 g
   // of the word.
-  function automatic word_t encode(burst_t d);
-    logic [263:0] frame;
+  function automatic word_t encode_frame(logic [263:0] frame);
     word_t w;
-    frame = {d, crc8(d)};
     for (int g = 0; g < GROUPS; g++) w[14*g +: 14] = group_symbols(int'(frame[11*g +: 11]));
     return w;
+  endfunction
+
+  function automatic word_t encode(burst_t d);
+    return encode_frame({d, crc8(d)});
+  endfunction
+
+  // a burst closed as release 3.2 closes it, with the CRC started at 0
+  function automatic word_t encode_old_start(burst_t d);
+    return encode_frame({d, crc8_from(d, 8'h00)});
+  endfunction
+
+  // the CRC bits that group 0 carries
+  function automatic logic [7:0] group0_crc(word_t w);
+    return group_decode(w[13:0]).value[7:0];
+  endfunction
+
+  // receive bursts that fail only the CRC started at 0xFF
+  typedef enum int { START_GOOD, START_ZERO_WORD, START_OLD_CRC } start_kind_t;
+
+  function automatic string start_name(int kind);
+    return kind == START_ZERO_WORD ? "all-00 word" : "old-start burst";
   endfunction
 
   typedef struct packed {
@@ -301,12 +327,17 @@ package lanecodec_ref_pkg;
     prng rng;
     failures = 0;
 
-    if (crc8('0) != 8'h00) begin
-      $display("self test: CRC of the zero burst is %02h, not 00", crc8('0));
+    if (crc8('0) != 8'hF5) begin
+      $display("self test: CRC of the zero burst is %02h, not F5", crc8('0));
       failures++;
     end
-    if (crc8(256'd1) != 8'h07) begin
-      $display("self test: CRC of d[0] = 1 is %02h, not 07", crc8(256'd1));
+    if (crc8(256'd1) != 8'hF2) begin
+      $display("self test: CRC of d[0] = 1 is %02h, not F2", crc8(256'd1));
+      failures++;
+    end
+    if (crc8_from('0, 8'h00) != 8'h00 || crc8_from(256'd1, 8'h00) != 8'h07) begin
+      $display("self test: the old start gives %02h and %02h, not 00 and 07", crc8_from('0, 8'h00),
+               crc8_from(256'd1, 8'h00));
       failures++;
     end
 
@@ -344,7 +375,7 @@ package lanecodec_ref_pkg;
 
     // only group 0 holds CRC bits
     w = encode(256'd1);
-    if (w[13:0] != group_symbols(int'({3'b001, 8'h07}))) begin
+    if (w[13:0] != group_symbols(int'({3'b001, 8'hF2})) || group0_crc(w) != 8'hF2) begin
       $display("self test: group 0 of d[0] = 1 is %b", w[13:0]);
       failures++;
     end
@@ -359,6 +390,21 @@ package lanecodec_ref_pkg;
       if (kind == KIND_CRC && (!r.crc_error || r.unused || r.illegal)) failures++;
       if (kind == KIND_UNUSED && (!r.unused || r.illegal)) failures++;
       if (kind == KIND_ILLEGAL && !r.illegal) failures++;
+    end
+
+    // a burst of all 00 symbols and a burst with the old start fail the CRC alone
+    r = decode('0);
+    if (!r.crc_error || r.unused || r.illegal || r.data != '0) begin
+      $display("self test: the all-00 word decodes with CRC %b, unused %b, illegal %b", r.crc_error, r.unused,
+               r.illegal);
+      failures++;
+    end
+    d = rng.burst();
+    r = decode(encode_old_start(d));
+    if (!r.crc_error || r.unused || r.illegal || r.data != d) begin
+      $display("self test: a burst with the old start decodes with CRC %b, unused %b, illegal %b", r.crc_error,
+               r.unused, r.illegal);
+      failures++;
     end
 
     // placement round trip at every offset

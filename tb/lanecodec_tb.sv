@@ -123,6 +123,7 @@ module lanecodec_tb;
     int rx_every;
     int rx_error_pct;
     int rx_flag_pct;
+    int rx_start_pct;
     int flag_pct;
     int flag_replay_pct;
     int flag_noise_pct;
@@ -238,6 +239,24 @@ module lanecodec_tb;
   bit         exit_resetting [CHANNELS] = '{default: 0};
   int         exit_reset_cycle [CHANNELS];
   int         exit_reset_taken [CHANNELS];
+
+  // Receive bursts that fail the CRC only because it starts at 0xFF (ECO 3):
+  // a word of all 00 symbols, and a burst closed with the CRC started at 0.
+  // Each is kept by its sequence number until it ends on sch_rrq or sch_rd.
+  // Alone, it goes in with nothing else pending, so its request must hold
+  // it alone.
+  bit          start_on = 0;
+  int          start_mix_pct = 0;
+  start_kind_t start_plan [CHANNELS][$];
+  bit          start_alone [CHANNELS] = '{default: 0};
+  int          start_pending [CHANNELS][int];
+  int          start_sent [CHANNELS][3];
+  int          start_reissued [CHANNELS][3];
+  int          start_returned [CHANNELS][3];
+  int          start_own [CHANNELS] = '{default: 0};
+  int          tx_crc_checked [CHANNELS] = '{default: 0};
+  int          tx_crc_wrong [CHANNELS] = '{default: 0};
+  int          tx_zero_crc [CHANNELS] = '{default: -1};
 
   // ready patterns: sch_rd, sch_rrq, sch_wrp
   bit ready_now [CHANNELS][3];
@@ -366,10 +385,78 @@ module lanecodec_tb;
     return wm[ch].ready_settled() || (!wm[ch].resetting && wm[ch].hold == HOLD_RISE && wr_ready[ch] === 1);
   endfunction
 
+  function automatic start_kind_t start_pick(int ch);
+    if (start_plan[ch].size() > 0) return start_plan[ch].pop_front();
+    if (policy[ch].rx_start_pct > 0 && rx_rng[ch].percent(policy[ch].rx_start_pct))
+      return rx_rng[ch].percent(50) ? START_ZERO_WORD : START_OLD_CRC;
+    return START_GOOD;
+  endfunction
+
+  // The model must see a CRC error and nothing else, so that the CRC is the
+  // only cause of the reissue.
+  function automatic void start_note(int ch, int index, start_kind_t kind, burst_t data, word_t burst);
+    burst_decode_t r;
+    r = decode(burst);
+    if (!r.crc_error || r.unused || r.illegal || r.data !== data)
+      report(cycle, ch, $sformatf("crc_start: the model decodes %s %0d with CRC %b, unused %b, illegal %b",
+                                  start_name(kind), index, r.crc_error, r.unused, r.illegal));
+    start_pending[ch][index] = 2 * int'(kind) + int'(start_alone[ch]);
+    start_sent[ch][kind]++;
+  endfunction
+
+  // Every burst on phy_tx carries in group 0 the model's CRC of its data, and
+  // no burst kept above comes back on sch_rd.
+  function automatic void start_check(int ch, int c, write_out_t o, read_out_t r);
+    logic [7:0] sent, expected;
+    int index, kind;
+    if (o.tx_en === 1) begin
+      sent = group0_crc(o.tx_sym);
+      expected = crc8(decode(o.tx_sym).data);
+      if (decode(o.tx_sym).data === '0) tx_zero_crc[ch] = int'(sent);
+      if (sent !== expected) begin
+        report(c, ch, $sformatf("crc_start: phy_tx burst with CRC %02h in group 0, the model gives %02h for its data",
+                                sent, expected));
+        tx_crc_wrong[ch]++;
+      end else begin
+        tx_crc_checked[ch]++;
+      end
+    end
+    if (r.rd_valid === 1 && start_pending[ch].exists(int'(r.rd_tag))) begin
+      index = int'(r.rd_tag);
+      kind = start_pending[ch][index] / 2;
+      report(c, ch, $sformatf("crc_start: %s, burst %0d, returned on sch_rd, expected a reissue for its CRC error",
+                              start_name(kind), index));
+      start_returned[ch][kind]++;
+      start_pending[ch].delete(index);
+    end
+    if (r.restart === 1) start_pending[ch].delete();
+  endfunction
+
+  // A request that transfers ends every kept burst in its run.
+  function automatic void start_count(int ch, int c, read_out_t r);
+    int pending [int];
+    pending = start_pending[ch];
+    foreach (pending[index]) begin
+      int kind;
+      if (index < int'(r.rrq_tag) || index >= int'(r.rrq_tag) + int'(r.rrq_len)) continue;
+      kind = pending[index] / 2;
+      if (pending[index] % 2 == 1) begin
+        if (int'(r.rrq_tag) != index || r.rrq_len != 1)
+          report(c, ch, $sformatf("crc_start: %s, burst %0d, reissued in the run %0d+%0d, expected a request of its own",
+                                  start_name(kind), index, r.rrq_tag, r.rrq_len));
+        else
+          start_own[ch]++;
+      end
+      start_reissued[ch][kind]++;
+      start_pending[ch].delete(index);
+    end
+  endfunction
+
   task automatic drive_rx(int ch);
     word_t w, burst;
     burst_t data;
     burst_kind_t kind;
+    start_kind_t start;
     bit send;
 
     rx_cycle[ch]++;
@@ -400,8 +487,16 @@ module lanecodec_tb;
         burst = flagged_burst(rx_flags_sent[ch] % FLAG_POSITIONS, rx_rng[ch]);
         rx_flags_sent[ch]++;
       end
-      rx_index[ch] = rm[ch].add_burst(data, kind == KIND_GOOD);
+      start = kind == KIND_GOOD ? start_pick(ch) : START_GOOD;
+      if (start == START_ZERO_WORD) begin
+        data = '0;
+        burst = '0;
+      end else if (start == START_OLD_CRC) begin
+        burst = encode_old_start(data);
+      end
+      rx_index[ch] = rm[ch].add_burst(data, kind == KIND_GOOD && start == START_GOOD);
       rx_epoch[ch] = rm[ch].epoch_id;
+      if (start != START_GOOD) start_note(ch, rx_index[ch], start, data, burst);
       w = place_head(w, burst, rx_offsets[ch]);
       rx_tail[ch] = burst;
       rx_tail_offsets[ch] = rx_offsets[ch];
@@ -923,6 +1018,7 @@ module lanecodec_tb;
     watch_check(ch, c, wo);
     load_check(ch, c, wo);
     exit_check(ch, c, wo);
+    if (start_on) start_check(ch, c, wo, ro);
     wm[ch].check(c, wo);
     rm[ch].check(c, ro);
 
@@ -967,6 +1063,7 @@ module lanecodec_tb;
       if (ro.rrq_valid === 1 && rrq_go) begin
         requests[ch]++;
         reissued[ch] += int'(ro.rrq_len);
+        if (start_on) start_count(ch, c, ro);
       end
       if (ro.restart === 1) restarts_seen[ch]++;
     end
@@ -1062,6 +1159,7 @@ module lanecodec_tb;
     p.rx_every = 0;
     p.rx_error_pct = 0;
     p.rx_flag_pct = 0;
+    p.rx_start_pct = 0;
     p.flag_pct = 0;
     p.flag_replay_pct = 0;
     p.flag_noise_pct = 0;
@@ -1075,6 +1173,7 @@ module lanecodec_tb;
     p = quiet_policy();
     p.write_pct = 100;
     p.rx_pct = 100;
+    p.rx_start_pct = start_mix_pct;
     return p;
   endfunction
 
@@ -1211,9 +1310,40 @@ module lanecodec_tb;
     end
   endtask
 
+  // Every count of expected events must be above zero, and every kept burst
+  // must have ended on sch_rrq.
+  task automatic start_summary();
+    int total [3];
+    int tx_total;
+    total = '{0, 0, 0};
+    tx_total = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int kind = START_ZERO_WORD; kind <= START_OLD_CRC; kind++) begin
+        if (start_reissued[ch][kind] == 0)
+          report(cycle, ch, $sformatf("crc_start: no %s was reissued", start_name(kind)));
+        total[kind] += start_reissued[ch][kind];
+      end
+      if (start_pending[ch].size() > 0)
+        report(cycle, ch, $sformatf("crc_start: %0d bursts kept for their CRC never ended", start_pending[ch].size()));
+      if (start_own[ch] == 0) report(cycle, ch, "crc_start: no kept burst was reissued in a request of its own");
+      if (tx_crc_checked[ch] == 0) report(cycle, ch, "crc_start: no burst on phy_tx had its CRC checked");
+      if (tx_zero_crc[ch] < 0) report(cycle, ch, "crc_start: no all-zero burst on phy_tx");
+      tx_total += tx_crc_checked[ch];
+      $display("crc_start channel %0d: %0d of %0d all-00 words and %0d of %0d old-start bursts reissued (%0d in a request of their own), %0d and %0d returned; %0d of %0d phy_tx CRCs as the model, the all-zero burst's %02h",
+               ch, start_reissued[ch][START_ZERO_WORD], start_sent[ch][START_ZERO_WORD],
+               start_reissued[ch][START_OLD_CRC], start_sent[ch][START_OLD_CRC], start_own[ch],
+               start_returned[ch][START_ZERO_WORD], start_returned[ch][START_OLD_CRC], tx_crc_checked[ch],
+               tx_crc_checked[ch] + tx_crc_wrong[ch], tx_zero_crc[ch]);
+    end
+    $display("crc_start: %0d all-00 words and %0d old-start bursts reissued for their CRC, %0d phy_tx CRCs as the model",
+             total[START_ZERO_WORD], total[START_OLD_CRC], tx_total);
+  endtask
+
   task automatic finish_run();
     flush_errors();
     summary();
+    if (start_on) start_summary();
+    flush_errors();
     if (errors_seen == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2343,6 +2473,71 @@ module lanecodec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // CRC-8 started at 0xFF (ECO 3)
+  // ---------------------------------------------------------------------------
+
+  // Each channel receives its plan one burst every few rx_clk cycles with
+  // every ready high, so that no other burst is pending when a kept one is
+  // decided.
+  task automatic start_alone_round(int repeats);
+    int n;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      policy[ch] = quiet_policy();
+      policy[ch].rx_every = 4;
+      start_alone[ch] = 1;
+      repeat (repeats) begin
+        start_plan[ch].push_back(START_ZERO_WORD);
+        start_plan[ch].push_back(START_GOOD);
+        start_plan[ch].push_back(START_OLD_CRC);
+        start_plan[ch].push_back(START_GOOD);
+      end
+    end
+    n = 0;
+    while (n < 400 && (start_plan[0].size() > 0 || start_plan[1].size() > 0 || start_plan[2].size() > 0
+                       || start_plan[3].size() > 0)) begin
+      @(posedge dfi_clk);
+      n++;
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (start_plan[ch].size() > 0)
+        report(cycle, ch, $sformatf("crc_start: %0d planned bursts not sent", start_plan[ch].size()));
+      start_plan[ch].delete();
+      start_alone[ch] = 0;
+    end
+    drain();
+  endtask
+
+  // Sign-off allows twelve runs, so this run takes the place of read_errors
+  // and ends with its rounds.
+  task automatic run_crc_start();
+    packet_t p;
+    start_on = 1;
+
+    // a word of all 00 symbols at the lane offsets of the reset, and a burst
+    // with the old start
+    start_alone_round(4);
+
+    // the all-zero burst and d[0] alone written, then the same at new lane
+    // offsets, where the all-00 burst spans two words
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      p.tag = {8'h3C, 8'h00, 8'(ch)};
+      p.data = '0;
+      packets[ch].push_back(p);
+      p.tag = {8'h3C, 8'h01, 8'(ch)};
+      p.data = 256'd1;
+      packets[ch].push_back(p);
+      configure(ch, lane_packet(random_offsets(run_rng)));
+    end
+    settle();
+    start_alone_round(2);
+
+    // the rounds of read_errors, with kept bursts among the others
+    start_mix_pct = 4;
+    run_read_errors();
+    start_mix_pct = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Replay scenarios of the write replay models
   // ---------------------------------------------------------------------------
 
@@ -2688,7 +2883,7 @@ module lanecodec_tb;
       "rx_slow": begin
         rx_period_ps = '{period_ps * 8 / 5, period_ps * 8 / 5, period_ps * 5 / 4, period_ps * 11 / 10};
       end
-      "read_errors", "backpressure", "config":
+      "read_errors", "crc_start", "backpressure", "config":
         for (int ch = 0; ch < CHANNELS; ch++) rx_phase_ps[ch] = 11 + run_rng.below(period_ps - 22);
       default: ;
     endcase
@@ -2741,6 +2936,7 @@ module lanecodec_tb;
       "write_errors_min": run_write_errors(1, 1200);
       "write_errors_max": run_write_errors(48, 1600);
       "read_errors":      run_read_errors();
+      "crc_start":        run_crc_start();
       "backpressure":     run_backpressure();
       "lane_offsets":     run_lane_offsets();
       "config":           run_config();

@@ -1,4 +1,5 @@
-// CRC check of a reassembled frame {d, crc}
+// CRC check of a reassembled frame {d, crc}: the received CRC against the
+// CRC of d with the same start as the transmit side (0xFF)
 
 module rx_crc (
     input  logic [263:0] frame,

@@ -82,10 +82,11 @@ module chan_loopback_tb #(
         errors++;
     endtask
 
-    // reference coder
+    // reference coder: CRC-8 (0x07), d[255] first, started at 0xFF (the
+    // plan, section Symbol coding)
     function automatic logic [7:0] reference_crc(logic [255:0] data);
         logic [7:0] crc;
-        crc = '0;
+        crc = 8'hFF;
         for (int i = 255; i >= 0; i--) begin
             crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ data[i]) ? 8'h07 : 8'h00);
         end
@@ -348,7 +349,7 @@ module chan_loopback_tb #(
         load_offsets(offset_sets[0]);
 
         // transmit: all zeros, d[0] alone, random, isolated and back to back
-        if (reference_crc('0) != 8'h00 || reference_crc(256'd1) != 8'h07) begin
+        if (reference_crc('0) != 8'hF5 || reference_crc(256'd1) != 8'hF2) begin
             fail("reference CRC wrong");
         end
         send('0);
