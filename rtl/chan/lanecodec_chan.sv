@@ -113,6 +113,7 @@ module lanecodec_chan #(
     tx_out u_tx_out (
         .clk        (dfi_clk),
         .rst_n      (dfi_rst_n_q),
+        .port_rst_n (dfi_rst_n),
         .scan_en    (scan_en),
         .in_valid   (tx_mapped_valid),
         .in_symbols (tx_mapped_symbols),

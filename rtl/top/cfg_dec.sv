@@ -127,8 +127,8 @@ module cfg_dec (
             latency_next <= port_value;
     end
 
-    // Eight failed sends of one burst before the fault, as the system's
-    // write-retry policy asks (ECO 1). While the limit is 0 a packet that is
+    // The fault at the eighth failure in a row at the acknowledge pointer, as
+    // the system's write-retry policy asks (ECO 1). While the limit is 0 a packet that is
     // only offered, with the port held, loads it too, so that the scheduler
     // can end a replay that never opens the port. Later offers change nothing
     // because the limit is no longer 0, and the reset wins over both loads.

@@ -155,6 +155,8 @@ module lanecodec #(
 
     // The partitions register chan_rst_n once more, so the top takes its own
     // reset one stage later and both levels leave reset in the same cycle.
+    // The ports' valid and ready registers of both levels are cleared by
+    // chan_rst_n as well, a cycle before the logic behind them.
     always_ff @(posedge dfi_trunk) begin
         chan_rst_n <= dfi_rst_sync_n;
         top_rst_n <= chan_rst_n;
@@ -211,6 +213,7 @@ module lanecodec #(
     wr_in u_wr_in0 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .sch_wr_valid     (sch_wr0_valid),
         .sch_wr_ready     (sch_wr0_ready),
@@ -255,6 +258,7 @@ module lanecodec #(
     replay #(.ENTRIES (REPLAY_ENTRIES)) u_replay0 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .take_normal      (take0_normal),
         .in_normal        (in0_normal),
@@ -277,6 +281,7 @@ module lanecodec #(
     rd_out u_rd_out0 (
         .clk             (dfi_trunk),
         .rst_n           (top_rst_n),
+        .port_rst_n      (chan_rst_n),
         .scan_en         (scan_en),
         .rx_out_valid    (rx0_out_valid),
         .rx_out_data     (rx0_out_data),
@@ -372,6 +377,7 @@ module lanecodec #(
     wr_in u_wr_in1 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .sch_wr_valid     (sch_wr1_valid),
         .sch_wr_ready     (sch_wr1_ready),
@@ -416,6 +422,7 @@ module lanecodec #(
     replay #(.ENTRIES (REPLAY_ENTRIES)) u_replay1 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .take_normal      (take1_normal),
         .in_normal        (in1_normal),
@@ -438,6 +445,7 @@ module lanecodec #(
     rd_out u_rd_out1 (
         .clk             (dfi_trunk),
         .rst_n           (top_rst_n),
+        .port_rst_n      (chan_rst_n),
         .scan_en         (scan_en),
         .rx_out_valid    (rx1_out_valid),
         .rx_out_data     (rx1_out_data),
@@ -533,6 +541,7 @@ module lanecodec #(
     wr_in u_wr_in2 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .sch_wr_valid     (sch_wr2_valid),
         .sch_wr_ready     (sch_wr2_ready),
@@ -577,6 +586,7 @@ module lanecodec #(
     replay #(.ENTRIES (REPLAY_ENTRIES)) u_replay2 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .take_normal      (take2_normal),
         .in_normal        (in2_normal),
@@ -599,6 +609,7 @@ module lanecodec #(
     rd_out u_rd_out2 (
         .clk             (dfi_trunk),
         .rst_n           (top_rst_n),
+        .port_rst_n      (chan_rst_n),
         .scan_en         (scan_en),
         .rx_out_valid    (rx2_out_valid),
         .rx_out_data     (rx2_out_data),
@@ -694,6 +705,7 @@ module lanecodec #(
     wr_in u_wr_in3 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .sch_wr_valid     (sch_wr3_valid),
         .sch_wr_ready     (sch_wr3_ready),
@@ -738,6 +750,7 @@ module lanecodec #(
     replay #(.ENTRIES (REPLAY_ENTRIES)) u_replay3 (
         .clk              (dfi_trunk),
         .rst_n            (top_rst_n),
+        .port_rst_n       (chan_rst_n),
         .scan_en          (scan_en),
         .take_normal      (take3_normal),
         .in_normal        (in3_normal),
@@ -760,6 +773,7 @@ module lanecodec #(
     rd_out u_rd_out3 (
         .clk             (dfi_trunk),
         .rst_n           (top_rst_n),
+        .port_rst_n      (chan_rst_n),
         .scan_en         (scan_en),
         .rx_out_valid    (rx3_out_valid),
         .rx_out_data     (rx3_out_data),

@@ -8,6 +8,10 @@
 module rd_out (
     input  logic         clk,
     input  logic         rst_n,
+    // rst_n one pipeline stage earlier: it clears the port's return and reissue valid
+    // registers in the cycle before rst_n clears the logic behind the port, so
+    // that no transfer completes at the edge of that reset
+    input  logic         port_rst_n,
     input  logic         scan_en,
 
     // partition
@@ -147,7 +151,7 @@ module rd_out (
     logic rrq_clk;
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n || !port_rst_n)
             sch_rrq_valid <= 1'b0;
         else
             sch_rrq_valid <= rrq_load | (sch_rrq_valid & ~sch_rrq_ready);
@@ -195,7 +199,9 @@ module rd_out (
             fifo_head <= '0;
             fifo_tail <= '0;
         end else begin
-            if (out_free)
+            if (!port_rst_n)
+                sch_rd_valid <= 1'b0;
+            else if (out_free)
                 sch_rd_valid <= out_load;
             fifo_count <= fifo_count + {1'b0, fifo_write} - {1'b0, fifo_read};
             if (fifo_read)
@@ -257,6 +263,20 @@ module rd_out (
                     sch_rd_tag <= fifo_tag[2];
                 end
             endcase
+        end
+    end
+
+    // From a random start rst_n can read high before the reset has passed its
+    // synchronizer, so the check waits for the first cycle in reset. The flag
+    // is set only in an assertion's action, so that synthesis, which drops
+    // assertions, never sees it.
+    bit reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_mark: assert (1'b1) reset_seen <= 1'b1;
+            return_in_reset: assert (!reset_seen || !(sch_rd_valid && sch_rd_ready));
+            reissue_in_reset: assert (!reset_seen || !(sch_rrq_valid && sch_rrq_ready));
         end
     end
 

@@ -11,6 +11,10 @@ module replay #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    // rst_n one pipeline stage earlier: it clears the port's notice valid
+    // register in the cycle before rst_n clears the logic behind the port, so
+    // that no transfer completes at the edge of that reset
+    input  logic         port_rst_n,
     input  logic         scan_en,
 
     // write port
@@ -114,7 +118,6 @@ module replay #(
             sch_fault <= 1'b0;
             replay_active <= 1'b0;
             read_ptr <= '0;
-            sch_wrp_valid <= 1'b0;
         end else begin
             write_count <= write_count + {9'd0, in_normal};
             ack_count <= ack_count + {9'd0, acked};
@@ -140,9 +143,15 @@ module replay #(
             else if (read_enable)
                 read_ptr <= read_ptr + 10'd1;
 
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || !port_rst_n)
+            sch_wrp_valid <= 1'b0;
+        else
             sch_wrp_valid <= ~failed & ~sch_fault & ~check_bad
                              & (read_enable | (sch_wrp_valid & ~sch_wrp_ready));
-        end
     end
 
     always_ff @(posedge clk) begin
@@ -253,6 +262,7 @@ module replay #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             reset_mark: assert (1'b1) reset_seen <= 1'b1;
+            notice_in_reset: assert (!reset_seen || !take);
         end else begin
             send_collision: assert (!reset_seen || !(in_normal && sch_wrp_valid));
         end

@@ -3,6 +3,10 @@
 module wr_in (
     input  logic         clk,
     input  logic         rst_n,
+    // rst_n one pipeline stage earlier: it clears the port's ready
+    // register in the cycle before rst_n clears the logic behind the port, so
+    // that no transfer completes at the edge of that reset
+    input  logic         port_rst_n,
     input  logic         scan_en,
 
     input  logic         sch_wr_valid,
@@ -89,10 +93,23 @@ module wr_in (
 
     // ready
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n || !port_rst_n)
             sch_wr_ready <= 1'b0;
         else
             sch_wr_ready <= ~cfg_hold & ~replay_hold;
+    end
+
+    // From a random start rst_n can read high before the reset has passed its
+    // synchronizer, so the check waits for the first cycle in reset. The flag
+    // is set only in an assertion's action, so that synthesis, which drops
+    // assertions, never sees it.
+    bit reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_mark: assert (1'b1) reset_seen <= 1'b1;
+            write_in_reset: assert (!reset_seen || !take);
+        end
     end
 
 endmodule
