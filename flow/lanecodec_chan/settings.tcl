@@ -106,6 +106,10 @@ array set cts_settings {
 set cts_settings(fixed_cells) {u_rx_clock_mux.*}
 
 # routing
+# Slew and load are repaired once more on the routed wires, since the
+# estimates at global route can pass a scan_en branch that routes over the
+# limit (ten SE pins of u_cfg_sync at 351 ps against 320 in the first run of
+# the 4.0 sources).
 # The flow's timing reads the partition's setup more pessimistically than
 # sign-off, so the ECO keeps no setup margin (runs/correlation.rst, ECO
 # margins). Its hold reads at most 1.9 ps better than sign-off's, but hold
@@ -120,6 +124,7 @@ array set route_settings {
     eco_setup_margin 0
     eco_hold_margin 5
     eco_slew_buffer BUFx2_ASAP7_75t_R
+    eco_repair_design 1
     repair 1
 }
 
