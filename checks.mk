@@ -102,6 +102,15 @@ test-retry-off-cases:
 	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_off_cases.sh $(BUILD)/cases/retry_off
 ci: test-retry-off-cases
 
+# The bench's run reset_in_traffic on release 3.3's port registers, which
+# clear with the logic behind them, and on the RTL without that mend but with
+# its assertions, which must fail the run without the bench's own check
+.PHONY: test-reset-transfer-cases
+test-reset-transfer-cases:
+	SIMULATE='$(call simulate,FILE_LIST,lanecodec_tb,1)' tests/cases/retry_off_cases.sh $(BUILD)/cases/reset_transfer \
+	  tests/cases/reset_transfer_release33 tests/cases/reset_transfer_assertions
+ci: test-reset-transfer-cases
+
 # The bench's run crc_start and the partition's own bench on the RTL with
 # the CRC started at zero, on both sides and on either side alone: each must
 # fail

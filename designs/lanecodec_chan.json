@@ -71,7 +71,7 @@
       "+test=lane_offsets +seed=6",
       "+test=config +seed=7",
       "+test=resets_alone +seed=8",
-      "+test=resets_together +seed=9",
+      "+test=reset_in_traffic +seed=13",
       "+test=rx_slow +seed=10",
       "+test=replay_scenarios +seed=11",
       "+test=retry_limit_reset +seed=12"

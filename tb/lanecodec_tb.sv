@@ -1119,12 +1119,97 @@ module lanecodec_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Ports at the edges of dfi_rst_n
+  // ---------------------------------------------------------------------------
+
+  typedef enum int { PORT_WR, PORT_WRP, PORT_RD, PORT_RRQ, PORT_TX } port_kind_t;
+  localparam int PORT_KINDS = 5;
+  localparam string PORT_NAMES [PORT_KINDS] = '{"sch_wr", "sch_wrp", "sch_rd", "sch_rrq", "phy_tx"};
+
+  // What each port shows to the next rising edge, once the falling edge has
+  // driven the inputs. phy_tx has no input, so its enable alone counts.
+  logic [PORT_KINDS-1:0] port_out [CHANNELS];
+  logic [PORT_KINDS-1:0] port_in [CHANNELS];
+  int port_cycle = 0;
+
+  // dfi_rst_n as the last four rising edges sampled it, newest in bit 0
+  logic [3:0] reset_low = '0;
+  int reset_edge = 0;
+
+  // transfers and offers of each kind of port at edges 1 to 4 of a reset
+  int reset_transfers [PORT_KINDS];
+  int reset_offers [PORT_KINDS];
+
+  function automatic string port_output(int kind, int ch);
+    return $sformatf("%s%0d%s", PORT_NAMES[kind], ch, kind == PORT_WR ? "_ready" : kind == PORT_TX ? "_en" : "_valid");
+  endfunction
+
+  function automatic void sample_ports(int c);
+    port_cycle = c;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      port_out[ch] = {tx_en[ch], rrq_valid[ch], rd_valid[ch], wrp_valid[ch], wr_ready[ch]};
+      port_in[ch] = {1'b1, rrq_ready[ch], rd_ready[ch], wrp_ready[ch], wr_valid[ch]};
+    end
+  endfunction
+
+  function automatic void check_reset_ports(int n);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int kind = 0; kind < PORT_KINDS; kind++) begin
+        if (port_out[ch][kind] === 1 && port_in[ch][kind] === 1) begin
+          if (kind == PORT_TX)
+            report(port_cycle, ch, $sformatf("phy_tx%0d_en high at edge %0d of dfi_rst_n, where the transmit path is cleared",
+                                             ch, n));
+          else
+            report(port_cycle, ch, $sformatf("transfer on %s%0d at edge %0d of dfi_rst_n, where the logic behind it is cleared",
+                                             PORT_NAMES[kind], ch, n));
+        end else if (port_out[ch][kind] !== 0) begin
+          report(port_cycle, ch, $sformatf("%s is %b in the cycle that ends at edge %0d of dfi_rst_n, expected 0 after edge 4",
+                                           port_output(kind, ch), port_out[ch][kind], n));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void count_reset_ports();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      for (int kind = 0; kind < PORT_KINDS; kind++) begin
+        if (port_out[ch][kind] === 1 && port_in[ch][kind] === 1) reset_transfers[kind]++;
+        else if ((kind == PORT_WR ? port_in[ch][kind] : port_out[ch][kind]) === 1) reset_offers[kind]++;
+      end
+    end
+  endfunction
+
+  // The logic behind every port is cleared at each rising edge that comes
+  // four edges after one that sampled dfi_rst_n low (two synchronizer flops
+  // and two pipeline registers), and the port registers one edge earlier. So
+  // from edge 5 of a reset to the fourth edge after its release no port may
+  // transfer, and every valid and ready must be low. The count of edges goes
+  // on through those last four.
+  always @(posedge dfi_clk) begin : reset_edges
+    bit cleared;
+    cleared = reset_low[3];
+    reset_low = {reset_low[2:0], dfi_rst_n !== 1'b1};
+    if (reset_low == '0 && !cleared) begin
+      reset_edge = 0;
+    end else begin
+      reset_edge++;
+      if (reset_edge == 1) begin
+        reset_transfers = '{default: 0};
+        reset_offers = '{default: 0};
+      end
+      if (cleared) check_reset_ports(reset_edge);
+      if (reset_edge <= 4) count_reset_ports();
+    end
+  end
+
   always @(negedge dfi_clk) begin : engine
     int c;
     if (started) begin
       c = cycle;
       track_resets(c);
       for (int ch = 0; ch < CHANNELS; ch++) step_channel(ch, c);
+      sample_ports(c);
       flush_errors();
     end
   end
@@ -1826,6 +1911,73 @@ module lanecodec_tb;
       settle();
     end
     cycles(200);
+    drain();
+  endtask
+
+  // dfi_rst_n at six phases of dfi_clk, with every port of every channel
+  // busy. Every other channel is flagged a few cycles ahead, so that it is
+  // replaying at the assertion while the others take writes. The run starts
+  // with resets_together, whose place it takes in design.json.
+  task automatic run_reset_in_traffic();
+    int phases [6];
+    int writes_before [CHANNELS];
+    int returns_before [CHANNELS];
+    phases = '{1, period_ps / 4, period_ps * 3 / 8, period_ps / 2 + 1, period_ps * 3 / 4, period_ps - 1};
+
+    run_resets_together();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      policy[ch] = full_rate();
+      policy[ch].rx_error_pct = 30;
+    end
+    settle();
+    cycles(60);
+
+    for (int n = 0; n < 12; n++) begin
+      int lead, length, phase, release_phase;
+      string replaying, line;
+      lead = 3 + 5 * n % 11;
+      length = 8 + n % 3;
+      phase = phases[n % 6];
+      release_phase = phases[(n + 3) % 6];
+      replaying = "";
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if ((n / 6 + ch) % 2 == 0) begin
+          fail_next[ch] = 1;
+          replaying = {replaying, replaying == "" ? "" : " and ", $sformatf("%0d", ch)};
+        end
+      end
+      cycles(lead);
+
+      @(posedge dfi_clk);
+      delay_ps(phase);
+      dfi_rst_n = 0;
+      repeat (length) @(posedge dfi_clk);
+      delay_ps(release_phase);
+      dfi_rst_n = 1;
+      fail_next = '{default: 0};
+
+      line = $sformatf("reset_in_traffic reset %0d: dfi_rst_n fell %0d ps after a rising edge and was low for %0d edges, %0d cycles after the flags of channels %s; transfers at edges 1 to 4:",
+                       n, phase, length, lead, replaying);
+      for (int kind = 0; kind < PORT_KINDS; kind++) begin
+        line = {line, $sformatf("%s %s %0d", kind == 0 ? "" : ",", PORT_NAMES[kind], reset_transfers[kind])};
+        if (kind == PORT_WR) line = {line, $sformatf(" and %0d offers", reset_offers[kind])};
+        if (reset_transfers[kind] == 0)
+          fail_now($sformatf("reset_in_traffic: reset %0d: no %s transfer at edges 1 to 4", n, PORT_NAMES[kind]));
+      end
+      $display("%s", line);
+
+      // traffic again, as the model expects
+      settle();
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        writes_before[ch] = writes[ch];
+        returns_before[ch] = returns[ch];
+      end
+      cycles(50);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (writes[ch] == writes_before[ch] || returns[ch] == returns_before[ch])
+          report(cycle, ch, $sformatf("reset_in_traffic: reset %0d: %0d writes and %0d returns in the 50 cycles after the restart",
+                                      n, writes[ch] - writes_before[ch], returns[ch] - returns_before[ch]));
+    end
     drain();
   endtask
 
@@ -2942,6 +3094,7 @@ module lanecodec_tb;
       "config":           run_config();
       "resets_alone":     run_resets_alone();
       "resets_together":  run_resets_together();
+      "reset_in_traffic": run_reset_in_traffic();
       "rx_slow":          run_rx_slow();
       "replay_scenarios": run_replay_scenarios();
       "retry_limit_reset": run_retry_limit_reset();

@@ -10,8 +10,8 @@ set -euo pipefail
 release_patch() {
     local commit=$1 out=$2 title=$3
     shift 3
-    local paths=("${@:-rtl}")
-    [ $# -gt 0 ] || paths=(rtl)
+    local paths=(rtl)
+    [ $# -eq 0 ] || paths=("$@")
     mkdir -p "$(dirname "$out")"
     if git diff --quiet "$commit" -- "${paths[@]}"; then
         echo "rtl/ does not differ from $commit, so $out is not written" >&2
@@ -24,13 +24,17 @@ release_patch() {
     } > "$out"
 }
 
+# The older releases' write sides keep the checkout's CRC, so that the run
+# fails on the retry limit and not on the CRC's start.
+older=(rtl ':!rtl/chan/tx_crc.sv' ':!rtl/chan/rx_crc.sv')
+
 # release 2.0: rtl/ as released, before ECO 2, so RETRY_LIMIT 0 is refused
 release_patch f531aa0 tests/cases/retry_off_release20/release20_rtl.patch \
-    "Release 2.0's write side: rtl/ as at f531aa0, before ECO 2."
+    "Release 2.0's write side: rtl/ but the CRC as at f531aa0, before ECO 2." "${older[@]}"
 
 # release 2.1: rtl/ as ECO 2 was folded into the sources, before the offer
 release_patch 79954f8 tests/cases/retry_off_release21/release21_rtl.patch \
-    "Release 2.1's write side: rtl/ as at 79954f8, before the RETRY_LIMIT offer."
+    "Release 2.1's write side: rtl/ but the CRC as at 79954f8, before the RETRY_LIMIT offer." "${older[@]}"
 
 # release 3.3: the port registers cleared with the logic behind them
 release_patch 7141977 tests/cases/reset_transfer_release33/release33_rtl.patch \
