@@ -16,7 +16,9 @@ repair_design {*}[tool_options design_repair]
 repair_timing -setup -setup_margin $ct(setup_margin)
 unset_dont_use $ct(hold_cells)
 if {![info exists ct(hold_missed_only)]} { set ct(hold_missed_only) 0 }
-repair_timing -hold -hold_margin $ct(hold_margin) {*}[tool_options hold_repair $ct(hold_missed_only)]
+if {![info exists ct(hold_setup_margin)]} { set ct(hold_setup_margin) $ct(setup_margin) }
+repair_timing -hold -hold_margin $ct(hold_margin) -setup_margin $ct(hold_setup_margin) \
+    {*}[tool_options hold_repair $ct(hold_missed_only)]
 detailed_placement
 check_placement -verbose
 connect_supplies

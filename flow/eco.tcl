@@ -74,7 +74,8 @@ while {(($round == 0 && $rt(eco_repair_design)) || [failing $rt(eco_setup_margin
     if {$rt(eco_repair_design)} { repair_design {*}[tool_options design_repair] }
     repair_timing -setup -setup_margin $rt(eco_setup_margin)
     unset_dont_use $ct(hold_cells)
-    repair_timing -hold -hold_margin $rt(eco_hold_margin) {*}[tool_options hold_repair $rt(eco_hold_missed_only)]
+    repair_timing -hold -hold_margin $rt(eco_hold_margin) -setup_margin $rt(eco_setup_margin) \
+        {*}[tool_options hold_repair $rt(eco_hold_missed_only)]
     set_dont_use $ct(hold_cells)
     detailed_placement
 

@@ -188,6 +188,13 @@ array set cts_settings {
     early_buffer BUFx4_ASAP7_75t_L
     hold_cells {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 }
+# Hold repair puts a delay cell only where its loads keep 18 ps of setup
+# beyond the cell, as the ECO's setup margin below, so that the cells go on
+# the short branches of a port register's cone and not on the port paths
+# that bind setup. With no margin, the first run of the 4.0 sources put
+# cells at the D pin of u_wr_in2.in_lane_offset and on the trunk of
+# sch_wrp3_ready, and those paths ended at +4.4 and +2.6 ps in the flow.
+set cts_settings(hold_setup_margin) 18
 set cts_settings(early_pins) {
     u_replay*.u_data_ram.u_ram/clk 80 own
     u_replay*.u_tag_ram.u_ram/clk 80 own
