@@ -31,16 +31,21 @@ sch_wr{c}_tag        in  24    write tag, returned on ``sch_wrp{c}_tag`` on repl
 
 A burst whose ``tag[23:8]`` is all ones is a configuration packet (see
 Registers). Any other burst is a normal write. Every normal write that transfers
-in cycle k is on ``phy_tx{c}`` in cycle k+5 with ``phy_tx{c}_en`` high, always,
-whatever happens after its transfer. A configuration packet takes no PHY slot
-and no replay buffer entry.
+in cycle k is on ``phy_tx{c}`` in cycle k+5 with ``phy_tx{c}_en`` high, whatever
+happens after its transfer, unless ``dfi_rst_n`` is asserted before it leaves
+(see Channel fault). A configuration packet takes no PHY slot and no replay
+buffer entry.
 
 ``sch_wr{c}_ready`` in cycle k+1 depends only on the state at the end of cycle
 k, a transfer in cycle k included. It is low in every cycle in which one of
 these holds:
 
-* ``dfi_rst_n`` is asserted, or the channel has not yet completed its first
-  lane-offset handshake after either reset;
+* a reset has reached the write port, and the channel has not yet completed
+  its first lane-offset handshake after the release. ``dfi_rst_n`` reaches it
+  at the 4th rising edge of ``dfi_clk`` after it falls (see Clocks, resets and
+  test), and ``rx_rst{c}_n`` at most 2p + 3 cycles after it falls, where p is
+  the ``rx_clk{c}`` period in ``dfi_clk`` cycles. Until then ready can stay
+  high;
 * a replay is in progress, from the cycle after the failure is seen (see Device
   error flags) until the last replayed burst has transferred on ``sch_wrp{c}``;
 * one more write could make the unacknowledged count exceed 64;
@@ -48,6 +53,12 @@ these holds:
   it (``sch_wr{c}_ready`` is low from the cycle after the packet);
 * an ERR_LATENCY packet has transferred and the replay buffer is not yet empty;
 * the channel fault is set.
+
+Unless another item holds it, ready rises at most 13 + 6p cycles after
+``dfi_rst_n`` is released, and at most 11 + 9p cycles after ``rx_rst{c}_n`` is
+released, counted from the later release when both were asserted. At p = 1
+that is 19 and 20 cycles. The Ukulele-LaneCodec plan, section Receive clock
+range, adds up the stages.
 
 The scheduler may raise and lower ``sch_wr{c}_valid`` at will, except while it
 holds a RETRY_LIMIT offer (see Channel fault). Because the ready output is a
@@ -68,9 +79,11 @@ sch_wrp{c}_tag       out 24    the replayed burst's write tag
 
 During a replay the channel offers every unacknowledged burst, oldest first.
 When a notice transfers in cycle j, the replayed burst is on ``phy_tx{c}`` in
-cycle j+4 with ``phy_tx{c}_en`` high, so the scheduler can time the device's
+cycle j+4 with ``phy_tx{c}_en`` high, unless ``dfi_rst_n`` is asserted before
+it leaves (see Channel fault). The scheduler can therefore time the device's
 write command to it exactly as for a normal write. The replay waits while
-``sch_wrp{c}_ready`` is low. An offer that has not transferred is withdrawn
+``sch_wrp{c}_ready`` is low. After a transfer the next notice of the round is
+offered in the next cycle. An offer that has not transferred is withdrawn
 (valid falls without a transfer) only when the replay restarts or the channel
 fault is set. The restarted replay begins again with the oldest
 unacknowledged burst. The scheduler must take notices without waiting for
@@ -110,11 +123,14 @@ the device closed with a start of zero. The return queue holds four bursts, the 
 ``sch_rd{c}`` included. The outcome of each burst is decided in the cycle after
 it leaves the partition, in this order:
 
-1. If a reissue run is waiting, the burst joins it, good or not.
+1. If a reissue run is waiting, or the lost bursts of this cycle open one, the
+   burst joins it, good or not.
 2. Otherwise a good burst goes to the return queue if the queue held fewer than
    four bursts at the start of the cycle, and to a reissue otherwise.
 3. A reissue goes straight to the ``sch_rrq{c}`` register when that register is
    empty or transfers in this cycle. Otherwise it opens a waiting run.
+   Reissues decided in one cycle go to the register, or open a waiting run, as
+   one request.
 
 A waiting run moves into the ``sch_rrq{c}`` register, as one request, in the
 first cycle in which that register is empty or transfers, together with the
@@ -132,27 +148,38 @@ are empty. The burst received after the pulse is number 0. A burst received
 before the pulse keeps the old numbering. The scheduler must issue no read
 command to the channel from the assertion of the reset until the pulse, and must
 reissue every read that has not ended on ``sch_rd{c}`` or ``sch_rrq{c}`` by the
-pulse.
+pulse. A pulse that begins within 2p + 2 cycles of the assertion of
+``rx_rst{c}_n`` (4 of ``dfi_rst_n``) can answer the reset before it, and the
+scheduler then keeps its reads stopped until the next pulse. If the return
+queue, the ``sch_rrq{c}`` register and the waiting run are empty by then, the
+pulse comes one cycle after ready can rise, at most 14 + 6p cycles after
+``dfi_rst_n`` is released and 12 + 9p cycles after ``rx_rst{c}_n`` is released
+(after the later release when both were asserted).
 
 Channel fault
 ~~~~~~~~~~~~~
 
-``sch_fault{c}`` rises when one burst has failed RETRY_LIMIT times in a row (8
-after reset, see Registers), or when a replay notice's check bits do not match
-its buffer pointer, and stays high until ``dfi_rst_n``. From then on the
-channel accepts no write, offers no notice and sends nothing new to the PHY.
-Bursts already in the write pipeline still leave at their time. The read path
-keeps working. No port shows which writes the device has acknowledged, so after
-a fault, or a ``dfi_rst_n`` in traffic, the scheduler must treat as lost every
-write of the last ERR_LATENCY + 6 cycles and every write that the interrupted
-replay had not yet finished.
+``sch_fault{c}`` rises at the RETRY_LIMIT-th failure in a row at the
+acknowledge pointer (8 after reset, see Registers), or when a replay notice's
+check bits do not match its buffer pointer, and stays high until ``dfi_rst_n``.
+It rises in the cycle after the failure is seen, or after the cycle in which
+that notice is offered. From then on the channel accepts no write, offers no
+notice and sends nothing new to the PHY. Bursts already in the write pipeline
+still leave at their time. The read path keeps working. No port shows which
+writes the device has acknowledged, so after a fault, or a ``dfi_rst_n`` in
+traffic, the scheduler must treat as lost every write of the last
+ERR_LATENCY + 6 cycles and every write that the interrupted replay had not yet
+finished.
 
 The channel counts the failures in a row since the last acknowledged burst in
 4 bits, and an acknowledged burst clears the count. The fault rises at a
-failure when the count before it, plus 1, is at least RETRY_LIMIT, so with a
-limit that has not changed a burst is sent at most RETRY_LIMIT times. The check
-bits can't disagree with the pointer in legal use, because only a corrupted tag
-SRAM causes a mismatch.
+failure when the count before it, plus 1, is at least RETRY_LIMIT. Flags of
+bursts sent behind a failing burst are not counted, and each failure of an
+older burst can send a burst once more, so a burst can be sent more than
+RETRY_LIMIT times before the fault. Behind one burst that fails
+RETRY_LIMIT - 1 times it is sent up to 2 x RETRY_LIMIT - 1 times, 15 at the
+reset value. The check bits can't disagree with the pointer in legal use,
+because only a corrupted tag SRAM causes a mismatch.
 
 A RETRY_LIMIT of 0 turns the limit off. A failing burst is then replayed
 however often it fails, failures never raise the fault, and the count goes on
@@ -160,14 +187,15 @@ modulo 16, wrapping to 0 after 15. The notice check still raises the fault.
 
 While the limit is 0 and the device keeps flagging, the replay never ends by
 itself. Every failure starts a new round with the oldest unacknowledged burst.
-Under a light load the port opens between two rounds. This happens when a
-round replays at most ERR_LATENCY + 5 bursts and the scheduler takes every
-notice in the cycle in which it is offered, because the round's last notice
-then transfers before the failure of its first burst is seen, ERR_LATENCY + 5
-cycles after that burst's notice. Under any heavier load (writes at full rate,
-a notice that waits, a full buffer), or behind an ERR_LATENCY packet, which
-waits for the buffer to empty, ``sch_wr{c}_ready`` stays low from one round
-to the next and ``sch_fault{c}`` stays low.
+The port opens between two rounds whenever the round's last notice transfers
+before the failure of its first burst is seen, which is ERR_LATENCY + 5 cycles
+after that burst's notice transferred. For example, the port opens after a
+round of at most ERR_LATENCY + 5 bursts whose notices are taken as they are
+offered. A wait on the first notice moves both times. Under writes at full
+rate, with a full buffer, with waits on later notices that push the last
+transfer past that failure, or behind an ERR_LATENCY packet, which waits for
+the buffer to empty, ``sch_wr{c}_ready`` stays low from one round to the next
+and ``sch_fault{c}`` stays low.
 
 The scheduler ends such a replay with a RETRY_LIMIT offer. It lowers valid on
 the write it offers, if any, offers a RETRY_LIMIT packet with a non-zero
@@ -302,10 +330,19 @@ must stay asserted for at least 8 cycles of its own clock, and at power-up
 section Clocks and resets, says what a reset of one domain alone does. In
 functional operation ``test_mode`` and ``scan_en`` are low.
 
-While ``dfi_rst_n`` is asserted and until its handshake has completed, every
-valid output and ``sch_wr{c}_ready`` are low, ``phy_tx{c}_en`` is low and
-``sch_fault{c}`` is low. No port accepts a transfer while the logic behind it
+``dfi_rst_n`` reaches the logic through a two-flop synchronizer and two
+pipeline registers. From the 4th rising edge of ``dfi_clk`` after it falls,
+every valid output, ``sch_wr{c}_ready`` and ``phy_tx{c}_en`` are low, so the
+last transfer on any port can happen at that edge. ``sch_fault{c}`` and
+``sch_rd{c}_restart`` are low from the 5th edge. They stay low while the logic
+is in reset, and ``sch_wr{c}_ready`` stays low after that until the lane-offset
+handshake has completed. No port accepts a transfer while the logic behind it
 is in reset.
+
+Every count of cycles or edges after a reset's assertion or release in this
+document holds when each synchronizer takes the new level at its first sample.
+A synchronizer whose first sample resolves to the old value adds one cycle of
+its own clock.
 
 Registers
 ---------
@@ -313,49 +350,51 @@ Registers
 A configuration packet is a write on ``sch_wr{c}`` with ``tag[23:8]`` all ones.
 ``tag[7:0]`` is the register address and the data carries the value. Each
 channel has its own registers. A packet to any other address, or with a value
-out of range, changes nothing.
+out of range, changes nothing. Each register reads only its bits of the table,
+and the higher data bits are ignored.
 
 ======= ============ ======= ======= ==========================================
 address register     bits    reset   meaning
 ======= ============ ======= ======= ==========================================
 0x00    LANE_OFFSET  [39:0]  0       lane L offset in ``[5L+4:5L]``, 0 to 20
 0x01    ERR_LATENCY  [5:0]   16      device error flag latency, 1 to 48 cycles
-0x02    RETRY_LIMIT  [3:0]   8       failed sends of one burst that set the fault, 0 to 15, 0 for no limit
+0x02    RETRY_LIMIT  [3:0]   8       failures in a row at the acknowledge pointer that set the fault, 0 to 15, 0 for no limit
 ======= ============ ======= ======= ==========================================
 
 * LANE_OFFSET: the packet is ignored if any lane's field exceeds 20. The new
   offsets are loaded into the receive side by the lane-offset handshake, with
   ``sch_wr{c}_ready`` low from the cycle after the packet until it completes.
-  Bursts received before the load completes use the old offsets.
+  Bursts received before the load completes use the old offsets. Every packet
+  runs the handshake, even one that repeats the current offsets.
 * ERR_LATENCY: takes effect once every unacknowledged burst has been
   acknowledged and no replay is in progress, with ``sch_wr{c}_ready`` low from
-  the cycle after the packet until then. The scheduler must change the device's
-  own flag latency after ``sch_wr{c}_ready`` rises and before its next normal
-  write.
-* RETRY_LIMIT: only ``data[3:0]`` is read and the higher data bits are
-  ignored, so every packet is taken. It takes effect in the cycle after the
-  packet, so a failure seen in the packet's own cycle still meets the old
-  limit. A value of 1 makes the first failure a fault, with no replay. A value
-  of 0 turns the limit off (see Channel fault), and so does 16 or any other
-  multiple of 16, while 17 sets 1. Release 2.0 and earlier refused a packet
-  whose ``data[3:0]`` was 0, and the limit stayed as it was.
+  the cycle after the packet until then. Even with nothing unacknowledged,
+  ready is low in the cycle after the packet. The scheduler must change the
+  device's own flag latency after ``sch_wr{c}_ready`` rises and before its
+  next normal write.
+* RETRY_LIMIT: every value of ``data[3:0]`` is in range, so every packet is
+  taken. It takes effect in the cycle after the packet, so a failure seen in
+  the packet's own cycle still meets the old limit. A value of 1 makes the
+  first failure a fault, with no replay. A value of 0 turns the limit off (see
+  Channel fault), and so does 16 or any other multiple of 16, while 17 sets 1.
+  Release 2.0 and earlier refused a packet whose ``data[3:0]`` was 0, and the
+  limit stayed as it was.
 * RETRY_LIMIT offered while ready is low: while the channel's limit is 0, a
   RETRY_LIMIT packet on ``sch_wr{c}`` with valid high and ready low acts
-  without a transfer, whatever holds ready low. An offer first made in cycle
-  t sets the limit from cycle t+1, exactly as a packet taken in cycle t
-  would. A failure seen in cycle t meets the old limit, and one seen in cycle
-  t+1 or later meets the new one. Only ``data[3:0]`` is read, so an offer
-  whose ``data[3:0]`` is 0 (16, for example) changes nothing and can't end a
-  replay. The valid/ready rule is unchanged, so the packet has not
-  transferred. It transfers when ready rises and sets the same value again.
-  If the scheduler breaks the rule of Channel fault and withdraws it first,
-  the limit it set stays.
-* An offer changes nothing while the limit is not 0, because a replay then
-  ends after at most RETRY_LIMIT failures, so every later offer changes
-  nothing once one has acted. The limit is 8 in reset, and ``dfi_rst_n`` wins
-  over a take or an offer in the same cycle, so the limit always leaves reset
-  at 8. After a fault of the notice check with the limit at 0, an offer loads
-  a limit that no port shows, because the fault stays until ``dfi_rst_n``.
+  without a transfer, whatever holds ready low. An offer first made in cycle t
+  sets the limit from cycle t+1, exactly as a packet taken in cycle t would. A
+  failure seen in cycle t meets the old limit, and one seen in cycle t+1 or
+  later meets the new one. An offer whose ``data[3:0]`` is 0 (a value of 16,
+  for example) changes nothing and can't end a replay. The valid/ready rule is
+  unchanged, so the packet has not transferred. It transfers when ready rises
+  and sets the same value again. If the scheduler breaks the rule of Channel
+  fault and withdraws it first, the limit it set stays.
+* An offer changes nothing while the limit is not 0, so every later offer
+  changes nothing once one has acted. The limit is 8 in reset, and
+  ``dfi_rst_n`` wins over a take or an offer in the same cycle, so the limit
+  always leaves reset at 8. After a fault of the notice check with the limit at
+  0, an offer loads a limit that no port shows, because the fault stays until
+  ``dfi_rst_n``.
 * RETRY_LIMIT written later: a non-zero limit L, taken or offered, meets the
   count as it stands at the next failure, by the rule in Channel fault. The packet does not clear
   the count, only an acknowledged burst or ``dfi_rst_n`` does. A limit written

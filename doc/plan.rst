@@ -128,6 +128,11 @@ the first sample resolves to the old value. At equal clock frequencies the read
 latency is therefore 5 + (0 to 2) + 4, at most 11 cycles without backlog,
 against the limit of 12.
 
+The partition flags a burst with an unused code or an illegal symbol on
+``rx_out_code_err`` and a CRC error on ``rx_out_crc_err``. With
+``rx_out_code_err`` set, ``rx_out_crc_err`` and ``rx_out_data`` are free,
+because the top reissues the burst either way.
+
 Elastic buffer
 --------------
 
@@ -229,8 +234,12 @@ Every reset is synchronous at the flops, because ASAP7 has no scan flop with an
 asynchronous reset, and only control state is reset. ``dfi_rst_n`` is
 synchronized once at the top, passes one pipeline register at the top and one in
 each partition, so every ``dfi_clk`` flop leaves reset in the same cycle.
-``rx_rst{c}_n`` is synchronized inside partition c, and by its own synchronizer
-for the top's capture register of channel c.
+The port registers (``sch_wr_ready``, the valid outputs and ``phy_tx_en``)
+also take the earlier stage (``chan_rst_n``, the partition's ``dfi_rst_n``
+input), so they are low in the cycle before the logic behind them is cleared
+and no port transfers at the edge that clears it. ``rx_rst{c}_n`` is
+synchronized inside partition c, and by its own synchronizer for the top's
+capture register of channel c.
 
 The two sides of a partition's elastic buffer and lane-offset synchronizer are
 cleared together by a halt handshake, run by the ``dfi_clk`` side:
@@ -274,13 +283,14 @@ Lane-offset handshake
 ~~~~~~~~~~~~~~~~~~~~~
 
 The top drives the LANE_OFFSET register on ``cfg_lane_offset`` and pulses
-``cfg_req`` when it changes and after either reset. The partition's ``dfi_clk``
-side flips a request toggle, the receive side loads the offsets when it sees the
-toggle change and flips its acknowledge toggle, and ``cfg_ack`` rises when the
-two toggles agree. ``cfg_ack`` is low from the cycle after ``cfg_req`` until the
-load, and whenever the halt handshake has cleared the receive side since the
-last load. A request that a halt interrupts is sent again after it. The top
-keeps ``cfg_lane_offset`` steady until ``cfg_ack`` rises.
+``cfg_req`` when it is written and after either reset. The partition's
+``dfi_clk`` side flips a request toggle, the receive side loads the offsets
+when it sees the toggle change and flips its acknowledge toggle, and
+``cfg_ack`` rises when the two toggles agree. ``cfg_ack`` is low from the cycle
+after ``cfg_req`` until the load, and whenever the halt handshake has cleared
+the receive side since the last load. A request that a halt interrupts is sent
+again after it. The top keeps ``cfg_lane_offset`` steady until ``cfg_ack``
+rises.
 
 Receive clock range
 ~~~~~~~~~~~~~~~~~~~
@@ -321,13 +331,35 @@ the far side's answer, so they complete at any p and only their time scales
 with it. In the partition's handshake bench ``cfg_ack`` rises 4 + 3 p cycles
 after ``cfg_req`` (7 at p = 1, 10 at p = 2), and up to about 8 + 8 p cycles
 after a reset's release when the request was made during the reset (16 at
-p = 1, 24 at p = 2). The reset synchronizers would set a
-bound only on a far faster ``rx_clk``. An ``rx_rst_n`` of the least length,
-8 ``rx_clk`` cycles, reaches ``dfi_clk`` as a level through two-flop
-synchronizers (the partition's in-reset report, and the top's own copy, which
-makes the top repeat the handshake and restart the read numbering). The level
-must span two ``dfi_clk`` edges, one more for a first sample that resolves to
-the old value, so 8 p >= 2 and p >= 0.25.
+p = 1, 24 at p = 2).
+
+At the top, the time from a release to ``sch_wr_ready`` is the sum of these
+stages, each an upper bound in ``dfi_clk`` cycles. A crossing into a clock
+counts up to one period of that clock to its first edge and one more for the
+synchronizer's second stage.
+
+* ``dfi_rst_n``: the crossing, the two pipeline registers and the first clock
+  of the logic, 5. The halt request falls and crosses to the receive side, and
+  the acknowledge register follows, 3 p. The acknowledge crosses back and the
+  halt state follows, 3. The request toggle, its crossing and the acknowledge
+  toggle, the crossing back and ``cfg_ack`` take 1 + 3 p + 2 + 1, and
+  ``sch_wr_ready`` 1 more. That is 5 + (3 p + 3) + (3 p + 4) + 1 = 13 + 6 p.
+* ``rx_rst_n``: the partition's receive reset synchronizer and its in-reset
+  report take 3 p, and their crossing into ``dfi_clk`` and the halt state 3,
+  in place of the first 5. That is (3 p + 3) + (3 p + 3) + (3 p + 4) + 1 =
+  11 + 9 p. The top's own copy of the reset arrives earlier and adds nothing.
+
+With the queues empty, ``sch_rd_restart`` is registered one cycle after
+``sch_wr_ready`` could rise, at 14 + 6 p and 12 + 9 p. The first sum crosses
+five synchronizers (three into ``dfi_clk``) and the second six (three into
+``dfi_clk``), so late first samples can add up to 3 + 2 p and 3 + 3 p.
+
+The reset synchronizers would set a bound only on a far faster ``rx_clk``. An
+``rx_rst_n`` of the least length, 8 ``rx_clk`` cycles, reaches ``dfi_clk`` as a
+level through two-flop synchronizers (the partition's in-reset report, and the
+top's own copy, which makes the top repeat the handshake and restart the read
+numbering). The level must span two ``dfi_clk`` edges, one more for a first
+sample that resolves to the old value, so 8 p >= 2 and p >= 0.25.
 
 ================================  ====================  =================================
 bound                             limit                 from
@@ -381,17 +413,20 @@ earlier pass can still be in flight, and recording it would acknowledge a write
 that failed and was never sent again. The protocol models found this case.
 
 The failure count of the burst at the acknowledge pointer goes up, and is
-cleared whenever the pointer advances, so failures of different bursts never add
-up. When the count reaches RETRY_LIMIT the channel fault is set, so a burst is
-sent at most RETRY_LIMIT times. Otherwise the replay starts from the acknowledge
-pointer and runs to the write pointer. Each entry is read from both SRAMs and
-offered on ``sch_wrp``, and leaves 4 cycles after its notice transfers. A
-failure during the replay restarts it from the acknowledge pointer, and a
-restart wins over the end of the replay when both fall in one cycle. A restart
-or a fault withdraws an offer that has not transferred.
+cleared whenever the pointer advances, so failures of different bursts never
+add up. When the count reaches RETRY_LIMIT the channel fault is set. The flags
+of bursts sent behind a failing burst are ignored (R2) and never reach the
+count, so a burst can be sent more than RETRY_LIMIT times before the fault
+(interface document, section Channel fault). Otherwise the replay starts from
+the acknowledge pointer and runs to the write pointer. Each entry is read from
+both SRAMs and offered on ``sch_wrp``, and leaves 4 cycles after its notice
+transfers. A failure during the replay restarts it from the acknowledge
+pointer, and a restart wins over the end of the replay when both fall in one
+cycle. A restart or a fault withdraws an offer that has not transferred.
 
 RETRY_LIMIT resets to 8 from release 1.1 (ECO 1), so until a packet changes it
-a burst is sent at most eight times. Release 1.0 reset it to 4.
+the fault rises at the eighth failure in a row at the acknowledge pointer.
+Release 1.0 reset it to 4.
 We changed it because the scheduler's start-up programs no RETRY_LIMIT, and the
 system's write-retry policy takes a channel out of service only after eight
 failed sends of one burst in a row. From release 2.1 (ECO 2) a value of 0
