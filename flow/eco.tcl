@@ -71,7 +71,16 @@ while {(($round == 0 && $rt(eco_repair_design)) || [failing $rt(eco_setup_margin
     # settings ask for it: the top's test mode net, which placement's
     # estimate passed, ran 538 um from its port buffer to the clock muxes at
     # 0.83 ns of slew.
-    if {$rt(eco_repair_design)} { repair_design {*}[tool_options design_repair] }
+    # The timer gives the nets behind ports under case analysis no slew, since
+    # they hold a constant in every mode, while sign-off times their slew as if
+    # they switched: the partition's scan_en branch to u_cfg_sync read 351 ps
+    # there against a limit of 320. So the repair runs with the case analysis
+    # taken off, and it is set again after it.
+    if {$rt(eco_repair_design)} {
+        set held [case_analysis_off]
+        repair_design {*}[tool_options design_repair]
+        case_analysis_on $held
+    }
     repair_timing -setup -setup_margin $rt(eco_setup_margin)
     unset_dont_use $ct(hold_cells)
     repair_timing -hold -hold_margin $rt(eco_hold_margin) -setup_margin $rt(eco_setup_margin) \

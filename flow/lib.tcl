@@ -94,6 +94,37 @@ proc macro_liberty {corner} {
     return $views
 }
 
+# Takes off the case analysis that each mode's SDC sets on ports, in every
+# mode of the session, and returns what it took off for case_analysis_on
+proc case_analysis_off {} {
+    set held {}
+    set each_corner [expr {[info exists ::scene_settings(budgets_each_corner)] && $::scene_settings(budgets_each_corner)}]
+    foreach mode $::flow_modes {
+        set handle [open $::env(SDC_DIR)/$::level.$mode.sdc]
+        set text [read $handle]
+        close $handle
+        set values [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $text]
+        set session_modes [expr {$each_corner ? [lmap corner $::flow_corners { string cat ${mode}_$corner }] : [list $mode]}]
+        foreach session_mode $session_modes {
+            set_mode $session_mode
+            foreach {- value ports} $values {
+                unset_case_analysis [get_ports $ports]
+                lappend held [list $session_mode $value $ports]
+            }
+        }
+    }
+    if {![llength $held]} { error "case_analysis_off: no SDC of $::level sets a case on a port" }
+    return $held
+}
+
+proc case_analysis_on {held} {
+    foreach item $held {
+        lassign $item mode value ports
+        set_mode $mode
+        set_case_analysis $value [get_ports $ports]
+    }
+}
+
 proc read_mode_constraints {mode} {
     global platform
     set sdc $::env(SDC_DIR)/$::level.$mode.sdc

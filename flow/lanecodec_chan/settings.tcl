@@ -106,10 +106,10 @@ array set cts_settings {
 set cts_settings(fixed_cells) {u_rx_clock_mux.*}
 
 # routing
-# Slew and load are repaired once more on the routed wires, since the
-# estimates at global route can pass a scan_en branch that routes over the
-# limit (ten SE pins of u_cfg_sync at 351 ps against 320 in the first run of
-# the 4.0 sources).
+# Slew and load are repaired once more on the routed wires, with the case
+# analysis off, since the earlier repairs see no slew on the scan_en and
+# test_mode trees (ten SE pins of u_cfg_sync at 351 ps against 320 in the
+# first run of the 4.0 sources).
 # The flow's timing reads the partition's setup more pessimistically than
 # sign-off, so the ECO keeps no setup margin (runs/correlation.rst, ECO
 # margins). Its hold reads at most 1.9 ps better than sign-off's, but hold
