@@ -46,6 +46,9 @@ if {[info exists pl(strong_input_buffers)]} {
     lassign $pl(strong_input_buffers) master_name patterns
     set master [[ord::get_db] findMaster $master_name]
     set swapped 0
+    foreach pattern $patterns {
+        if {![llength [get_ports -quiet $pattern]]} { error "place: no port matches $pattern" }
+    }
     foreach port [get_ports $patterns] {
         foreach iterm [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
             set inst [$iterm getInst]

@@ -130,10 +130,16 @@ array set place_settings {
 # back what timing needs (4,700 fewer buffers in the trial, and 0.7 ps more
 # setup after the ECO).
 set place_settings(keep_repair) 0
-set place_settings(strong_input_buffers) {
-    BUFx4f_ASAP7_75t_R
-    {sch_*_ready sch_wr*_valid sch_wr*_tag* sch_wr*_data\[[0-9]\] sch_wr*_data\[[1-3][0-9]\]}
-}
+# The scheduler's handshakes and the packet fields that the decode reads get
+# a strong SLVT buffer. Port buffers are fixed from placement on, so no repair
+# can speed them up, and the ready inputs reach the read queue's clock gates,
+# which the tree clocks about 200 ps ahead of the registers. On the first
+# routed top of the 4.0 sources those paths ended at +1.9 ps in the flow, and
+# these buffers alone gave +17.4 ps on that layout. The data bits are named
+# one by one, since a port pattern has no ranges.
+set strong_inputs {sch_*_ready sch_wr*_valid sch_wr*_tag*}
+for {set bit 0} {$bit < 40} {incr bit} { lappend strong_inputs "sch_wr*_data\\\[$bit\\\]" }
+set place_settings(strong_input_buffers) [list BUFx4f_ASAP7_75t_SL $strong_inputs]
 
 # spares
 # Per channel a 4 x 2 grid over the band above the partition and its gap,
