@@ -58,6 +58,18 @@ if {[info exists pl(strong_input_buffers)]} {
     puts "place: $swapped input buffers made $master_name"
 }
 
+# Clock gates take the flavor that the settings give, where they give one.
+if {[info exists pl(clock_gate_master)]} {
+    set master [[ord::get_db] findMaster $pl(clock_gate_master)]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[string match ICG* $name] && $name ne $pl(clock_gate_master)} { $inst swapMaster $master; incr swapped }
+    }
+    if {!$swapped} { error "place: no clock gate to make $pl(clock_gate_master)" }
+    puts "place: $swapped clock gates made $pl(clock_gate_master)"
+}
+
 # Later repairs may take out or rebuild a buffer that they see as slack,
 # which leaves a port on logic (sign-off wants a buffer at each one), so the
 # port buffers are fixed from here on.

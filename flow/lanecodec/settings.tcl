@@ -140,6 +140,12 @@ set place_settings(keep_repair) 0
 set strong_inputs {sch_*_ready sch_wr*_valid sch_wr*_tag*}
 for {set bit 0} {$bit < 40} {incr bit} { lappend strong_inputs "sch_wr*_data\\\[$bit\\\]" }
 set place_settings(strong_input_buffers) [list BUFx4f_ASAP7_75t_SL $strong_inputs]
+# The clock gates are SLVT. The read queue's gates take their enables from
+# the scheduler's ready inputs through five gates, and the tree clocks them
+# about 200 ps ahead of the registers, so a gate's setup time at SS (about
+# 60 ps in RVT, 35 in SLVT) binds those paths. They ended at +6.9 to +16.7 ps
+# in the flow with SLVT port buffers alone.
+set place_settings(clock_gate_master) ICGx1_ASAP7_75t_SL
 
 # spares
 # Per channel a 4 x 2 grid over the band above the partition and its gap,
