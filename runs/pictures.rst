@@ -2,10 +2,10 @@ Layout pictures
 ===============
 
 The routed pictures, clock trees, spare pictures and the strip were drawn by
-``make pictures`` from the final DEF files of release 3.0's release run
-(``make signoff`` from a clean checkout of 417ebb8), and the placed top by
-``make picture-lanecodec`` from its ``3_place.def``. The partition's layout
-is release 2.1's, so its placed picture is kept from then. Every picture of
+``make pictures`` from the final DEF files of release 4.0's release run
+(``make signoff`` from a clean checkout of f57aeb6). The placed top was drawn
+by ``make picture-lanecodec`` from release 3.0's ``3_place.def``, and the
+placed partition from release 2.1's, and neither was drawn again. Every picture of
 a final layout is cut to a palette of 256 colours, which keeps it under
 400 kB; the placed top's is cut the same way by hand.
 
@@ -16,7 +16,7 @@ file                            size (px)    um a pixel shows
 ``lanecodec_channel.png``       1174 x 947   0.1        channel 1: ``u_chan1``, its data SRAM's column and
                                                         the band above, 118.8 to 236.3 um across
 ``lanecodec_dfi_clk_tree.png``  1895 x 379   0.25       the top's tree of ``dfi_clk``
-``lanecodec_rx_clk1_tree.png``  1509 x 410   0.06       the top's tree of ``rx_clk1``, under and beside
+``lanecodec_rx_clk1_tree.png``  1541 x 464   0.06       the top's tree of ``rx_clk1``, under and beside
                                                         ``u_chan1``
 ``lanecodec_chan_routed.png``   388 x 344    0.22       the routed partition
 ``lanecodec_placed.png``        6899 x 1489  0.07       the placed top
@@ -50,8 +50,8 @@ functional tree leaves that branch out.
 =========== ========== ========= ========== ==========
 clock       trunk nets leaf nets tree cells clock pins
 =========== ========== ========= ========== ==========
-``dfi_clk`` 214        515       728        8,908
-``rx_clk1`` 15         19        33         343
+``dfi_clk`` 190        468       657        8,908
+``rx_clk1`` 9          18        26         343
 =========== ========== ========= ========== ==========
 
 The clock pins include those of the SRAMs and the partitions.
