@@ -577,5 +577,59 @@ what that reading found. The records are ``runs/eco3.rst`` and
    * - R33-14
      - ``test-crc-start-cases`` and ``test-spare-eco-chan-cases`` apply ECO 3's patches to the checkout's sources, so they stop applying once ECO 3 is folded into them.
      - note
-     - Open: the fold must turn them into cases on the folded sources, as the ``retry_limit_*`` cases were for ECO 1.
-     - ``eco/README.rst``, section ECO 3.
+     - Fixed in release 4.0, which folds ECO 3: the cases take the CRC back to a start of zero by patches written from release 3.3's ``rtl/`` (``tests/cases/release_patches.sh``).
+     - ``make test-crc-start-cases`` and ``make test-spare-eco-chan-cases`` (CI).
+
+Release 4.0 review
+------------------
+
+Release 3.3 was read again against the interface document, with directed
+simulations of resets in traffic and of replays behind failing bursts. The
+first row changed the RTL, and the others the specification. Release 4.0
+folds ECO 3 into the sources and lays both levels out again. The record of
+its runs is ``runs/release40.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R40-1
+     - ``dfi_rst_n`` falls with every port busy. At the fifth ``dfi_clk`` edge that samples it low, ``top_rst_n`` clears ``wr_in``, ``replay`` and ``rd_out``, while ``sch_wr{c}_ready`` and the valid outputs, cleared by the same reset, are still high: a write taken there is dropped, and a notice taken there never reaches ``phy_tx{c}``. It happened on every channel and on all four ports, and on ``phy_tx{c}_en`` in the partition.
+     - serious
+     - The port registers (``sch_wr{c}_ready``, ``sch_wrp{c}_valid``, ``sch_rd{c}_valid``, ``sch_rrq{c}_valid``, ``phy_tx{c}_en``) are cleared by the earlier reset stage as well, so they are low from the fourth edge and the last transfer comes at that edge. The interface, section Clocks, resets and test, gives the edges.
+     - The bench's port check in every run, ``test=reset_in_traffic`` (twelve assertions at six phases of ``dfi_clk``, every port busy at edges 1 to 4), the RTL's assertions ``write_in_reset``, ``notice_in_reset``, ``return_in_reset``, ``reissue_in_reset`` and ``burst_in_reset``; ``make test-reset-transfer-cases`` (CI) shows the check and the assertions failing on release 3.3's port registers.
+   * - R40-2
+     - RETRY_LIMIT at 8: write A fails 7 times and then goes through, and write B behind it is flagged on every send. B is on ``phy_tx{c}`` 15 times before the fault, since its sends in A's rounds are not recorded (R2). The documents said a burst is sent at most RETRY_LIMIT times.
+     - moderate
+     - The specification counts failures in a row at the acknowledge pointer, and says that a burst behind failing bursts is sent once more for each of their failures, up to 2 x RETRY_LIMIT - 1 times behind one such burst. With more failing bursts ahead the count goes higher (22 and 29 sends with two and three ahead, in a directed simulation outside the project's benches).
+     - The bench's model counts failures as the RTL does (``test=write_errors_max``, ``test=retry_limit_reset``). The number of sends behind failing bursts is derived, not checked by a run.
+   * - R40-3
+     - The interface said every output is low while ``dfi_rst_n`` is asserted, but each is a register behind the synchronizer and the pipeline, and ``sch_rd{c}_valid`` and ``sch_rrq{c}_valid`` rise before the lane-offset handshake ends. The first cycles after ``rx_rst{c}_n`` and the time from a release to ready and to the restart pulse were not given.
+     - moderate
+     - The interface gives each window in edges and cycles (ports low from the fourth edge, ``sch_fault{c}`` and the restart from the fifth, ready low at most 2p + 3 cycles after ``rx_rst{c}_n``, an old restart pulse within 2p + 2 and 4 cycles), and bounds from a release to ready (13 + 6p and 11 + 9p) and to the pulse (14 + 6p and 12 + 9p), which the plan adds up stage by stage. A late synchronizer adds one cycle of its clock.
+     - The bench's port check (the fourth and fifth edges). The bounds after a release are derived and are not enforced by a run: the run ``test=resets_alone`` reports ready at most 17 cycles after a ``dfi_rst_n`` release and 17 to 19 after an ``rx_rst{c}_n`` release at p = 1, inside them (19 and 20). Ready 36 and 37 cycles after a release, as quoted in the request for this change, was not reproduced by any run and lies outside the bounds.
+   * - R40-4
+     - The specification left open a write or notice in flight at ``dfi_rst_n``, an ERR_LATENCY packet with nothing unacknowledged, data above a register's bits, the cycle in which ``sch_fault{c}`` rises, the spacing of a round's notices, reissues decided in one cycle, the partition's outputs with a code error, a LANE_OFFSET packet that repeats the offsets, and when the port opens between rounds with a waiting notice.
+     - minor
+     - Each is stated where a reader looks for it, as the RTL does it.
+     - The bench's model and its runs, which follow the RTL in each case.
+   * - R40-5
+     - A replay notice whose check bits do not match still transfers, but its burst is not sent, while the interface promises every notice's burst four cycles after it. Two resets of the receive side close together give one restart pulse, while the interface says the pulse comes once after each reset.
+     - note
+     - Open: both need a corrupted tag SRAM or two resets within one handshake, and the interface does not yet say so.
+     - Found by reading the RTL; no run covers them.
+   * - R40-6
+     - The first layout of the new sources failed two sign-off checks. In the partition an INVx1 on the scan_en tree drove ten SE pins at 351 ps of slew against 320, which the flow never saw, since its timer gives nets behind a port under case analysis no slew. At the top, hold repair had put delay cells on the scheduler's port paths (at the D pin of ``u_wr_in2.in_lane_offset`` and on the trunk of ``sch_wrp3_ready``), and sign-off read -4.0 ps of setup on ``u_replay3``'s tag SRAM enable.
+     - serious
+     - The routed repair of slew and load takes the case analysis off while it runs, and hold repair keeps a setup margin (18 ps at the top), so that its cells go on the short branches.
+     - Sign-off of both levels in the release run (``runs/release40.rst``).
+   * - R40-7
+     - With those fixes the top read +12.3 ps of setup on one layout and +1.3 ps on the next, which differed only by one buffer in the partition. The worst paths ran from ``sch_rrq0_ready`` and ``sch_rd0_ready`` to the enables of ``u_rd_out0``'s clock gates, which the tree clocks about 195 ps ahead of the registers and whose setup is 65 ps at SS, behind a fixed RVT port buffer. The routed repair could not move them. The port patterns for ``sch_wr*_data[39:0]`` had never matched, so those bits kept a BUFx2.
+     - serious
+     - The strong port buffers, the data bits among them, are BUFx4f SLVT, the top's clock gates are SLVT (35 ps of enable setup at SS), and a port pattern that matches nothing stops placement.
+     - Sign-off of the top in the release run (+21.2 ps of setup); ``runs/release40.rst``.

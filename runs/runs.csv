@@ -66,3 +66,12 @@ eco3-attempt3,working tree before 917fc0a,lanecodec_chan,metal ECO,30.7,0,8.7,,0
 eco3-attempt4,917fc0a,lanecodec_chan,metal ECO,30.7,0,8.7,,0,3097.2,12 inverters in 12 clusters; every measurement passed; sign-off test +39.8 / +8.4 ps
 release33,435b91a,lanecodec_chan_eco3,final,39.8,,8.4,,,3097.2,release 3.3's release run; ECO 3 in metal on release 3.2's partition (12 spares; 36 nets); SIGNOFF PASS (28 checks; 29 with --release at db40c5b); LEF byte for byte release 3.2's
 release33,435b91a,lanecodec_eco3,final,15.6,,6.4,,,6672.4,release 3.3's release run; release 3.2's top (DEF byte for byte) over the ECO'd partition; SIGNOFF PASS (30 checks; 31 with --release at db40c5b); every project measurement passed; make signoff exit 0
+trial40,30bf34b,lanecodec_chan,final,36.8,,8.9,,,3128.3,first run of the 4.0 sources; SIGNOFF FAIL on electrical: ten SE pins of u_cfg_sync at 351 ps of slew behind one INVx1 of the scan_en tree
+trial40,30bf34b,lanecodec,final,-4.0,,6.7,,,6683.5,SIGNOFF FAIL on slack: sch_wrp3_ready to u_replay3's tag SRAM enable through a delay cell on the trunk; the flow's ECO ended at +2.5 ps
+trial40b,1ef3b5d,lanecodec_chan,final,36.8,,9.7,,,3147.2,electrical failed as before: the routed repair of slew saw no slew on case-analysis nets
+trial40b,1ef3b5d,lanecodec,final,12.3,,5.2,,,6645.7,hold repair with 18 ps of setup margin; every top check passed; levels failed on the partition
+release40,3dc1acb,lanecodec_chan,final,36.8,,9.7,,,3147.3,slew repair with the case analysis off; SIGNOFF PASS (27 checks); figures not committed
+release40,3dc1acb,lanecodec,final,1.3,,7.3,,,6687.2,SIGNOFF FAIL on goals: sch_rrq0_ready to u_rd_out0's clock gate enables (+1.3 ps); every other check passed
+release40b,514ee48,lanecodec,eco,6.1,,10.1,,,,SLVT strong port buffers alone; stopped after the flow's routed ECO ended at +6.1 ps (u_rd_out1.fifo_count and u_rd_out0's gate enables)
+release40c,f57aeb6,lanecodec_chan,final,36.8,,9.7,,,3147.3,release 4.0's release run; SIGNOFF PASS (27 checks); DEF byte for byte release40's
+release40c,f57aeb6,lanecodec,final,21.2,,5.8,,,6710.2,release 4.0's release run; SLVT clock gates and port buffers; SIGNOFF PASS (29 checks; goals 6 of 6); every project measurement passed; make signoff exit 0
