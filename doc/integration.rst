@@ -885,3 +885,36 @@ following.
   119.30 mW at TT (119.26 mW) and a static drop of 1.40%, and flat timing
   across both levels +15.2 ps of setup and +8.6 ps of hold (release 3.2:
   +15.8 and +8.7 ps).
+
+Changes in release 4.0
+----------------------
+
+Release 4.0 lays both levels out again from new sources, in release 3.3's
+outline, pins and pin order. For the chip it changes the following.
+
+* The CRC-8 start of 0xFF is now in the sources. The device's side is as in
+  release 3.3 (section Changes in release 3.3).
+* A ``dfi_rst_n`` in traffic ends every port's transfers one edge earlier.
+  The last transfer on any port, and the last burst on ``phy_tx{c}``, come at
+  the fourth ``dfi_clk`` edge that samples ``dfi_rst_n`` low, and from there
+  every valid output and ``sch_wr{c}_ready`` are low (the Ukulele-LaneCodec
+  interface document, section Clocks, resets and test). In release 3.3 a
+  transfer could complete at the fifth edge, while the logic behind the port
+  was being cleared, and was lost. A scheduler that treated the writes of the
+  last ERR_LATENCY + 6 cycles as lost after such a reset needs no change.
+* The port buffers of ``sch_wr{c}_valid``, ``sch_wr{c}_tag``,
+  ``sch_wr{c}_data[39:0]`` and the three ready inputs of each channel, 272
+  inputs in all, are BUFx4f SLVT cells. On 14 of them a delay cell of hold
+  repair stands between the pin and that buffer. In release 3.3 the ready,
+  valid and tag inputs had a BUFx4f RVT and the data bits a BUFx2. The
+  Liberty views give the new pin loads.
+* The partition's layout, LEF, GDS and timing views are new. The top's LEF
+  keeps release 1.1's pins and outline (``make check-lef-release``), and its
+  layout, GDS, netlist and views are new (``make check-handoff``: 63,603
+  figures, largest difference 1.30 ps).
+* The partition's sign-off reads +36.8 ps of setup and +9.7 ps of hold, the
+  top's +21.2 ps and +5.8 ps (release 3.3: +15.6 and +6.4 ps), with a power
+  of 119.44 mW at TT (119.30 mW) and a static drop of 1.60% (1.40%). Flat
+  timing across both levels reads +18.4 ps of setup and +9.7 ps of hold. The
+  dfi_clk tree reaches 424.4 to 492.5 ps in func and 459.4 to 527.5 ps in
+  shift at SS, and rx_clk at most 299.1 ps.

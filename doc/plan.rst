@@ -198,9 +198,9 @@ The ``scan_clk`` pin stands on the west edge, about 240 um from the mux near
 the middle of the row, and every flop sees that way in shift on top of its
 functional tree. The clock script builds it as part of the clock structure:
 two BUFx16f 120 um apart, the first at the pin, on clock nets under the
-trunk's non-default rule, kept from every later repair. In release 3.1 it
-reaches the mux's output in 110 ps at SS, so the shift tree runs about 35 ps
-behind the functional one.
+trunk's non-default rule, kept from every later repair. In release 4.0 the
+shift tree runs 35.0 ps behind the functional one at SS (the earliest
+registers at 459.4 against 424.4 ps).
 
 The clock targets hold for the flops that each clock reaches in the
 functional mode. Every flop that ``dfi_clk`` clocks there, at either level,

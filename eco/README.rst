@@ -14,9 +14,15 @@ first metal-only ECO. It makes release 2.1 from release 2.0, and its record
 is ``runs/eco2.rst``. Release 3.0 folds ECO 2 into the sources, so its
 patches no longer apply to ``rtl/`` and ``tb/``. The folder stays as the
 record of the change, its mapping and the spares it used, and release 2.1 is
-rebuilt from its own commit (``runs/releases.rst``). The metal-only stage's
-cases run on release 3.0's placed top, so the next metal-only change starts
-from release 3.0.
+rebuilt from its own commit (``runs/releases.rst``). ECO 3 (the CRC-8
+starts at 0xFF) is the first metal-only ECO in the partition and makes
+release 3.3 from release 3.2 (``runs/eco3.rst``). Release 4.0 folds it into
+the sources and lays both levels out again, so ``eco/eco3`` and the
+configurations ``signoff/lanecodec_chan_eco3.toml`` and
+``signoff/lanecodec_eco3.toml`` run only at release 3.3's commit db40c5b,
+with ``make signoff SIGNOFF_ECO=eco3``. The metal-only stage's cases run on
+the checkout's placed top and partition, so the next metal-only change
+starts from release 4.0.
 
 How the stage runs
 ------------------
