@@ -208,7 +208,7 @@ start's share of the CRC, a constant XORed onto each bit's tree, which
 puts the run ``test=crc_start`` in place of ``read_errors``, whose rounds it
 keeps, in both design files, and adds the start's checks to the partition's
 own bench (``tb/README.rst`` in the patch). ``make test-crc-start-cases``
-(in CI) shows both benches failing on release 3.2's RTL.
+(in CI) shows both benches failing with the CRC started at zero.
 
 The frame length is fixed, so the new CRC is the old one XOR 0xF5, and six
 of the eight bits invert on each side. No register is added. The change is
