@@ -28,8 +28,10 @@ release commit   what it is
 3.2     9f42a58  release 3.0's RTL with a top without full adders, whose
                  views keep the derates and pass the check at every port
 3.3     db40c5b  release 3.2 with ECO 3 (the CRC-8 starts at 0xFF), a
-                 metal-only ECO on release 3.2's partition spares; the last
-                 signed-off release
+                 metal-only ECO on release 3.2's partition spares
+4.0     d8cc257  a full-layer respin with ECO 3 in the RTL and the ports'
+                 valid and ready registers cleared a cycle ahead of the
+                 logic behind them; the last signed-off release
 ======= ======== ==========================================================
 
 The sections below give each release's rebuild command.
@@ -200,6 +202,24 @@ parasitics and timing views and its top's DEF came out byte for byte those
 of release 3.2's release run, with every measurement passing and SIGNOFF
 PASS on both of its configurations.
 
+Release 4.0
+-----------
+
+Release 4.0 folds ECO 3 into ``rtl/`` and lays both levels out again (the
+record Release 4.0 closure). From a clean checkout of f57aeb6, with
+``build/`` empty, ``make signoff THREADS=14 SIGNOFF_FLAGS=--record`` built
+both levels to GDS and exited 0 in 40 minutes: SIGNOFF PASS on
+``lanecodec_chan`` (27 checks) and ``lanecodec`` (29), and every project
+measurement passed. ``signoff/pending`` is empty. Commit d8cc257 adds the
+recorded figures, and ``signoff run --release`` then ran at d8cc257 on both
+configurations (SIGNOFF PASS, 28 checks on the partition and 30 on the top; excerpts: ``release40-chan.txt`` and
+``release40-top.txt``). To rebuild it, check out d8cc257 and run ``make
+signoff THREADS=14``, then ``signoff run --release`` on both configurations.
+
+Release 3.3 is not rebuilt from release 4.0's commit: its ECO's patches no
+longer apply to the folded sources, so it rebuilds only from db40c5b, as
+above.
+
 Recorded figures
 ----------------
 
@@ -212,14 +232,12 @@ it, and this table names the run behind each configuration's rows:
 ======================== ==================================================== ===========
 rows                     run                                                  recorded at
 ======================== ==================================================== ===========
-``lanecodec_chan``       release run of release 3.3, which rebuilt release    db40c5b
-                         3.2 (the same figures as release 3.2's run of
-                         2454cbb and release 2.1's of 0ccc69b)
-``lanecodec``            the same run, release 3.2's top                      db40c5b
-``lanecodec_chan_eco3``  the same run, release 3.3's partition                db40c5b
+``lanecodec_chan``       release run of release 4.0                           d8cc257
+``lanecodec``            the same run                                         d8cc257
+``lanecodec_chan_eco3``  release run of release 3.3, its partition            db40c5b
 ``lanecodec_eco3``       the same run, release 3.3's top                      db40c5b
 ======================== ==================================================== ===========
 
 Release 1.1's rows for the ECO'd top (``lanecodec_eco1``) are kept at
 8303607, and release 2.1's (``lanecodec_eco2``) at 340e9f9; neither is in
-the file any more.
+the file any more. Release 3.2's own rows are kept at db40c5b.
