@@ -105,6 +105,24 @@ longer lead. Its worst hold is +5.8 ps on ``u_wr_in2.in_data[210]`` in shift
 at FF, a write data input: the ECO pads those inputs only under 10 ps of
 flow hold, and the flow read 10.2 ps or more there.
 
+Checks seen to fail
+-------------------
+
+The flow's three new guards were each run once on a bad input, in a scratch
+build from release40c's floorplan and partition:
+
+* A strong-buffer pattern that names no port (``sch_wr*_nodata`` added to
+  the list) stopped placement with "place: no port matches sch_wr*_nodata".
+* A clock gate flavor that no gate needs to change to (``ICGx1_ASAP7_75t_R``,
+  which synthesis gives) stopped placement with "place: no clock gate to
+  make ICGx1_ASAP7_75t_R".
+* The routed slew repair's ``case_analysis_off``, on the partition's placed
+  layout with SDCs that set no case, stopped with "case_analysis_off: no SDC
+  of lanecodec_chan sets a case on a port".
+
+The bench's port check and the RTL's assertions are seen to fail in CI
+(``make test-reset-transfer-cases``).
+
 What is not checked
 -------------------
 
