@@ -276,7 +276,9 @@ partition's LEF byte for byte and the top's by pins and outline.
 the placed partition: the cone step must fail on
 ``tests/cases/spare_eco_points_wrong``, whose receive change inverts bit 1 in
 place of bit 0, the netlist check must pass on the partition's own
-synthesis and fail on the patched one, and the view-area check must name a
+synthesis and fail on one patched to start the CRC at zero
+(``tests/cases/crc_start_zero/crc_zero.patch``, since ECO 3's own patches no
+longer apply), and the view-area check must name a
 wire drawn in the pin margin and pass one drawn in the middle. The top's
 cases cover the rest of the stage.
 
