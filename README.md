@@ -118,7 +118,7 @@ estimates and say so.
 | spare cells | about 1% to 2% of cell area, every register within the plan's reach | 25 clusters and 71, none used; every register within reach at both levels (partition at most 14.9 um against 18, top 18.5 um against 22) | 12 partition inverters used by ECO 3 | 25 and 71 | met |
 | cells | about 24,000, 16,000 and 112,000 | 16,369 and 24,028 synthesized; 21,569 and 43,448 routed; 129,724 in the whole block | 16,352, 24,026; 20,525, 43,757 | the same as 3.3 | partition below, top above plan |
 | power (sign-off, TT, func) | figure | 119.44 mW, an estimate, since the SRAMs' power comes from their typical-only model (partition 12.45 mW) | 119.30 (estimate) | 119.26 (estimate) | shown |
-| mutants | 85% of 30, 70% of 20 in control | the same two survivors (`~need_req`, rx_demap `out_valid`), each with a proof outside CI | the same | top 30/30 and 19/20, partition 30/30 and 19/20 | met |
+| mutants | 85% of 30, 70% of 20 in control | top 30/30 and 19/20, partition 30/30 and 19/20; the same two survivors (`~need_req`, rx_demap `out_valid`), each with a proof outside CI | the same | top 30/30 and 19/20, partition 30/30 and 19/20 | met |
 | coverage | 90% lines and branches | 100% and 100% at both levels | 100% | 100% | met |
 | no unknown control output after reset | four-state run | none unknown (`make xcheck`) | none | none | met |
 | scan shift through every chain | 16 chains | all shift on the final netlists | all | all | met |
