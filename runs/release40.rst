@@ -70,11 +70,11 @@ paths from ``sch_rrq0_ready`` and ``sch_rd0_ready`` to the enables of
 Such a path leaves the port 550 ps after the reference register's clock,
 through the fixed port buffer (a BUFx4f RVT, 39.5 ps) and five gates, to a
 clock gate that the tree clocks about 195 ps ahead of the registers, since
-each gate drives a three-level tree of 280 registers, and whose setup time
-is 65 ps at SS. The ECO's repair stopped there ("further steps gained less
-than they cost"), and with a higher price on period it gained nothing
-either. Trial40b had passed the same paths at +12.3 ps on a different
-placement, so the margin rested on placement alone.
+each gate drives a three-level tree of 280 registers, and whose setup time is
+65 ps at SS. The ECO's repair stopped there, since by its own account further
+steps would cost more area than they gained, and with a higher weight on
+period it gained nothing either. Trial40b had passed the same paths at +12.3
+ps on a different placement, so the margin rested on placement alone.
 
 Two changes shorten them for good. The strong port buffers of the ready,
 valid and tag inputs and of the packet fields ``sch_wr*_data[39:0]`` are
