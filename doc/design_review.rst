@@ -612,17 +612,17 @@ its runs is ``runs/release40.rst``.
      - The interface said every output is low while ``dfi_rst_n`` is asserted, but each is a register behind the synchronizer and the pipeline, and ``sch_rd{c}_valid`` and ``sch_rrq{c}_valid`` rise before the lane-offset handshake ends. The first cycles after ``rx_rst{c}_n`` and the time from a release to ready and to the restart pulse were not given.
      - moderate
      - The interface gives each window in edges and cycles (ports low from the fourth edge, ``sch_fault{c}`` and the restart from the fifth, ready low at most 2p + 3 cycles after ``rx_rst{c}_n``, an old restart pulse within 2p + 2 and 4 cycles), and bounds from a release to ready (13 + 6p and 11 + 9p) and to the pulse (14 + 6p and 12 + 9p), which the plan adds up stage by stage. A late synchronizer adds one cycle of its clock.
-     - The bench's port check (the fourth and fifth edges). The bounds after a release are derived and are not enforced by a run: the run ``test=resets_alone`` reports ready at most 17 cycles after a ``dfi_rst_n`` release and 17 to 19 after an ``rx_rst{c}_n`` release at p = 1, inside them (19 and 20). Ready 36 and 37 cycles after a release, as quoted in the request for this change, was not reproduced by any run and lies outside the bounds.
+     - The bench's port check (the fourth and fifth edges). The bounds after a release are derived and are not enforced by a run: the run ``test=resets_alone`` reports ready at most 17 cycles after a ``dfi_rst_n`` release and 17 to 19 after an ``rx_rst{c}_n`` release at p = 1, inside them (19 and 20). Ready 36 and 37 cycles after a release, as quoted in the request for this change, was not reproduced by any run; the later request traced those figures to a count from a ``dfi_rst_n`` release while an ``rx_rst{c}_n`` released later was still in its handshake, while the bounds count from the later release.
    * - R40-4
      - The specification left open a write or notice in flight at ``dfi_rst_n``, an ERR_LATENCY packet with nothing unacknowledged, data above a register's bits, the cycle in which ``sch_fault{c}`` rises, the spacing of a round's notices, reissues decided in one cycle, the partition's outputs with a code error, a LANE_OFFSET packet that repeats the offsets, and when the port opens between rounds with a waiting notice.
      - minor
      - Each is stated where a reader looks for it, as the RTL does it.
      - The bench's model and its runs, which follow the RTL in each case.
    * - R40-5
-     - A replay notice whose check bits do not match still transfers, but its burst is not sent, while the interface promises every notice's burst four cycles after it. Two resets of the receive side close together give one restart pulse, while the interface says the pulse comes once after each reset.
+     - A replay notice whose check bits do not match still transfers, but its burst is not sent, while the interface promised every notice's burst four cycles after it. Two resets of the receive side close together give one restart pulse, while the interface said the pulse comes once after each reset, and the integration notes restated the read rule without the exception for a pulse that answers an earlier reset.
      - note
-     - Open: both need a corrupted tag SRAM or two resets within one handshake, and the interface does not yet say so.
-     - Found by reading the RTL; no run covers them.
+     - The interface states both as the RTL does them. Section Write replay notice excepts a notice whose check bits raise the channel fault, and section Channel fault says that such a notice can transfer and its burst is not sent. Section Scheduler read and reissue says that resets asserted before a pulse share it, and the scheduler resumes reads at the first pulse that begins more than 2p + 2 cycles after the last ``rx_rst{c}_n`` assertion (4 after ``dfi_rst_n``); the integration notes refer to that paragraph instead of restating the rule.
+     - Found by reading the RTL (``replay``: a mismatched notice raises the fault and sends nothing; ``cfg_dec``: one owed restart, set again by a reset seen in the cycle of the pulse). The bench's model keeps one owed restart that any reset sets and a pulse clears, and fails on a pulse with none owed, so the second ``rx_rst{c}_n`` that ``test=resets_alone`` asserts soon after each release, before the first handshake can end, is checked to share the first one's pulse. No run can corrupt the tag SRAM's check bits from the ports, so the mismatched notice is not run (the bench's notes, section Not checked).
    * - R40-6
      - The first layout of the new sources failed two sign-off checks. In the partition an INVx1 on the scan_en tree drove ten SE pins at 351 ps of slew against 320, which the flow never saw, since its timer gives nets behind a port under case analysis no slew. At the top, hold repair had put delay cells on the scheduler's port paths (at the D pin of ``u_wr_in2.in_lane_offset`` and on the trunk of ``sch_wrp3_ready``), and sign-off read -4.0 ps of setup on ``u_replay3``'s tag SRAM enable.
      - serious

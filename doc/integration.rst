@@ -452,7 +452,7 @@ The block needs no order among their releases.
      - rx_clk{c}
      - 8 cycles
      - clears channel c's receive path, lane offsets and buffer, drops bursts
-       in flight, and pulses sch_rd{c}_restart once the read queues have
+       in flight, and pulses sch_rd{c}_restart when the read queues have
        drained
 
 Eight cycles cover the two synchronizer stages, the two pipeline stages and
@@ -462,12 +462,12 @@ repeats the lane-offset handshake, with ``sch_wr{c}_ready`` low until it
 completes. After ``rx_rst{c}_n`` alone the write path and any replay go on.
 
 The scheduler sees the restart on ``sch_rd{c}_restart``, a one-cycle pulse
-after which the next burst received is number 0. From the assertion of either
-reset until that pulse it must send no read command to the channel, and at the
-pulse it must reissue every read that has not ended on ``sch_rd{c}`` or
-``sch_rrq{c}``. After ``dfi_rst_n`` it must treat the writes of the last
-ERR_LATENCY + 6 cycles, and those of an interrupted replay, as lost (the
-Ukulele-LaneCodec interface document, section Channel fault).
+after which the next burst received is number 0. When it stops and resumes
+reads around a reset, and which reads it reissues, is stated once, in the
+Ukulele-LaneCodec interface document, section Scheduler read and reissue.
+After ``dfi_rst_n`` it must treat the writes of the last ERR_LATENCY + 6
+cycles, and those of an interrupted replay, as lost (the same document,
+section Channel fault).
 
 Scan
 ----

@@ -80,15 +80,16 @@ sch_wrp{c}_tag       out 24    the replayed burst's write tag
 During a replay the channel offers every unacknowledged burst, oldest first.
 When a notice transfers in cycle j, the replayed burst is on ``phy_tx{c}`` in
 cycle j+4 with ``phy_tx{c}_en`` high, unless ``dfi_rst_n`` is asserted before
-it leaves (see Channel fault). The scheduler can therefore time the device's
-write command to it exactly as for a normal write. The replay waits while
-``sch_wrp{c}_ready`` is low. After a transfer the next notice of the round is
-offered in the next cycle. An offer that has not transferred is withdrawn
-(valid falls without a transfer) only when the replay restarts or the channel
-fault is set. The restarted replay begins again with the oldest
-unacknowledged burst. The scheduler must take notices without waiting for
-``sch_wr{c}_ready``, which stays low until the replay ends, and must not issue
-the device's write command for a notice before it transfers.
+it leaves, or the notice's check bits raise the channel fault (see Channel
+fault). The scheduler can therefore time the device's write command to it
+exactly as for a normal write. The replay waits while ``sch_wrp{c}_ready`` is
+low. After a transfer the next notice of the round is offered in the next
+cycle. An offer that has not transferred is withdrawn (valid falls without a
+transfer) only when the replay restarts or the channel fault is set. The
+restarted replay begins again with the oldest unacknowledged burst. The
+scheduler must take notices without waiting for ``sch_wr{c}_ready``, which
+stays low until the replay ends, and must not issue the device's write command
+for a notice before it transfers.
 
 Scheduler read and reissue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,20 +142,22 @@ a long stall of ``sch_rrq{c}`` costs one request, not one per burst. The
 scheduler must take a request within 2^21 cycles so that a run can't reach
 2^24.
 
-``sch_rd{c}_restart`` pulses once after each reset of the channel's receive
-path (``dfi_rst_n`` or ``rx_rst{c}_n``), when the lane-offset handshake has
+``sch_rd{c}_restart`` pulses after a reset of the channel's receive path
+(``dfi_rst_n`` or ``rx_rst{c}_n``), when the lane-offset handshake has
 completed and the return queue, the ``sch_rrq{c}`` register and the waiting run
-are empty. The burst received after the pulse is number 0. A burst received
-before the pulse keeps the old numbering. The scheduler must issue no read
-command to the channel from the assertion of the reset until the pulse, and must
-reissue every read that has not ended on ``sch_rd{c}`` or ``sch_rrq{c}`` by the
-pulse. A pulse that begins within 2p + 2 cycles of the assertion of
-``rx_rst{c}_n`` (4 of ``dfi_rst_n``) can answer the reset before it, and the
-scheduler then keeps its reads stopped until the next pulse. If the return
-queue, the ``sch_rrq{c}`` register and the waiting run are empty by then, the
-pulse comes one cycle after ready can rise, at most 14 + 6p cycles after
-``dfi_rst_n`` is released and 12 + 9p cycles after ``rx_rst{c}_n`` is released
-(after the later release when both were asserted).
+are empty. Resets asserted before a pulse share it, so resets close together
+give one pulse. The burst received after the pulse is number 0. A burst
+received before the pulse keeps the old numbering. From each assertion of
+either reset the scheduler must send no read command to the channel until the
+first pulse that begins more than 2p + 2 cycles after the last assertion of
+``rx_rst{c}_n`` and more than 4 cycles after the last assertion of
+``dfi_rst_n``. At that pulse it resumes reads and must reissue every read that
+has not ended on ``sch_rd{c}`` or ``sch_rrq{c}``. A pulse that begins sooner
+can answer only the resets before that assertion, and a later pulse answers it.
+If the return queue, the ``sch_rrq{c}`` register and the waiting run are empty
+when ready can rise, the pulse comes one cycle later, at most 14 + 6p cycles
+after ``dfi_rst_n`` is released and 12 + 9p cycles after ``rx_rst{c}_n`` is
+released (after the later release when both were asserted).
 
 Channel fault
 ~~~~~~~~~~~~~
@@ -163,13 +166,13 @@ Channel fault
 acknowledge pointer (8 after reset, see Registers), or when a replay notice's
 check bits do not match its buffer pointer, and stays high until ``dfi_rst_n``.
 It rises in the cycle after the failure is seen, or after the cycle in which
-that notice is offered. From then on the channel accepts no write, offers no
-notice and sends nothing new to the PHY. Bursts already in the write pipeline
-still leave at their time. The read path keeps working. No port shows which
-writes the device has acknowledged, so after a fault, or a ``dfi_rst_n`` in
-traffic, the scheduler must treat as lost every write of the last
-ERR_LATENCY + 6 cycles and every write that the interrupted replay had not yet
-finished.
+that notice is offered. Such a notice can transfer in that cycle, and its burst
+is not sent. From then on the channel accepts no write, offers no notice and
+sends nothing new to the PHY. Bursts already in the write pipeline still leave
+at their time. The read path keeps working. No port shows which writes the
+device has acknowledged, so after a fault, or a ``dfi_rst_n`` in traffic, the
+scheduler must treat as lost every write of the last ERR_LATENCY + 6 cycles and
+every write that the interrupted replay had not yet finished.
 
 The channel counts the failures in a row since the last acknowledged burst in
 4 bits, and an acknowledged burst clears the count. The fault rises at a

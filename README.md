@@ -64,7 +64,8 @@ measurement passed. Commit d8cc257 adds the recorded figures to f57aeb6.
 checks on the partition and 30 on the top with the record check (excerpts
 for the [partition](runs/release40-chan.txt) and the
 [top](runs/release40-top.txt)). CI passed on a clean clone of d443472, whose
-code is the release's.
+code is the release's. The commits after d8cc257 change documents, records
+and pictures only.
 
 ![The strip under channel 0's partition, routed on M1 to M5, with the foot of the partition and the data SRAM column on the right](runs/lanecodec_strip_routed.png)
 
@@ -142,16 +143,10 @@ What stays open or weak:
 - Hold repair keeps 18 ps of setup at the top, so a hold miss that no branch
   can take would stay unrepaired. None did in these runs; sign-off would
   show one.
-- The interface still promises every notice's burst four cycles after its
-  transfer, while a notice whose check bits do not match transfers and is
-  not sent, and it gives one restart pulse after each reset, while two
-  receive resets within one handshake give one pulse (Design review, R40-5).
-  Both need a corrupted tag SRAM or two resets close together.
 - The bounds from a release to ready and to the restart pulse (13 + 6p and
   11 + 9p cycles, and one more for the pulse) are derived from the RTL and
-  not enforced by a run. The 36 and 37 cycles quoted in the request for this
-  change were not reproduced (R40-3). The count of sends behind failing
-  bursts is derived too (R40-2).
+  not enforced by a run (R40-3). The count of sends behind failing bursts is
+  derived too (R40-2).
 - The timing-model writer's fault with arcs from one output to another is
   avoided, not cured: the top has no full adders, and `make port-cones`
   fails if any such cell enters a port's cone at either level.
